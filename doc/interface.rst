@@ -145,7 +145,8 @@ Let ``d`` be the header's direction and ``e`` the other one.
 3. Hit. Let ``off`` be ``(seq - exp[d])`` read as a signed 32-bit number and
    ``W`` the direction's window. The packet is in the window when state[d] is
    NONE, or when ``-W <= off <= W``. Outside the window the verdict is
-   OUT_OF_WINDOW and nothing changes. Inside it the verdict is PASS and the
+   OUT_OF_WINDOW and only the last-seen time is updated, because the packet
+   still shows that the flow is alive. Inside it the verdict is PASS and the
    record is updated:
 
    - ``exp[d] = seq + length + SYN + FIN`` when state[d] was NONE or
@@ -325,12 +326,12 @@ Unused bits of RW registers read 0 and ignore writes.
 
 The RW registers live in the APB domain. The core domain uses a copy that a
 four-phase handshake refreshes continuously, so a write takes effect in the
-core domain within 8 APB cycles plus 4 core cycles. The copy is taken whole,
+core domain within 10 APB cycles of its transfer. The copy is taken whole,
 so every header sees either all the old values or all the new ones. Which
 header first sees a new value is free. The RO registers STATUS, ALARM0 to
 ALARM3, HEADERS, EXPORTS and INTERVAL are a copy that the same kind of
-handshake refreshes from the core domain. A read returns a value at most 8
-APB cycles plus 4 core cycles old, and the 128-bit alarm map, the counters
+handshake refreshes from the core domain. A read returns a value at most 10
+APB cycles old, and the 128-bit alarm map, the counters
 and INTERVAL are all taken in the same core cycle.
 
 Resets
