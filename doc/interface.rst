@@ -340,9 +340,12 @@ Resets
 Both resets are active low and may assert at any time, independently. Each
 passes through a synchronizer of its own domain, on assertion as well as on
 release. The handshake outputs of a domain (``hdr_ready``, ``vrd_valid``,
-``exp_valid`` for the core domain, ``apb_pready`` for the APB domain) fall at
-a clock edge, two edges after the reset input is first sampled low and one edge
-before the logic behind them is reset. So no output changes between clock
+``exp_valid`` for the core domain, ``apb_pready`` for the APB domain) fall
+just after the second rising edge that samples the reset input low, so a
+transfer can still complete at that edge. The logic behind them is reset at
+the next edge. The same delay applies on release, and the outputs rise no
+earlier than the logic leaves reset. An APB access that starts while
+``apb_pready`` is held low by the reset waits until it rises. So no output changes between clock
 edges, and no port completes a transfer on the edge at which its logic is
 reset.
 
