@@ -342,8 +342,8 @@ passes through a synchronizer of its own domain, on assertion as well as on
 release. The handshake outputs of a domain (``hdr_ready``, ``vrd_valid``,
 ``exp_valid`` for the core domain, ``apb_pready`` for the APB domain) fall
 just after the second rising edge that samples the reset input low, so a
-transfer can still complete at that edge. The logic behind them is reset at
-the next edge. The same delay applies on release, and the outputs rise no
+transfer can still complete at that edge. The logic behind them is reset
+one or two edges later. The same delay applies on release, and the outputs rise no
 earlier than the logic leaves reset. An APB access that starts while
 ``apb_pready`` is held low by the reset waits until it rises. So no output changes between clock
 edges, and no port completes a transfer on the edge at which its logic is
