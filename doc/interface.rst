@@ -154,7 +154,7 @@ Let ``d`` be the header's direction and ``e`` the other one.
    - state: on RST both directions become CLOSED; otherwise on FIN state[d]
      becomes CLOSED; otherwise on SYN state[d] becomes SYN if it was NONE and
      is kept if not; otherwise state[d] becomes DATA unless it was CLOSED;
-   - last-seen time = header time, flags seen |= header flags;
+   - last-seen time = header time, ``flags seen |= header flags``;
    - ``packets[d] += 1``, ``bytes[d] += length``.
 
    If bit 31 of any of the four counters is set after this update, the

@@ -1,0 +1,517 @@
+Flow-inspection slice
+=====================
+
+The slice is the stateful flow-inspection stage of one port of a four-port
+400GbE network security processor. It takes one parsed TCP header per core
+cycle from the packet parser, hashes the flow key with CRC-32 and sends the
+header to one of four flow-cache banks. The bank compares keys, checks the
+flags and the sequence window, updates the flow's TCP state and counters, and
+installs a new flow on SYN. The top merges the bank results in header order
+and returns one verdict per header. Misses, evicted flows and flows whose
+counters are about to overflow leave on the export link. A CUSUM detector
+counts SYN against FIN and RST per destination group and raises an alarm at
+the end of each interval. A neighbour's 576-bit bus crosses the slice from
+west to east in two register stages.
+
+The slice runs at 893 MHz (1.120 ns at SS, 0.63 V, 100 C) on ASAP7 with RVT
+and LVT cells only, because the product has no SLVT implant mask. It
+sustains one header per cycle (893 Mpps, 1.5 times a port's minimum-frame
+rate) for any flow mix, one flow on every cycle included.
+
+Everything that you can see at the ports and in the registers is specified
+in :doc:`interface`. This document describes how the design meets it, with
+the sizes, budgets and margins behind each choice.
+
+Levels and names
+----------------
+
+==========  ===============  ============================  ========================================
+Level       Module           Instances                     Contents
+==========  ===============  ============================  ========================================
+Top         ``fis_slice``    1                             header input, CRC-32 and steering, result
+                                                           merge, verdict and export queues, CUSUM,
+                                                           APB registers, pass-through
+Partition   ``fis_bank``     ``u_bank0`` to ``u_bank3``    one 128-set flow cache, hardened once and
+                                                           placed four times
+==========  ===============  ============================  ========================================
+
+The bank's parameter ``WAYS`` sets the ways per set (1 to 3, shipped as 2).
+At 2 ways the slice holds 4 x 128 x 2 = 1,024 flows in 4 x 12 + 2 = 50 SRAM
+macros. The planned sizes are 24,000 placed instances per bank and 17,000 in
+the top's own logic, 4 x 24,000 + 17,000 = 113,000 in all.
+
+Each level has a sign-off configuration (``signoff/fis_slice.toml`` and
+``signoff/fis_bank.toml``) that includes the specification's limits in
+``signoff/NAME.limits.toml``.
+
+Clocks and modes
+----------------
+
+=============  ============  ==========  ==========  ======================================
+SDC clock      Port          ``func``    ``shift``   Domain
+=============  ============  ==========  ==========  ======================================
+``core_clk``   ``core_clk``  1.120 ns    10 ns       everything except the APB interface
+``apb_clk``    ``apb_pclk``  10 ns       10 ns       APB slave and its register copies
+=============  ============  ==========  ==========  ======================================
+
+The two clocks are asynchronous. Every clock in every mode has 34 ps setup
+and 8 ps hold uncertainty, with 5% OCV on cells and nets. The bank has only
+``core_clk``.
+
+In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both
+are 1, both clocks run at 100 MHz and every clock gate is open. No scan
+chain mixes the two domains, so no lockup latches are needed.
+
+Every value that crosses between the domains goes through a four-phase
+request and acknowledge handshake whose data word is held in a register of
+the sending domain while the request is up. The request, the acknowledge and
+the resets are sampled by ``fis_sync``, two plain flops.
+
+Resets
+------
+
+Each domain has its own active-low reset, ``core_rst_n`` and
+``apb_presetn``. The pin is sampled by a two-stage synchronizer, on
+assertion as well as on release, and one more register gives the logic
+reset. Registers use it synchronously, because the ASAP7 scan flop has no
+reset pin. The bank gets the top's logic reset on its own ``core_rst_n``
+port and registers it once more, like its other inputs.
+
+The handshake outputs (``hdr_ready``, ``vrd_valid``, ``exp_valid``,
+``apb_pready``) are gated from the synchronizer's output. They fall at a
+clock edge, one edge before the logic behind them is reset, so your
+neighbours never see an output change between edges and no transfer
+completes at the edge at which its logic is reset. Every ``fis_clock_gate``
+is forced open while its domain's logic reset is asserted, so a gated
+register is reset at the same edge as the others.
+
+The minimum reset length is 8 cycles of the domain's own clock, with that
+clock running. Because the first synchronizer stage may see either end of
+the pulse one edge late, a pulse of 8 cycles keeps the logic reset asserted
+for at least 7 edges. Every register and every cross-domain handshake flag
+is cleared at the first of them, since pipeline valids and queue pointers
+are reset directly and nothing has to drain. The bank's registered reset
+port needs one edge more. Two edges are thus needed and 5 are margin. The
+reset reaches the last register at most 5 edges after the pin falls
+(2 synchronizer stages, 1 for a late first-stage sample, the logic reset
+register and the bank's port register).
+
+A reset of one domain alone leaves the other running. The core reset drops
+every header that has no verdict yet, empties both queues and clears the
+flow tables, the CUSUM table and the alarm map. The pass-through keeps
+running. The APB reset returns the RW registers to their reset values,
+which the core domain takes up through the handshake while traffic goes on.
+The outcome at every port is listed in :doc:`interface`, section Resets.
+
+After the core reset is released, the banks and the CUSUM write every one of
+their 128 sets to zero in parallel. ``hdr_ready`` stays low until that clear
+is done, about 140 cycles after the release (128 sets, plus the
+synchronizer and the pipeline). STATUS.INIT_DONE then reads 1.
+
+Top pipeline
+------------
+
+Cycles count from the edge that accepts a header (edge 0).
+
+=========  ==================  ==============================================================
+Edge       Register            Work before the edge
+=========  ==================  ==============================================================
+0          header              ``hdr_valid`` and ``hdr_ready`` high
+1          steer and request   CRC-32 of the key, bank ``crc[1:0]``, set ``crc[8:2]``,
+                               destination group, CUSUM count and interval number
+2          bank input          request wire across the band (``req_valid`` of one bank,
+                               ``req_data`` to all four)
+3 to 5     bank                read, compare and select, update (see Bank pipeline)
+6          bank output         result registered at the bank's port
+7          merge               OR of the four bank results, verdict word with the alarm bit
+8          queues              verdict and export records written, ``vrd_*`` and ``exp_*``
+                               driven from queue registers
+9          transfer            verdict transfer completes when ``vrd_ready`` is high
+=========  ==================  ==============================================================
+
+Every bank has the same fixed latency of 4 edges from its input register to
+its output register, and exactly one bank result comes back per accepted
+header. The results therefore return in header order, and the top needs no
+reorder buffer. The verdict latency is the sum of the stages, 2 (steer
+register and bank input) + 4 (bank) + 1 (merge) + 1 (queue write) + 1 (transfer) = 9
+cycles. The specification's limit is 13, so timing closure may add up to 4
+stages before the latency is at risk.
+
+The banks never stall, so backpressure is handled by credits at the top.
+``hdr_ready`` is a register, and it is low whenever an accepted header
+might not find room in either queue. With ``vrd_ready`` and ``exp_ready``
+high the credits must never throttle, which sets the queue depth:
+
+=========================================================  ======
+Term                                                       Cycles
+=========================================================  ======
+acceptance to queue write (edge 0 to edge 8)               8
+ready-to-``hdr_ready`` loop (the edge at which a pop
+fails, the credit update, the registered ``hdr_ready``)    3
+the header accepted in the current cycle                   1
+depth of each queue                                        12
+=========================================================  ======
+
+Each stage added between acceptance and the queue write adds one entry to
+both queues. At 12 entries the export queue holds 12 x 384 = 4,608 flops,
+the largest structure in the top.
+
+Bank pipeline
+-------------
+
+Each way of a bank has three pairs of ``fis_sram_128x64`` macros, addressed
+by the set: the key pair (128-bit flow key), the state pair (valid, TCP
+states, expected sequence numbers, windows, last-seen time, flags seen) and
+the counter pair (packet and byte counters per direction). A bank holds
+6 x ``WAYS`` macros, 12 as shipped.
+
+=======  ============  ========================================================
+Edge     Stage         Work
+=======  ============  ========================================================
+E        input         request and ``cfg_window`` registered at the port
+E+1      read          the set drives the read address of every macro
+E+2      compare       keys of every way compared, with in-flight writes
+                       overriding the SRAM data, the hit way or the victim
+                       chosen and its whole record registered
+E+3      update        flags and window check, TCP state, counters, last-seen
+                       time, install on a SYN miss, in one cycle
+E+4      write/output  the record is written to the chosen way, the result
+                       and any export record leave on the output register
+=======  ============  ========================================================
+
+The path from the SRAM outputs through key compare and way select is the
+critical path. It ends in the compare register, so the update starts from a
+register. The SRAM data arrives about 240 ps after the edge (218 ps
+typical, with the 10% derate). The whole compare stage was first estimated
+at about 760 ps at SS with LVT logic and 940 ps with RVT only, against the
+1,120 - 34 = 1,086 ps that the period leaves after uncertainty. These are
+estimates, because they rest on the typical-only SRAM view.
+
+When a packet reads its set, the three packets before it may still be
+unwritten. The compare stage covers each as follows, newest first.
+
+============  ==========================  =========================================================
+Older by      Where it is                 Cover
+============  ==========================  =========================================================
+1             in the update stage         Its decision (set, way, key, valid, header time, whether
+                                          it writes) is registered at its compare stage. The next
+                                          compare overrides that way's key, valid bit and
+                                          last-seen time from it.
+2             in the write register       The compare stage overrides that way from the write
+                                          register's full record.
+3             written on the read edge    The SRAM returns the old data, so the compare stage
+                                          overrides that way from a copy of the last written
+                                          record.
+============  ==========================  =========================================================
+
+The update stage also forwards its own result. When the packet before it
+wrote the same set and way, the update takes the record from the write
+register instead of the compare register. This self-forward is what keeps
+one flow at one packet per cycle. Because it is keyed on set and way, not on
+the flow, it also covers an install followed by a packet of the evicted
+flow, and two SYN installs into one set on consecutive cycles.
+
+A SYN that misses installs into the lowest invalid way, or else evicts the
+way with the largest age, (header time - last-seen time) modulo 2^16. The
+evicted record (384 bits) is exported. When a counter would reach bit 31,
+the record is exported and its counters restart from zero. Each header
+gives at most one export record, because an install starts with empty
+counters. The exact rules are in :doc:`interface`, section Header
+processing.
+
+CUSUM detector
+--------------
+
+The detector sits at the top. Its count table and a copy of it are two
+``fis_sram_128x64`` macros, one 64-bit word per destination group (7 bits,
+128 groups). Each SYN, FIN or RST header does a read-modify-write of its
+group's word in the count table, with the same forwarding as the bank for
+headers to one group on consecutive cycles, and every write goes to both
+tables at the same address. The interval sweep reads only the copy, so it
+never competes with headers for a port.
+
+================  =====  ==================================================
+Field             Bits   Content
+================  =====  ==================================================
+``tag``           16     the interval that ``net`` belongs to
+``net``           24     SYN minus FIN and RST, signed, saturating
+``y``             24     the CUSUM statistic at the start of ``tag``,
+                         saturating
+================  =====  ==================================================
+
+Intervals are timed by a free-running counter of core cycles, so an
+interval ends on time whether or not headers arrive. An interval is
+P = 1,024 x L cycles, with L from the CUSUM_INTERVAL register (13 bits).
+The longest interval is 1,024 x 8,191 = 8,387,584 cycles, which is less
+than 2^23 - 1 = 8,388,607, so ``net`` cannot saturate within one interval
+even at one header per cycle. The reset value L = 977 gives
+977 x 1,024 x 1.12 ns = 1.12 ms.
+
+The first counted header of a group in a new interval closes the stored
+interval lazily, y = max(0, y + net - gap x DRIFT), where gap counts the
+intervals since ``tag`` and so accounts for intervals in which the group saw
+no header. The 16-bit tag wraps after 65,536 intervals. A group that is
+idle for that long is closed as if the gap were taken modulo 65,536. At the
+shortest interval this needs 65,536 x 1,024 x 1.12 ns = 75 ms without a
+counted header to that group.
+
+At the end of every interval the sweep reads all 128 groups from the copy,
+completes each statistic that is still open and sets the alarm bit of each
+group whose statistic exceeds CUSUM_THRESHOLD. It reads group *g* 16 + *g*
+cycles after the interval ends, so the last header of the ending interval
+has written both tables before the first read. The alarm bits are set 160
+cycles after the interval ends. Because 160 is far below the shortest
+interval (1,024 cycles), one sweep always finishes before the next begins.
+A header of the new interval may close a group before or after the sweep
+reads it, and both orders give the same statistic. The alarm map is a
+sticky 128-bit map, readable over APB and reflected in every verdict.
+
+Pass-through
+------------
+
+``pt_in_data`` and ``pt_in_side`` are registered near the west edge and
+again near the east edge, and ``pt_out_*`` is driven from the second
+register. The bus carries no valid, so it is neither gated nor reset, and it
+keeps running through a core reset. It runs horizontally in the band on M2,
+M4 and M6.
+
+Memories
+--------
+
+All 50 macros are the kit's ``fakeregfile_128x64`` (128 words of 64 bits,
+one read and one write port). Each stands behind the wrapper
+``fis_sram_128x64``, which gates the read clock with the read enable and the
+write clock with the write enable and ties the write mask high. The
+project's own simulation model (``sim/fakeregfile_128x64.sv``) follows the
+Liberty pins, because the kit's model has other ports. A read of an address
+at the edge at which it is written returns the old data, and the bank's
+third override relies on it.
+
+=====================================  ==========================================
+Figure                                 Value
+=====================================  ==========================================
+outline                                8.36 x 33.6 um (280.9 um2), pins on the
+                                       left edge on M4, M1 to M4 blocked
+clock to read data                     218 ps typical, about 240 ps with the
+                                       10% derate (estimate)
+clock-pin energy                       1.345 pJ per edge on ``rclk`` and ``wclk``
+power per macro                        1.2 mW (the specification's assumption)
+=====================================  ==========================================
+
+The Liberty view has only a typical corner, so every timing through a macro
+carries a 10% derate and is an estimate. The kit ships no GDS for the
+macro, so sign-off treats it as a black box.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+                       north: vrd_*, exp_*
+     +--------------------+----+--------------------+
+     |  u_bank2 (MX)      | ch |  u_bank3 (R180)    |
+     +--------------------+----+--------------------+
+     | west pt_in -> band: top logic, CUSUM SRAMs -> pt_out east |
+     +--------------------+----+--------------------+
+     |  u_bank0 (R0)      | ch |  u_bank1 (MY)      |
+     +--------------------+----+--------------------+
+           south: hdr_*, apb_*, scan, clocks, resets
+
+The four banks sit in the quadrants. In its own frame a bank has all its
+ports on the north edge, and each copy is oriented so that this edge faces a
+horizontal band across the middle of the die.
+
+=============  ==========  ===========  =================
+Instance       Quadrant    Orientation  Port edge on die
+=============  ==========  ===========  =================
+``u_bank0``    south-west  R0           north
+``u_bank1``    south-east  MY           north
+``u_bank2``    north-west  MX           south
+``u_bank3``    north-east  R180         south
+=============  ==========  ===========  =================
+
+The band holds all of the top's logic and both CUSUM macros, and carries the
+pass-through and the bank requests and results. Every horizontal top wire
+must run in the band, because the banks own M1 to M6 and M7 is vertical.
+Headers run north from the south edge, and verdicts and export records run
+north to the north edge, on M7 over the banks and in the vertical channel
+between them. The channel is plain (no cells) and at most 12 um wide.
+
+To keep the band's wiring short, each bank drives its result ports to zero
+while ``rsp_valid`` is low, and the results of the two banks in each half
+of the die (``u_bank0`` with ``u_bank2`` in the west, ``u_bank1`` with
+``u_bank3`` in the east) are ORed near their ports before the run to the
+merge at the band's centre. The request word is shared by both banks of a
+half.
+
+Band height
+~~~~~~~~~~~
+
+The band is sized so that its worst vertical cut uses at most half of the
+derated horizontal tracks. That cut lies in either half of the band,
+between the banks' ports and the merge.
+
+===================================================  =====
+Wires in the worst cut                               Count
+===================================================  =====
+pass-through (512 data, 64 sideband)                 576
+request word, two ``req_valid``, ``cfg_window``      258
+results after the OR (``rsp_valid``, 9 verdict,
+``rsp_exp_valid``, 384 export)                       395
+local nets, about 15%                                184
+total                                                1,413
+===================================================  =====
+
+The horizontal layers give 1/0.036 = 27.8 tracks per um on M2, 1/0.048 =
+20.8 on M4 and 1/0.064 = 15.6 on M6. M2 is derated to 50% for cell pins
+and rails, M4 and M6 to 90%, which gives 13.9 + 18.8 + 14.1 = 46.7 derated
+tracks per um of band height. The band must therefore be at least
+2 x 1,413 / 46.7 = 60.5 um high, which the 0.27 um row grid rounds to
+60.75 um (225 rows).
+
+A CUSUM macro blocks M1 to M4. If one stood upright under the worst cut,
+that cut would keep (60.75 - 33.6) x 46.7 + 33.6 x 14.1 = 1,742 tracks,
+so 1,413 wires would use 81%. The CUSUM macros are therefore placed near the
+band's centre, where the bank buses have ended and the cut carries the
+pass-through and local nets only (about 760 wires, 44%).
+
+Bank outline
+~~~~~~~~~~~~
+
+Starting utilization is 52%, counted as standard cells after scan insertion
+plus macros over the core area. At an average of 0.15 um2 per placed
+instance (a scan flop is 0.36 um2, a two-input gate about 0.09 um2), the
+24,000 instances take 3,600 um2. The 12 macros take 12 x 280.9 = 3,371 um2.
+The core is then (3,600 + 3,371) / 0.52 = 13,405 um2, or 116 x 116 um. The
+floorplan script takes the cell area from the synthesized netlist and
+prints the same derivation, so these figures are an estimate until then.
+
+The macros stand in four columns of three (3 x 33.6 = 100.8 um of the
+116 um height). The two ways mirror each other on the west and east sides
+with their pins facing the central logic, and the key macros sit nearest
+the compare logic. The bank's 673 ports (request 241, ``cfg_window`` 16,
+results 395, scan 16, control and clocks 5) on the north edge need 65 um at
+two M5 pitches, well within the 116 um edge.
+
+Die
+~~~
+
+=========  ===============================================  =========
+Axis       Sum                                              Size
+=========  ===============================================  =========
+width      116 (bank) + 12 (channel) + 116 (bank) + 2 x 3   250 um
+           (edge margins)
+height     116 (bank) + 60.75 (band) + 116 (bank) + 2 x 3   299 um
+           (edge margins)
+=========  ===============================================  =========
+
+The first die estimate is 250 x 299 um (0.075 mm2). The band's 244 x 60.75
+= 14,823 um2 hold the top's 17,000 instances (2,550 to 3,400 um2 at 0.15 to
+0.2 um2 each) and the two CUSUM macros (562 um2), about 21 to 27% of the
+band. The band is sized by its wires, not by its cells. On M7 the 258
+header wires and 452 verdict and export wires use at most 13% of the
+3,400 tracks (derated to 90%) across the 244 um core width.
+
+Clock tree
+----------
+
+Each bank is hardened with its own clock tree. A first estimate of its
+insertion delay is 200 ps at SS and 110 ps at FF. The top's tree clocks
+each bank's ``core_clk`` pin early by the insertion delay from the bank's
+timing view, so that bank and top registers share one arrival. The two
+sides of a boundary path then add up to one period less the uncertainty
+(1,120 - 34 = 1,086 ps) less any arrival difference that remains. The
+bank's port budgets are derived from the top's placement on that rule.
+Request hold at the fast corner is judged by the flat timing run across
+both levels.
+
+The SRAM clock pins hang on the register tree, not on a separate macro
+tree. Their read and write clocks are gated inside ``fis_sram_128x64`` by
+the read and write enables.
+
+Power
+-----
+
+The banks route signals and power on M1 to M6, with their power pins on M6
+straps. The top routes signals on M1 to M7, and M8 and M9 carry power only.
+Top M7 straps join the M8 and M9 mesh to the banks' M6 straps. The die is
+fed from the package bumps, VDD and VSS each on a 50 um grid, which
+sign-off takes as its power sources.
+
+Because the drops of the two levels add, the specification's 3% static
+drop per rail is split into 0.5% inside a bank and 2.5% in the top. At the
+typical corner's 0.7 V this is 21 mV in all, 3.5 mV in a bank and 17.5 mV
+from the bumps to the bank pins. The bank takes the small share because its
+grid spans only 116 um and is fed over its whole M6 strap area, while the
+top carries the current of the whole die from the bumps.
+
+The specification assumes 1.2 mW per macro. Sign-off adds to that the
+energy that the macro's Liberty charges on its clock pins, 1.345 pJ an
+edge, which is 2.4 mW per clock pin at 893 MHz if the clock runs freely.
+Gating keeps this small.
+
+============================  =====================  ==============================
+Macros                        Clock pins (gated)     Per macro, estimate
+============================  =====================  ==============================
+48 bank macros                read on 1/4 of the     1.2 + 0.6 + 0.3 = 2.1 mW
+                              cycles, written on at
+                              most 1/8
+2 CUSUM macros                at most every cycle    1.2 + 4.8 = 6.0 mW at most
+all 50                                               48 x 2.1 + 2 x 6.0 = 113 mW
+============================  =====================  ==============================
+
+These figures assume headers spread evenly over the banks at one per cycle,
+which is what the sustained workload gives. Standard-cell power comes from
+the workload run.
+
+Test
+----
+
+The design has full scan with ASAP7's ``SDFH`` flops, swapped in after the
+floorplan and stitched by placement after global placement. The ``SDFH``
+has only a ``QN`` output, so each chain's polarity follows from its
+stitching. Clock gates are ``ICG`` cells behind ``fis_clock_gate`` with
+their test enable on ``test_mode``, and synchronizers are behind
+``fis_sync``. No chain ends on a synchronizer's first stage.
+
+==================  ======  ======================  ============================
+Owner               Chains  Inputs                  Flops a chain, estimate
+==================  ======  ======================  ============================
+bank *k*            8       ``scan_in[8k+7:8k]``    about 2,900 / 8 = 360
+top, core domain    15      ``scan_in[46:32]``      about 8,700 / 15 = 580
+top, APB domain     1       ``scan_in[47]``         about 300
+==================  ======  ======================  ============================
+
+The top has 4 x 8 + 15 + 1 = 48 scan inputs and 48 scan outputs. No chain
+may hold more than 800 flops, so a load takes at most 800 x 10 ns = 8 us at
+100 MHz. The flop counts are estimates from the registers named above (the
+queues alone hold 4,608 + 768 flops and the pass-through 1,152) until the
+scan insertion reports them.
+
+Threshold voltage
+-----------------
+
+Flops, clock buffers and every cell whose path has room are RVT. LVT is
+used where a path needs it, and the final database is swapped back to RVT
+wherever slack allows. No SLVT cell may appear in any netlist, DEF or GDS,
+and RVT must be at least 30% of the standard-cell instances at each level,
+for the chip's standby leakage budget. The project's Vt report
+(``scripts/vt_report.py``) counts both at each level.
+
+Decisions
+---------
+
+The following points are settled in :doc:`interface`:
+
+- Each direction's sequence window is the WINDOW register's value when the
+  flow is installed. It stays with the flow while the flow is in the table.
+- A hit outside the window still refreshes the last-seen time, because the
+  packet shows that the flow is alive.
+- CUSUM intervals are timed in core cycles (1,024 x CUSUM_INTERVAL), not in
+  the headers' coarse time, so the sweep runs at every interval end with or
+  without traffic.
+- The CUSUM tag is 16 bits, ``net`` and ``y`` are 24 bits each.
+- The reset synchronizers synchronize assertion as well as release.
+- The APB registers reach the core domain, and the status registers reach
+  the APB domain, as whole copies through four-phase handshakes, within 10
+  APB cycles.
