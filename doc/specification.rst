@@ -75,7 +75,7 @@ Each domain has its own active-low reset, ``core_rst_n`` and
 assertion as well as on release, and one more register gives the logic
 reset. Registers use it synchronously, because the ASAP7 scan flop has no
 reset pin. The bank gets the top's logic reset on its own ``core_rst_n``
-port and registers it once more, like its other inputs.
+port and uses it at the same edges as the top.
 
 The handshake outputs (``hdr_ready``, ``vrd_valid``, ``exp_valid``,
 ``apb_pready``) are gated from the synchronizer's output. They fall at a
@@ -88,13 +88,13 @@ register is reset at the same edge as the others.
 The minimum reset length is 8 cycles of the domain's own clock, with that
 clock running. Because the first synchronizer stage may see either end of
 the pulse one edge late, a pulse of 8 cycles keeps the logic reset asserted
-for at least 7 edges. Every register and every cross-domain handshake flag
-is cleared at the first of them, since pipeline valids and queue pointers
-are reset directly and nothing has to drain. The bank's registered reset
-port needs one edge more. Two edges are thus needed and 5 are margin. The
-reset reaches the last register at most 5 edges after the pin falls
-(2 synchronizer stages, 1 for a late first-stage sample, the logic reset
-register and the bank's port register).
+for at least 7 edges. Every register that has a reset, the cross-domain
+handshake flags included, is cleared at the first of them, since pipeline valids and queue pointers
+are reset directly and nothing has to drain. One edge is thus needed and 6
+are margin, which leaves room for registering the reset again at the banks
+if timing closure needs it. The reset reaches the last register at most 4
+edges after the pin falls (2 synchronizer stages, 1 for a late first-stage
+sample and the logic reset register).
 
 A reset of one domain alone leaves the other running. The core reset drops
 every header that has no verdict yet, empties both queues and clears the
@@ -146,15 +146,20 @@ high the credits must never throttle, which sets the queue depth:
 Term                                                       Cycles
 =========================================================  ======
 acceptance to queue write (edge 0 to edge 8)               8
-ready-to-``hdr_ready`` loop (the edge at which a pop
-fails, the credit update, the registered ``hdr_ready``)    3
-the header accepted in the current cycle                   1
+ready-to-``hdr_ready`` loop, allowed                       3
+the header accepted at the next edge                       1
 depth of each queue                                        12
 =========================================================  ======
 
-Each stage added between acceptance and the queue write adds one entry to
-both queues. At 12 entries the export queue holds 12 x 384 = 4,608 flops,
-the largest structure in the top.
+The loop counts the edges from a pop at the port until ``hdr_ready`` can
+show the freed entry. In the present design the pop enters the credit count
+at once and ``hdr_ready`` is registered from it, so the loop is 1 cycle, the
+counts settle at 9 at full rate and 8 + 1 + 1 = 10 entries would do. The
+depth of 12 lets the loop grow to 3 cycles (a registered ``vrd_ready`` or
+``exp_ready`` and a registered credit compare), or leaves 2 entries for
+stages that timing closure may add before the queue write. Each such stage
+needs one more entry in both queues. At 12 entries the export queue holds
+12 x 384 = 4,608 flops, the largest structure in the top.
 
 Bank pipeline
 -------------

@@ -1,0 +1,149 @@
+Design review
+=============
+
+The architecture of the slice has been reviewed twice against its
+requirements, the first time before any design work by reviewers who had no
+part in it. Each fault below was shown with a concrete failing case. Rows 1
+to 10 come from the first review and rows 11 to 13 from the second. The
+design has been changed for each of them, and the results of the runs that
+cover them stand in the run records under ``runs/``.
+
+A run named ``test=NAME`` is a run of the top-level testbench, and
+``make sim-ways``, ``make sim-random-start`` and ``make sim-long`` are its
+longer runs outside sign-off. A row marked planned names a test or run that
+is not written yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Two packets of different flows reach one set on consecutive cycles,
+       and the compare stage of the younger one does not see the older one,
+       which is still in the update stage. Two SYN installs then pick the
+       same way and the first flow is lost without an export, and a packet
+       of a just-evicted flow hits the stale copy and writes it back.
+     - serious
+     - The compare stage registers each packet's decision (set, way, key,
+       valid, time, whether it writes) and the next compare overrides that
+       way from it. The update self-forward is by set and way, not by flow.
+     - ``test=sameset`` at WAYS 2, ``make sim-ways`` at WAYS 1 and 3, the
+       back-to-back cases of ``test=vectors``, and planned: the bank
+       pipeline model in Murphi.
+   * - 2
+     - In a 40 um band the worst vertical cut needs the pass-through, the
+       requests and the results of two banks, 85% of the derated horizontal
+       tracks before local nets, and more still over a CUSUM macro.
+     - serious
+     - Idle banks drive zero results, and the two banks of each half are
+       ORed before the run to the merge. The band is sized so that the worst
+       cut uses at most half of the derated tracks (60.5 um), the CUSUM
+       macros sit at its centre, and the pass-through pins use M4 and M6.
+     - planned: global route of the top with no overflow, with its
+       congestion map in the run record.
+   * - 3
+     - A CUSUM word with separate SYN and FIN/RST counts holds 20 bits
+       each, which one group fills in 1.17 ms at one header per cycle. A
+       saturated or wrapped count then hides a SYN flood.
+     - moderate
+     - One signed net count and the statistic, 24 bits each, both
+       saturating. The interval is bounded to 8,387,584 cycles, so the net
+       count cannot saturate within one.
+     - ``test=cusum``, and ``make sim-long`` (a SYN flood to one group over
+       the longest interval, checked against the model).
+   * - 4
+     - The victim is chosen by raw last-seen time. At time 0x0010 a flow
+       idle since 0xFFF0 looks newer than one seen at 0x0008, so the active
+       flow is evicted.
+     - moderate
+     - Evict the way with the largest age, (time - last seen) modulo 2^16.
+     - ``test=wrap``, and the time-wrap case of ``test=vectors``.
+   * - 5
+     - A 35-bit byte counter of a long flow wraps within 0.69 s at 50 GB/s,
+       so the exported count is off by an unknown multiple.
+     - moderate
+     - When bit 31 of any counter is set, the record is exported with cause
+       OVERFLOW and its counters restart from zero. At most one export per
+       header still holds.
+     - ``test=overflow``
+   * - 6
+     - ``core_rst_n`` falls just after an edge while ``hdr_valid`` and
+       ``hdr_ready`` are high. The parser completes the transfer at the next
+       edge, which also clears the header, so no verdict ever comes.
+       ``apb_pready`` has the same fault.
+     - moderate
+     - The reset synchronizer's output forces every handshake output low
+       one edge before the logic is reset. A header in flight at reset is
+       dropped without a verdict, as the interface specification states.
+     - ``test=reset_core``, ``test=reset_apb`` and ``test=reset_both``, at
+       each phase of a transfer, the edge of assertion included.
+   * - 7
+     - A register behind a closed clock gate misses the synchronous reset.
+       From a random start state the alarm map keeps random bits until the
+       first sweep.
+     - moderate
+     - ``fis_clock_gate`` opens while its domain's reset is asserted.
+     - ``make sim-random-start``, and planned: the four-state simulation in
+       which no control output is unknown after reset.
+   * - 8
+     - A hardened bank's clock tree adds about 200 ps at SS and 110 ps at
+       FF. Request paths from the top then miss hold at FF by about 70 ps on
+       up to 960 pins, and the boundary setup budgets are short by the
+       insertion delay.
+     - moderate
+     - The top's tree clocks each bank's clock pin early by the insertion
+       delay from the bank's timing view. The boundary budgets subtract any
+       arrival difference that remains.
+     - planned: flat timing across both levels at SS and FF in both modes.
+   * - 9
+     - The SRAM's Liberty charges 1.345 pJ per edge on each clock pin,
+       4.8 mW per macro if its clocks run freely, and sign-off adds the
+       assumed 1.2 mW to that.
+     - moderate
+     - Each SRAM's read and write clocks are gated by their enables. The IR
+       limit is judged with both parts.
+     - planned: power and static IR drop at each level with the activity of
+       ``test=workload``.
+   * - 10
+     - The verdict leaves 9 cycles after acceptance, not 8, so the margin to
+       13 is 4 cycles. The queue depth grows with every added stage.
+     - minor
+     - The latency is stated as 9 and the queue depth (12) is derived from
+       the stage count in the specification.
+     - The largest verdict latency of every run without backpressure
+       (``test=workload`` and others), which must be exactly 9.
+   * - 11
+     - ``core_rst_n`` is asserted between edges in mid-traffic. An
+       asynchronous clear would drop ``vrd_valid`` at once, inside the
+       setup window of a receiver that is not in reset, and corrupt its
+       queue. ``hdr_ready``, ``exp_valid`` and ``apb_pready`` would do the
+       same to their partners.
+     - serious
+     - The reset synchronizer synchronizes assertion as well as release.
+       The handshake outputs are gated from its output and fall at an edge,
+       one edge before the logic is reset.
+     - ``test=reset_core``, ``test=reset_apb``
+   * - 12
+     - Intervals timed by the headers' coarse time end only when a later
+       header arrives. With drift 100 and threshold 1,000, 1,150 SYNs to one
+       group in interval 5 and a silent interval 6, no alarm is raised
+       until a header comes, and that header's close then gives 950.
+     - serious
+     - Intervals are timed by a free-running counter of core cycles, and
+       the sweep runs at every interval end with or without traffic.
+     - ``test=cusum`` (drift 100, threshold 1,000, 1,150 SYNs in interval 5,
+       silence through interval 6, the alarm set at the end of interval 5)
+   * - 13
+     - The sequence window had no source. Neither the header nor the
+       request carries a TCP window, so the same packet could get different
+       verdicts from the bank, the parser's owner and the reference model.
+     - moderate
+     - Each direction's window is the WINDOW register's value when the
+       flow is installed.
+     - ``test=workload``, ``test=apb`` (WINDOW written while traffic runs),
+       and the window cases of ``test=vectors``.
