@@ -346,7 +346,7 @@ To keep the band's wiring short, each bank drives its result ports to zero
 while ``rsp_valid`` is low, and the results of the two banks in each half
 of the die (``u_bank0`` with ``u_bank2`` in the west, ``u_bank1`` with
 ``u_bank3`` in the east) are ORed near their ports before the run to the
-merge at the band's centre. The request word is shared by both banks of a
+merge at the band's centre. The request word is common to both banks of a
 half.
 
 Band height

@@ -1,0 +1,161 @@
+Integration
+===========
+
+``fis_slice`` is delivered as one hard block, placed once per port, four
+times on the chip. Its first outline estimate is 250 x 299 um (see
+:doc:`specification`, section Floorplan). It contains its four ``fis_bank``
+partitions, so you integrate ``fis_slice`` alone. Its behaviour at the ports
+is given in :doc:`interface`.
+
+Ports
+-----
+
+The budgets are the specification's. In ``func`` mode the SDC sets each input delay and each
+output delay to the budget of its interface, counted from the mean clock
+arrival at the block's registers, with a hold-side delay of 0. In ``shift``
+mode every port has 40% of its clock's period (4 ns). Every input is
+assumed to be driven by ``BUFx4_ASAP7_75t_R``, and every output drives
+5 fF.
+
+=================  ==========================================  =====  ============  ==========
+Interface          Ports                                       Edge   Clock         Budget
+=================  ==========================================  =====  ============  ==========
+Header             ``hdr_valid``, ``hdr_ready``,               south  ``core_clk``  504 ps
+                   ``hdr_data[255:0]``
+Verdict            ``vrd_valid``, ``vrd_ready``,               north  ``core_clk``  448 ps
+                   ``vrd_data[63:0]``
+Export             ``exp_valid``, ``exp_ready``,               north  ``core_clk``  392 ps
+                   ``exp_data[383:0]``
+Pass-through in    ``pt_in_data[511:0]``,                      west   ``core_clk``  560 ps
+                   ``pt_in_side[63:0]``
+Pass-through out   ``pt_out_data[511:0]``,                     east   ``core_clk``  560 ps
+                   ``pt_out_side[63:0]``
+APB                ``apb_psel``, ``apb_penable``,              south  ``apb_clk``   4 ns
+                   ``apb_pwrite``, ``apb_paddr[11:0]``,
+                   ``apb_pwdata[31:0]``,
+                   ``apb_prdata[31:0]``,
+                   ``apb_pready``, ``apb_pslverr``
+Test               ``scan_en``, ``test_mode``,                 south  either        40% of the
+                   ``scan_in[47:0]``, ``scan_out[47:0]``                            period
+Clocks, resets     ``core_clk``, ``core_rst_n``,               south
+                   ``apb_pclk``, ``apb_presetn``
+=================  ==========================================  =====  ============  ==========
+
+The pass-through is the neighbour's 576-bit bus. It leaves the block two
+``core_clk`` edges after it enters, whatever the state of the slice's
+resets, so you connect the west neighbour's bus to ``pt_in_*`` and the east
+neighbour to ``pt_out_*``.
+
+Pin order
+---------
+
+==========  ===================================================  ==========
+Edge        Pins                                                 Layers
+==========  ===================================================  ==========
+south       header, APB, test, clocks and resets                 M7
+north       verdict and export                                   M7
+west        ``pt_in_data`` then ``pt_in_side``, in bit order,    M4 and M6
+            within the band's 60.75 um
+east        ``pt_out_data`` then ``pt_out_side``, each bit at    M4 and M6
+            the height of the same bit on the west edge
+==========  ===================================================  ==========
+
+The south and north pins are on M7, because the banks own M1 to M6
+behind those edges. The pass-through pins of the two edges line up, so that slices placed side
+by side join bus to bus in straight wires. The exact coordinates of every
+pin are in the block's LEF. At two pitches per pin, the 441 south pins need
+56 um and the 452 north pins 58 um of the 250 um edges, and the 576 west
+pins (288 on M4, 288 on M6) need 28 um and 37 um of the band's height.
+
+Clocks and resets
+-----------------
+
+=================  ===========  ===========  ============================================
+Port               ``func``     ``shift``    Notes
+=================  ===========  ===========  ============================================
+``core_clk``       893 MHz      100 MHz      1.120 ns at SS, 0.63 V, 100 C
+``apb_pclk``       100 MHz      100 MHz      asynchronous to ``core_clk``
+``core_rst_n``     active low   active low   at least 8 ``core_clk`` cycles
+``apb_presetn``    active low   active low   at least 8 ``apb_pclk`` cycles
+=================  ===========  ===========  ============================================
+
+You may assert either reset at any time, alone or with the other, and each
+is synchronized inside the block on assertion and on release. The clock of
+a domain must run while its reset is low. After the core reset is released,
+``hdr_ready`` rises once the tables are clear, about 140 cycles later, and
+STATUS.INIT_DONE reads 1. What each port does during and after a reset is
+given in :doc:`interface`, section Resets.
+
+Scan
+----
+
+=====================  ========  =================================================
+Ports                  Chains    Owner
+=====================  ========  =================================================
+``scan_in[31:0]``      32        bank *k* on bits ``[8k+7:8k]``
+``scan_in[46:32]``     15        the top's core domain
+``scan_in[47]``        1         the top's APB domain
+=====================  ========  =================================================
+
+Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. To shift, set
+``scan_en`` and ``test_mode`` to 1 and run both clocks at 100 MHz. No chain
+holds more than 800 flops, so a load takes at most 8 us. Chains never mix
+the two clock domains. In functional mode ``scan_en`` and ``test_mode``
+must be 0.
+
+Hand-off views
+--------------
+
+``make signoff`` rebuilds both levels from the repository to GDS. The views
+for the chip are collected per level under ``build/handoff/``.
+
+=================  ==================================================  ====================
+View               File under ``build/handoff/fis_slice/``             Notes
+=================  ==================================================  ====================
+layout             ``fis_slice.gds``                                   banks merged in
+abstract           ``fis_slice.lef``                                   pins and obstructions
+timing             ``fis_slice_SS.lib``, ``fis_slice_TT.lib``,         one corner a session
+                   ``fis_slice_FF.lib``
+netlist            ``fis_slice.v``                                     after scan and routing
+parasitics         ``fis_slice_SS.spef``, ``fis_slice_TT.spef``,
+                   ``fis_slice_FF.spef``
+constraints        ``fis_slice.func.sdc``, ``fis_slice.shift.sdc``     copies of
+                                                                       ``constraints/``
+=================  ==================================================  ====================
+
+``build/handoff/fis_bank/`` holds the same views of the bank, which the top
+uses and which you need only for flat timing. Each Liberty view is written
+in a session with its corner alone, from an SDC without the port driver,
+so that no corner's clock-to-output leaks into another and no driver delay
+is counted twice. The SRAM macros are black boxes in every view, because
+the kit has no GDS for them.
+
+Power
+-----
+
+The block is fed from the package bumps directly above it, VDD and VSS each
+on a 50 um grid, which land on the block's M9 straps. M8 and M9 carry power
+only, and a mesh on them feeds M7 straps down to the banks' M6 straps. You
+must not route chip signals over the block on any layer. The static drop
+from the bumps to any cell is at most 3% of the supply per rail, 2.5% in
+the top and 0.5% in a bank, so the drop in the package and the bumps comes
+on top of it.
+
+The power estimate of the macros is about 113 mW (see
+:doc:`specification`, section Power). It rests on the typical-only SRAM
+model and is an estimate. The standard-cell power comes from the workload
+run.
+
+Status
+------
+
+The design is not signed off. The items below are open, and each run
+record under ``runs/`` gives its latest figure.
+
+- Sign-off of ``fis_bank`` and ``fis_slice`` at every check.
+- Flat timing across both levels at SS and FF in both modes.
+- The bank's port budgets, which follow from the top's placement.
+- The pin coordinates and the outline, which are estimates until the top
+  is placed.
+- The make target that collects the hand-off views in
+  ``build/handoff/``.
