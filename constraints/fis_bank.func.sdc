@@ -1,0 +1,58 @@
+# fis_bank, functional mode
+
+# Core clock (times in ps and loads in fF, as in the ASAP7 Liberty)
+create_clock -name core_clk -period 1120 [get_ports core_clk]
+set_clock_uncertainty -setup 34 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Functional mode: scan shift off and every clock gate under its enable
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The register file has a typical view only, so its own arcs carry 10% instead of 5%
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets from the mean clock arrival at the bank's registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+# Every bank port is registered on both sides of the boundary, and the two
+# sides of each path share one period less setup uncertainty, 1086 ps. The
+# delays below are the top's share, and the bank keeps the rest. Each side
+# gets its own estimated need at SS plus half of what is left:
+#
+#   request  top:  clk-to-Q 100 + 150 um buffered 200 + branch to four banks 50 = 350
+#            bank: port buffer 60 + 30 um and setup 40                           = 100
+#            spare 1086 - 450 = 636, so the top gets 350 + 318 = 668, the bank 418
+#   result   bank: clk-to-Q 100 + port buffer 60 + 10 um 10                      = 170
+#            top:  150 um buffered 200 + OR of two banks 45 + merge select 45
+#                  + setup 10                                                    = 300
+#            spare 1086 - 470 = 616, so the bank gets 170 + 308 = 478, the top 608
+
+# Request, configuration and reset from the top's registers
+set request_ports [get_ports {core_rst_n req_valid req_data* cfg_window*}]
+set_input_delay {*}$core -max 668 $request_ports
+set_input_delay {*}$core -min 0 $request_ports
+
+# Result and status to the top's merge and status registers
+set result_ports [get_ports {rsp_valid rsp_verdict* rsp_exp_valid rsp_exp_data* init_done}]
+set_output_delay {*}$core -max 608 $result_ports
+set_output_delay {*}$core -min 0 $result_ports
+
+# Test ports at 40% of the period, as the top's scan ports
+set test_inputs [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$core -max 448 $test_inputs
+set_input_delay {*}$core -min 0 $test_inputs
+set_output_delay {*}$core -max 448 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
