@@ -8,3 +8,13 @@ OPENROAD  ?= openroad
 VERILATOR ?= verilator
 PYTHON    ?= python3
 SIGNOFF   ?= signoff
+
+# Thread counts, pinned so that runs repeat exactly
+SYNTH_THREADS ?= 8
+TOOL_THREADS  ?= 4
+
+# Synthesis of one level by the team's script, settings as name and value pairs
+SYNTH_RUN = $(SYNTH) $(ROOT)/tools/synth.tcl threads $(SYNTH_THREADS)
+
+# Equivalence of a netlist with its RTL
+EQUIV_RUN = $(PYTHON) $(ROOT)/tools/equiv.py --threads $(TOOL_THREADS)
