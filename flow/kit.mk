@@ -30,3 +30,5 @@ kit:
 	$(PYTHON) flow/kit/make_kit.py --dest $(BUILD)/kit/asap7
 
 .PHONY: kit
+
+include flow/synth.mk

@@ -1,0 +1,48 @@
+# Synthesis and equivalence of both levels
+
+BANK_RTL := $(shell $(PYTHON) scripts/rtl_files.py rtl fis_bank)
+TOP_RTL  := $(shell $(PYTHON) scripts/rtl_files.py rtl fis_slice)
+
+# Both flavours at SS, the register file last since its Liberty has other units
+SYNTH_COMMON = libs "$(KIT_LIBS_SS)" \
+               lefs "$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEF)" \
+               dont_use $(KIT_DONT_USE) rc $(KIT)/setRC.tcl
+
+# The bank alone, at two ways
+$(BUILD)/fis_bank/1_synth.v: $(BANK_RTL) constraints/fis_bank.func.sdc tools/synth.tcl $(KIT_STAMP)
+	@mkdir -p $(BUILD)/fis_bank/1_synth
+	$(SYNTH_RUN) top fis_bank rtl "$(BANK_RTL)" params WAYS=2 resets core_rst_n \
+	  sdc constraints/fis_bank.func.sdc macro_libs "$(KIT_SRAM_LIB)" $(SYNTH_COMMON) \
+	  netlist $@ reports $(BUILD)/fis_bank/1_synth \
+	  > $(BUILD)/fis_bank/1_synth/synth.log 2>&1 || (tail -40 $(BUILD)/fis_bank/1_synth/synth.log; exit 1)
+	@grep -h '^synth:' $(BUILD)/fis_bank/1_synth/synth.log
+
+# The top, with every bank a black box until the bank's timing view exists
+$(BUILD)/fis_slice/1_synth.v: $(TOP_RTL) constraints/fis_slice.func.sdc tools/synth.tcl $(KIT_STAMP) $(wildcard $(BANK_LIB))
+	@mkdir -p $(BUILD)/fis_slice/1_synth
+	$(SYNTH_RUN) top fis_slice rtl "$(TOP_RTL)" blackboxes fis_bank resets "core_rst_n apb_presetn" \
+	  sdc constraints/fis_slice.func.sdc macro_libs "$(KIT_SRAM_LIB) $(wildcard $(BANK_LIB))" $(SYNTH_COMMON) \
+	  netlist $@ reports $(BUILD)/fis_slice/1_synth \
+	  > $(BUILD)/fis_slice/1_synth/synth.log 2>&1 || (tail -40 $(BUILD)/fis_slice/1_synth/synth.log; exit 1)
+	@grep -h '^synth:' $(BUILD)/fis_slice/1_synth/synth.log
+
+bank-synth: $(BUILD)/fis_bank/1_synth.v
+top-synth: $(BUILD)/fis_slice/1_synth.v
+
+# The bank's last netlist of the flow against its RTL
+BANK_EQUIV_NETLIST ?= $(BUILD)/fis_bank/5_gpl.v
+
+bank-equiv: $(BANK_EQUIV_NETLIST) $(BUILD)/fis_bank/1_synth.v
+	$(EQUIV_RUN) --top fis_bank --rtl "$(BANK_RTL)" --param WAYS=2 \
+	  --netlist $(BANK_EQUIV_NETLIST) --stages $(BUILD)/fis_bank/1_synth/stages \
+	  --libs "$(KIT_LIBS_SS) $(KIT_SRAM_LIB)" --clocks core_clk --constant scan_en=0 \
+	  --remove-port scan_out --work $(BUILD)/fis_bank/equiv
+
+# Standard-cell flavours of a level's synthesized netlist
+bank-vt: $(BUILD)/fis_bank/1_synth.v
+	$(PYTHON) scripts/vt_report.py $<
+
+top-vt: $(BUILD)/fis_slice/1_synth.v
+	$(PYTHON) scripts/vt_report.py $<
+
+.PHONY: bank-synth top-synth bank-equiv bank-vt top-vt
