@@ -4,7 +4,7 @@ BANK_OUT       ?= $(BUILD)/fis_bank
 BANK_NETLIST   ?= $(BANK_OUT)/1_synth.v
 BANK_SDC       ?= constraints/fis_bank.func.sdc
 BANK_SHIFT_SDC ?= constraints/fis_bank.shift.sdc
-BANK_ABSTRACT_STAGE ?= 3_pdn
+BANK_ABSTRACT_STAGE ?= 6_place
 
 BANK_SCRIPTS := flow/common/kit.tcl flow/common/floorplan.tcl flow/common/scan.tcl \
                 flow/bank/settings.tcl
@@ -14,7 +14,7 @@ bank_stage = @mkdir -p $(BANK_OUT) && \
   OUT=$(abspath $(BANK_OUT)) NETLIST=$(abspath $(BANK_NETLIST)) \
   BANK_SDC=$(abspath $(BANK_SDC)) BANK_SHIFT_SDC=$(abspath $(BANK_SHIFT_SDC)) THREADS=$(2) \
   $(PNR) -threads $(2) -exit flow/bank/$(1).tcl > $(BANK_OUT)/$(3).log 2>&1; \
-  status=$$?; grep -E '^($(1):|  )' $(BANK_OUT)/$(3).log; \
+  status=$$?; grep -E '^($(1):|  [A-Za-z])' $(BANK_OUT)/$(3).log; \
   test $$status -eq 0 || (grep -E 'ERROR|Error' $(BANK_OUT)/$(3).log | tail -5; exit 1)
 
 # A build file's content hash, rewritten only when the content changes, so
@@ -47,7 +47,7 @@ $(BANK_OUT)/fis_bank.lef: $(BANK_OUT)/$(BANK_ABSTRACT_STAGE).odb.sha256 flow/ban
 	  || (tail -20 $(BANK_OUT)/abstract.log; exit 1)
 	@grep '^abstract' $(BANK_OUT)/abstract.log
 
-$(BANK_OUT)/fis_bank.png: $(BANK_OUT)/6_place.odb flow/common/picture.tcl
+$(BANK_OUT)/fis_bank.png: $(BANK_OUT)/6_place.odb.sha256 flow/common/picture.tcl
 	DEF=$(abspath $(BANK_OUT))/6_place.def PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -threads 4 -exit flow/common/picture.tcl > $(BANK_OUT)/picture.log 2>&1 \
 	  || (tail -20 $(BANK_OUT)/picture.log; exit 1)
@@ -60,11 +60,29 @@ bank-place: $(BANK_OUT)/6_place.odb
 bank-abstract: $(BANK_OUT)/fis_bank.lef
 bank-picture: $(BANK_OUT)/fis_bank.png
 
-# Floorplan and scan targets of the placed bank
+# Floorplan and scan targets: utilization after the scan swap, the rest placed
+bank_check = ROOT=$(ROOT) SETTINGS=flow/bank/settings.tcl STAGE=$(1) DEF=$(abspath $(2)) \
+  LIMITS=signoff/fis_bank.limits.toml $(OPENROAD) -threads 4 -exit scripts/check_floorplan.tcl
+
 bank-check: $(BANK_OUT)/6_place.odb
-	$(OPENROAD) -threads 4 -exit scripts/check_floorplan.tcl \
-	  -settings flow/bank/settings.tcl -scan $(BANK_OUT)/4_scan.def -placed $(BANK_OUT)/6_place.def
+	@mkdir -p $(BANK_OUT)/check
+	@for stage in scan:4_scan placed:6_place; do \
+	  $(call bank_check,$${stage%%:*},$(BANK_OUT)/$${stage#*:}.def) > $(BANK_OUT)/check/$${stage%%:*}.log 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL|check:|[0-9]+ passed)' $(BANK_OUT)/check/$${stage%%:*}.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# The check must fail on a placed bank with a turned macro and a pin moved south
+bank-check-bad: $(BANK_OUT)/6_place.odb
+	@mkdir -p $(BANK_OUT)/check
+	sed -e '/u_count_high.u_macro fakeregfile/s/ FN ;/ N ;/' \
+	  -e '/^    - scan_in\[0\] + NET/,/FIXED/s/FIXED ( \([0-9]*\) [0-9]* )/FIXED ( \1 42 )/' \
+	  $(BANK_OUT)/6_place.def > $(BANK_OUT)/check/bad.def
+	@if $(call bank_check,placed,$(BANK_OUT)/check/bad.def) > $(BANK_OUT)/check/bad.log 2>&1; then \
+	  echo "the check passed a bad layout"; exit 1; fi
+	@grep -E '^(FAIL|[0-9]+ passed)' $(BANK_OUT)/check/bad.log
 
 FORCE:
 
-.PHONY: bank-floorplan bank-pdn bank-scan bank-gpl bank-place bank-abstract bank-picture bank-check FORCE
+.PHONY: bank-floorplan bank-pdn bank-scan bank-gpl bank-place bank-abstract bank-picture bank-check \
+  bank-check-bad FORCE

@@ -68,7 +68,7 @@ set row_min_width 14.0
 set grid_rail_width   0.018
 set grid_m5_width     0.12
 set grid_m5_spacing   0.072
-set grid_m5_pitch     4.32
+set grid_m5_pitch     2.16
 set grid_m5_offset    1.08
 set grid_m5_clearance 0.5
 set grid_m6_width     0.288
@@ -76,6 +76,11 @@ set grid_m6_spacing   0.096
 set grid_m6_pitch     4.32
 set grid_m6_offset    1.08
 set grid_pin_layer    M6
+
+# Placement
+set place_density  0.60
+set tie_separation 2.0
+set setup_margin   0.0
 
 # Routing
 set signal_layers {M2 M6}
@@ -85,3 +90,16 @@ set clock_layers  {M4 M6}
 set scan_chains      8
 set scan_max_length  800
 set scan_sync_first  {sync[^/.]*[/.]meta}
+set scan_end_buffer   {BUFx2_ASAP7_75t_R A Y}
+set scan_end_inverter {INVx1_ASAP7_75t_R A Y}
+
+# Checks of scripts/check_floorplan.tcl and the stages at which each applies
+set floorplan_checks {
+  utilization {scan}
+  keepouts    {floorplan scan placed}
+  macros      {floorplan scan placed}
+  pins        {floorplan scan placed}
+  layers      {floorplan scan placed}
+  rows        {floorplan scan placed}
+  chains      {placed}
+}

@@ -61,3 +61,40 @@ proc kit_dont_use {} {
 set kit_macros {fakeregfile_128x64}
 set kit_site   asap7sc7p5t
 set kit_tap    TAPCELL_ASAP7_75t_R
+set kit_tie_high {TIEHIx1_ASAP7_75t_R H}
+set kit_tie_low  {TIELOx1_ASAP7_75t_R L}
+
+# Open a saved stage for timing: slow corner, constraints, wires and layers
+proc open_timed_stage {odb sdc signal_layers clock_layers} {
+  read_kit SS
+  read_db $odb
+  read_sdc $sdc
+  kit_wires_and_dont_use
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+}
+
+# Print setup slack and the cell count of the placed design, in ns and um2
+proc report_placed {stage} {
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set cells 0
+  set area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set size [expr {double([$master getArea]) / ($micron * $micron)}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $size}]
+    } else {
+      incr cells
+      set area [expr {$area + $size}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / ($micron * $micron)}]
+  puts [format "$stage: WNS %.3f ns, TNS %.3f ns (SS, placement parasitics)" \
+    [expr {min(0, [worst_slack -max]) / 1000.0}] [expr {[total_negative_slack -max] / 1000.0}]]
+  puts [format "$stage: %d instances, cells %.1f um2, utilization %.1f%%" \
+    $cells $area [expr {100.0 * ($area + $macro_area) / $core_area}]]
+}

@@ -5,6 +5,16 @@ source $::env(ROOT)/flow/common/kit.tcl
 read_kit_lef
 read_def $::env(DEF)
 
+# Drop the supply wiring in this session only, because the display settings
+# that would hide it need the GUI and the grid covers the cells otherwise
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+  }
+}
+
 # Draw about 1600 pixels across the die
 set block [ord::get_db_block]
 set width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]

@@ -1,0 +1,385 @@
+# Floorplan and scan check
+
+# Runs in openroad on one DEF of a level, against that level's flow settings:
+#   SETTINGS=flow/bank/settings.tcl STAGE=placed DEF=... LIMITS=signoff/fis_bank.limits.toml
+#   openroad -exit scripts/check_floorplan.tcl
+# The settings name the checks that apply at each stage in floorplan_checks.
+
+set failed 0
+set passed 0
+
+proc fail {check message} {
+  puts "FAIL $check: $message"
+  incr ::failed
+}
+
+proc pass {check message} {
+  puts "pass $check: $message"
+  incr ::passed
+}
+
+proc finish {} {
+  puts "$::passed passed, $::failed failed"
+  exit [expr {$::failed > 0 || $::passed == 0}]
+}
+
+# Read everything first; anything missing is a failure of its own
+if {[catch {
+  foreach name {ROOT KIT SETTINGS STAGE DEF LIMITS} {
+    if {![info exists ::env($name)]} {
+      error "environment variable $name is not set"
+    }
+  }
+  source $::env(ROOT)/flow/common/kit.tcl
+  source $::env(ROOT)/flow/common/floorplan.tcl
+  source $::env(SETTINGS)
+  read_kit_lef
+  read_def $::env(DEF)
+  set limits [read [open $::env(LIMITS)]]
+} message]} {
+  fail read $message
+  finish
+}
+puts "check: $::env(DEF) at stage $::env(STAGE)"
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+
+proc is_tap {master} {
+  return [expr {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match TAPCELL* [$master getName]]}]
+}
+
+proc macros {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Whether two boxes {xmin ymin xmax ymax} overlap
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+# Standard cells (taps aside) and macros over the core
+proc check_utilization {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![is_tap $master]} {
+      set area [expr {$area + double([$master getArea]) / ($micron * $micron)}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / ($micron * $micron)}]
+  set value [expr {$area / $core_area}]
+  set text [format "%.2f%% of %.1f um2, target %.1f%% +/- %.1f" [expr {100 * $value}] $core_area \
+    [expr {100 * $::utilization}] [expr {100 * $::utilization_tolerance}]]
+  if {abs($value - $::utilization) > $::utilization_tolerance} {
+    fail utilization $text
+  } else {
+    pass utilization $text
+  }
+}
+
+# No standard cell within the halo of a macro
+proc check_keepouts {} {
+  set halo [dbu $::macro_halo]
+  set boxes {}
+  foreach macro [macros] {
+    set box [$macro getBBox]
+    lappend boxes [list [expr {[$box xMin] - $halo + 1}] [expr {[$box yMin] - $halo + 1}] \
+      [expr {[$box xMax] + $halo - 1}] [expr {[$box yMax] + $halo - 1}]]
+  }
+  set bad {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach keepout $boxes {
+      if {[overlaps $box $keepout]} {
+        lappend bad [$inst getName]
+        break
+      }
+    }
+  }
+  if {[llength $bad]} {
+    fail keepouts "[llength $bad] cells within $::macro_halo um of a macro, first [lindex $bad 0]"
+  } else {
+    pass keepouts "no cell within $::macro_halo um of [llength $boxes] macros"
+  }
+}
+
+# Each macro in its way's orientation and on its way's side, facing the middle
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  set roles [macro_roles $::macro_master $::macro_patterns]
+  set bad {}
+  dict for {name role} $roles {
+    lassign $role way pair half
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set side [expr {$centre < $middle ? "west" : "east"}]
+    if {[$inst getOrient] ne [dict get $::way_orientation $way] || $side ne [dict get $::way_side $way]} {
+      lappend bad "$name [$inst getOrient] $side"
+    }
+    if {![$inst isFixed]} {
+      lappend bad "$name not fixed"
+    }
+  }
+  set count [llength [macros]]
+  if {[dict size $roles] != $count} {
+    lappend bad "[dict size $roles] of $count macros have a role"
+  }
+  if {[llength $bad]} {
+    fail macros [join $bad "; "]
+  } else {
+    pass macros "$count macros in their way's orientation and side"
+  }
+}
+
+# Every signal pin on the port edge and on a pin layer
+proc check_pins {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set bad {}
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr count
+    set pins [$bterm getBPins]
+    if {![llength $pins]} {
+      lappend bad "[$bterm getName] unplaced"
+      continue
+    }
+    foreach pin $pins {
+      foreach box [$pin getBoxes] {
+        set edge ""
+        if {[$box yMax] == [$die yMax]} { set edge north }
+        if {[$box yMin] == [$die yMin]} { set edge south }
+        if {[$box xMax] == [$die xMax]} { set edge east }
+        if {[$box xMin] == [$die xMin]} { set edge west }
+        set layer [[$box getTechLayer] getName]
+        if {$edge ne $::pin_edge || $layer ni $::pin_layers} {
+          lappend bad "[$bterm getName] on $layer at the [expr {$edge eq "" ? "inside" : $edge}]"
+        }
+      }
+    }
+  }
+  if {[llength $bad]} {
+    fail pins "[llength $bad] of $count pins off the $::pin_edge edge or $::pin_layers, first [lindex $bad 0]"
+  } else {
+    pass pins "$count pins on the $::pin_edge edge on $::pin_layers"
+  }
+}
+
+# Routing and supply layers of the settings and of the layout within the locked limits
+proc check_layers {} {
+  set tech [ord::get_db_tech]
+  set bad {}
+  foreach key {top_layer top_supply_layer} {
+    if {![regexp "\n$key = \"(\[^\"\]+)\"" $::limits -> limit.$key]} {
+      fail layers "no $key in the limits"
+      return
+    }
+  }
+  set top [[$tech findLayer ${limit.top_layer}] getRoutingLevel]
+  set top_supply [[$tech findLayer ${limit.top_supply_layer}] getRoutingLevel]
+  foreach layer [concat $::signal_layers $::clock_layers $::pin_layers] {
+    if {[[$tech findLayer $layer] getRoutingLevel] > $top} {
+      lappend bad "setting uses $layer"
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    foreach wire [$net getSWires] {
+      foreach shape [$wire getWires] {
+        set layer [$shape getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_supply} {
+          lappend bad "[$net getName] on [$layer getName]"
+          break
+        }
+      }
+    }
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set level [[$box getTechLayer] getRoutingLevel]
+        set limit [expr {[$bterm getSigType] in {POWER GROUND} ? $top_supply : $top}]
+        if {$level > $limit} {
+          lappend bad "pin [$bterm getName] on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+  }
+  if {[llength $bad]} {
+    fail layers "above ${limit.top_layer} or ${limit.top_supply_layer}: [join [lrange $bad 0 4] {; }]"
+  } else {
+    pass layers "signals [join $::signal_layers -], clock [join $::clock_layers -], pins $::pin_layers, supplies up to ${limit.top_supply_layer}"
+  }
+}
+
+# Every row at least the least width and holding a tap
+proc check_rows {} {
+  set block [ord::get_db_block]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[is_tap [$inst getMaster]]} {
+      set box [$inst getBBox]
+      dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set bad {}
+  set rows [$block getRows]
+  foreach row $rows {
+    set box [$row getBBox]
+    if {[$box dx] < [dbu $::row_min_width]} {
+      lappend bad "[$row getName] [um [$box dx]] um"
+      continue
+    }
+    set found 0
+    if {[dict exists $taps [$box yMin]]} {
+      foreach span [dict get $taps [$box yMin]] {
+        if {[lindex $span 0] >= [$box xMin] && [lindex $span 1] <= [$box xMax]} {
+          set found 1
+          break
+        }
+      }
+    }
+    if {!$found} {
+      lappend bad "[$row getName] without tap"
+    }
+  }
+  if {[llength $bad]} {
+    fail rows "[llength $bad] rows short or without tap, first [lindex $bad 0]"
+  } else {
+    pass rows "[llength $rows] rows, each at least $::row_min_width um with a tap"
+  }
+}
+
+# Next stage of a chain from a net: a scan input, or a scan output port,
+# through any buffers and inverters that repair put in between
+proc chain_next {net} {
+  set queue [list $net]
+  set found {}
+  for {set depth 0} {$depth < 8 && [llength $queue]} {incr depth} {
+    set next {}
+    foreach net $queue {
+      foreach bterm [$net getBTerms] {
+        if {[string match {scan_out\[*} [$bterm getName]]} {
+          lappend found [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+          lappend found [list flop $inst]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set queue $next
+  }
+  return $found
+}
+
+# Chains traced from scan_in[k] to scan_out[k], their count, lengths and ends
+proc check_chains {} {
+  set block [ord::get_db_block]
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    incr scan_flops [string match SDFH* [[$inst getMaster] getName]]
+  }
+  set bad {}
+  set lengths {}
+  set seen 0
+  for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      lappend bad "no scan_in\[$chain\]"
+      continue
+    }
+    set net [$bterm getNet]
+    set length 0
+    set last ""
+    while {1} {
+      set next [chain_next $net]
+      if {[llength $next] != 1} {
+        lappend bad "chain $chain splits or stops after $length flops at [$net getName]: $next"
+        break
+      }
+      lassign [lindex $next 0] kind item
+      if {$kind eq "port"} {
+        if {$item ne "scan_out\[$chain\]"} {
+          lappend bad "chain $chain ends on $item"
+        }
+        break
+      }
+      incr length
+      set last $item
+      if {$length > $scan_flops} {
+        lappend bad "chain $chain loops"
+        break
+      }
+      set net [[$item findITerm QN] getNet]
+    }
+    lappend lengths $length
+    incr seen $length
+    if {$length > $::scan_max_length} {
+      lappend bad "chain $chain has $length flops"
+    }
+    if {$last ne "" && [regexp -- $::scan_sync_first [$last getName]]} {
+      lappend bad "chain $chain ends on synchronizer stage [$last getName]"
+    }
+  }
+  if {$seen != $scan_flops} {
+    lappend bad "chains hold $seen of $scan_flops scan flops"
+  }
+  if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    lappend bad "chains unbalanced: $lengths"
+  }
+  if {[llength $bad]} {
+    fail chains [join $bad "; "]
+  } else {
+    pass chains "$::scan_chains chains of [join $lengths {, }] flops, at most $::scan_max_length"
+  }
+}
+
+# Run the checks that the settings name for this stage
+if {![info exists floorplan_checks]} {
+  fail settings "$::env(SETTINGS) names no floorplan_checks"
+  finish
+}
+foreach {check stages} $floorplan_checks {
+  if {$::env(STAGE) ni $stages} {
+    continue
+  }
+  if {[catch {check_$check} message]} {
+    fail $check "could not run: $message"
+  }
+}
+finish
