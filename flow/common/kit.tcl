@@ -93,8 +93,9 @@ proc report_placed {stage} {
   }
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / ($micron * $micron)}]
-  puts [format "$stage: WNS %.3f ns, TNS %.3f ns (SS, placement parasitics)" \
-    [expr {min(0, [worst_slack -max]) / 1000.0}] [expr {[total_negative_slack -max] / 1000.0}]]
+  set worst [expr {[worst_slack -max] / 1000.0}]
+  puts [format "$stage: worst setup slack %.3f ns, WNS %.3f ns, TNS %.3f ns (SS, placement parasitics)" \
+    $worst [expr {min(0, $worst)}] [expr {[total_negative_slack -max] / 1000.0}]]
   puts [format "$stage: %d instances, cells %.1f um2, utilization %.1f%%" \
     $cells $area [expr {100.0 * ($area + $macro_area) / $core_area}]]
 }
