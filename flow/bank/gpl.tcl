@@ -20,4 +20,5 @@ report_placed gpl
 
 write_db $::env(OUT)/5_gpl.odb
 write_def $::env(OUT)/5_gpl.def
-write_verilog $::env(OUT)/5_gpl.v
+# Leave the taps out of the netlist, since they have no logic view
+write_verilog -remove_cells [list $kit_tap] $::env(OUT)/5_gpl.v

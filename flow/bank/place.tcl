@@ -30,4 +30,4 @@ report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fan
 
 write_db $::env(OUT)/6_place.odb
 write_def $::env(OUT)/6_place.def
-write_verilog $::env(OUT)/6_place.v
+write_verilog -remove_cells [list $kit_tap] $::env(OUT)/6_place.v
