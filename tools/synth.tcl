@@ -78,6 +78,18 @@ report_check_types > $option(reports)/design_rules.txt
 report_self_check > $option(reports)/self_check.txt
 write_register_record -flat $option(reports)/registers.tsv
 
+# Print the figures of the run
+set file [open $option(reports)/results.txt]
+set figures [dict create]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^(cells|registers|area|worst slack) (\S+)$} $line -> name value]} {
+    dict set figures $name $value
+  }
+}
+close $file
+puts "synth: [dict get $figures cells] cells, [dict get $figures registers] registers, area [dict get $figures area] um2"
+puts "synth: worst setup slack [format %.1f [dict get $figures {worst slack}]] ps with ideal clocks and fan-out wires"
+
 write_netlist -flat -paths $option(netlist)
 
 # Drop parameter values from black-box instances, which the layout's Verilog
