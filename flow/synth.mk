@@ -16,6 +16,7 @@ $(BUILD)/fis_bank/1_synth.v: $(BANK_RTL) constraints/fis_bank.func.sdc tools/syn
 	  netlist $@ reports $(BUILD)/fis_bank/1_synth \
 	  > $(BUILD)/fis_bank/1_synth/synth.log 2>&1 || (tail -40 $(BUILD)/fis_bank/1_synth/synth.log; exit 1)
 	@grep -h '^synth:' $(BUILD)/fis_bank/1_synth/synth.log
+	$(PYTHON) scripts/unit_cells.py $@ > $(BUILD)/fis_bank/1_synth/units.txt && cat $(BUILD)/fis_bank/1_synth/units.txt
 
 # The top, with every bank a black box until the bank's timing view exists
 $(BUILD)/fis_slice/1_synth.v: $(TOP_RTL) constraints/fis_slice.func.sdc tools/synth.tcl $(KIT_STAMP) $(wildcard $(BANK_LIB))
@@ -25,6 +26,7 @@ $(BUILD)/fis_slice/1_synth.v: $(TOP_RTL) constraints/fis_slice.func.sdc tools/sy
 	  netlist $@ reports $(BUILD)/fis_slice/1_synth \
 	  > $(BUILD)/fis_slice/1_synth/synth.log 2>&1 || (tail -40 $(BUILD)/fis_slice/1_synth/synth.log; exit 1)
 	@grep -h '^synth:' $(BUILD)/fis_slice/1_synth/synth.log
+	$(PYTHON) scripts/unit_cells.py $@ > $(BUILD)/fis_slice/1_synth/units.txt && cat $(BUILD)/fis_slice/1_synth/units.txt
 
 bank-synth: $(BUILD)/fis_bank/1_synth.v
 top-synth: $(BUILD)/fis_slice/1_synth.v
