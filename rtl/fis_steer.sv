@@ -23,16 +23,14 @@ module fis_steer
   output logic [15:0]  count_interval
 );
 
-  // Only the low nine bits pick the bank and set
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] crc;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [8:0]  crc;
   logic [31:0] destination;
-  logic [6:0]  group_next;
+  logic [GROUP_BITS-1:0] group_next;
   logic        syn;
   logic        fin_or_rst;
 
-  fis_crc32 u_crc32 (
+  // Only the low nine bits pick the bank and set
+  fis_crc32 #(.BITS(9)) u_crc32 (
     .key (header.key),
     .crc (crc)
   );
