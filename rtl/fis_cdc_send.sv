@@ -6,7 +6,6 @@ module fis_cdc_send #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             test_mode,
   input  logic [WIDTH-1:0] data,
   output logic [WIDTH-1:0] held,
   output logic             request,
@@ -16,7 +15,6 @@ module fis_cdc_send #(
 );
 
   logic       acknowledge_sync;
-  logic       held_clk;
   logic [5:0] quiet_q;
   logic       quiet_over;
 
@@ -51,16 +49,12 @@ module fis_cdc_send #(
   end
 
   // Keep the word stable while the request is up
-  fis_clock_gate u_held_gate (
-    .clk       (clk),
-    .enable    (load),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .gated_clk (held_clk)
-  );
-
-  always_ff @(posedge held_clk) begin
-    held <= data;
+  // A clock gate would open during reset and change the word while the other side may still
+  // see the request high, so the word uses an enable instead.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      held <= data;
+    end
   end
 
 endmodule

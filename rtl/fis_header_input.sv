@@ -57,7 +57,9 @@ module fis_header_input
       verdict_credit_q <= verdict_credit_next;
       export_credit_q <= export_credit_next;
       header_valid <= accept;
-      headers <= headers + {31'd0, accept};
+      if (accept) begin
+        headers <= headers + 32'd1;
+      end
     end
   end
 

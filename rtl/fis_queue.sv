@@ -30,6 +30,7 @@ module fis_queue #(
   logic [3:0]                 read_q;
   logic [3:0]                 write_q;
   logic [SLOTS-1:0][WIDTH-1:0] slot_data;
+  logic [WIDTH-1:0]           oldest;
 
   assign out_valid = head_valid_q & port_enable;
   assign out_data = head_q & {WIDTH{out_valid}};
@@ -67,8 +68,19 @@ module fis_queue #(
     .gated_clk (head_clk)
   );
 
+  // Select the oldest slot
+  always_comb begin
+    oldest = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (read_q == 4'(i)) begin
+        oldest = oldest | slot_data[i];
+      end
+    end
+  end
+
+  // Pick the source from the count alone, so the late pop only reaches the gate
   always_ff @(posedge head_clk) begin
-    head_q <= take_slot ? slot_data[read_q] : write_data;
+    head_q <= (count_q != 4'd0) ? oldest : write_data;
   end
 
   // Store behind the head, one clock gate per slot

@@ -335,8 +335,8 @@ module fis_slice
   always_ff @(posedge core_clk) begin
     if (!core_logic_rst_n) begin
       exports <= 32'd0;
-    end else begin
-      exports <= exports + {31'd0, export_pop};
+    end else if (export_pop) begin
+      exports <= exports + 32'd1;
     end
   end
 
@@ -344,7 +344,6 @@ module fis_slice
   fis_cdc_send #(.WIDTH(SETTINGS_BITS)) u_settings_send (
     .clk         (apb_pclk),
     .rst_n       (apb_logic_rst_n),
-    .test_mode   (test_mode),
     .data        (settings_apb),
     .held        (settings_held),
     .request     (settings_request),
@@ -378,7 +377,6 @@ module fis_slice
   fis_cdc_send #(.WIDTH(STATUS_BITS), .QUIET_CYCLES(32)) u_status_send (
     .clk         (core_clk),
     .rst_n       (core_logic_rst_n),
-    .test_mode   (test_mode),
     .data        (status_core),
     .held        (status_held),
     .request     (status_request),
