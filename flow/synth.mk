@@ -31,10 +31,11 @@ $(BUILD)/fis_slice/1_synth.v: $(TOP_RTL) constraints/fis_slice.func.sdc tools/sy
 bank-synth: $(BUILD)/fis_bank/1_synth.v
 top-synth: $(BUILD)/fis_slice/1_synth.v
 
-# The bank's last netlist of the flow against its RTL
+# The bank's last netlist of the flow against its RTL; global placement
+# writes 5_gpl.v beside its database, so that stage is run first
 BANK_EQUIV_NETLIST ?= $(BUILD)/fis_bank/5_gpl.v
 
-bank-equiv: $(BANK_EQUIV_NETLIST) $(BUILD)/fis_bank/1_synth.v
+bank-equiv: $(BUILD)/fis_bank/1_synth.v $(if $(filter $(BUILD)/fis_bank/5_gpl.v,$(BANK_EQUIV_NETLIST)),bank-gpl)
 	$(EQUIV_RUN) --top fis_bank --rtl "$(BANK_RTL)" --param WAYS=2 \
 	  --netlist $(BANK_EQUIV_NETLIST) --stages $(BUILD)/fis_bank/1_synth/stages \
 	  --libs "$(KIT_LIBS_SS) $(KIT_SRAM_LIB)" --clocks core_clk --constant scan_en=0 \
