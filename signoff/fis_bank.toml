@@ -25,3 +25,34 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Port budgets, derived from the top's floorplan: each side of a boundary
+# path gets its estimated need at SS plus half of the 1,086 ps that one period
+# less setup uncertainty leaves (request: top 668 ps, bank 418 ps; result: top
+# 608 ps, bank 478 ps).
+[[timing.port]]
+name = ["core_rst_n", "req_*", "cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.668]
+
+[[timing.port]]
+name = ["rsp_*", "init_done"]
+modes = ["func"]
+output_ns = [0.0, 0.608]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
