@@ -11,10 +11,11 @@ module fis_cdc_receive #(
   input  logic [WIDTH-1:0] held,
   output logic             acknowledge,
   output logic [WIDTH-1:0] data,
-  output logic             load
+  output logic             updated
 );
 
   logic request_sync;
+  logic load;
   logic data_clk;
 
   fis_sync #(.WIDTH(1)) u_request_sync (
@@ -26,11 +27,14 @@ module fis_cdc_receive #(
   // Capture on a new request and acknowledge it
   assign load = request_sync & ~acknowledge;
 
+  // Flag the cycle in which the new word is in the register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
+      updated <= 1'b0;
     end else begin
       acknowledge <= request_sync;
+      updated <= load;
     end
   end
 

@@ -94,7 +94,7 @@ module fis_slice
   logic                     settings_acknowledge;
   logic                     settings_load;
   logic                     settings_done;
-  logic                     settings_capture;
+  logic                     settings_updated;
   logic [15:0]              window;
   logic [15:0]              drift;
   logic [23:0]              threshold;
@@ -105,7 +105,7 @@ module fis_slice
   assign drift = settings_core[31:16];
   assign threshold = settings_core[55:32];
   assign interval_length = settings_core[68:56];
-  assign alarm_clear = settings_capture & settings_core[69];
+  assign alarm_clear = settings_updated & settings_core[69];
 
   // Header input
   header_t     header;
@@ -360,7 +360,7 @@ module fis_slice
     .held        (settings_held),
     .acknowledge (settings_acknowledge),
     .data        (settings_core),
-    .load        (settings_capture)
+    .updated     (settings_updated)
   );
 
   // Status to the APB domain, the map, counters and interval taken in one cycle
@@ -393,7 +393,7 @@ module fis_slice
     .held        (status_held),
     .acknowledge (status_acknowledge),
     .data        (status_apb),
-    .load        ()
+    .updated     ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
