@@ -3,7 +3,7 @@
 module fis_bank
   import fis_pkg::*;
 #(
-  parameter int WAYS = 2
+  parameter int WAYS = BANK_WAYS
 ) (
   input  logic                   core_clk,
   input  logic                   core_rst_n,

@@ -3,6 +3,9 @@
 package fis_pkg;
 
   // Sizes
+  // The top instantiates the banks without overrides, so the ways per bank
+  // are set here: 2 as shipped, 1 to 3 allowed.
+  localparam int BANK_WAYS   = 2;
   localparam int KEY_BITS    = 128;
   localparam int SET_BITS    = 7;
   localparam int SETS        = 128;

@@ -2,9 +2,7 @@
 
 module fis_slice
   import fis_pkg::*;
-#(
-  parameter int WAYS = 2
-) (
+(
   input  logic         core_clk,
   input  logic         core_rst_n,
 
@@ -177,7 +175,7 @@ module fis_slice
   logic [3:0]             rsp_exp_valid;
   logic [3:0][383:0]      rsp_exp_data;
 
-  fis_bank #(.WAYS(WAYS)) u_bank0 (
+  fis_bank u_bank0 (
     .core_clk      (core_clk),
     .core_rst_n    (core_logic_rst_n),
     .req_valid     (req_valid[0]),
@@ -194,7 +192,7 @@ module fis_slice
     .scan_out      (scan_out[7:0])
   );
 
-  fis_bank #(.WAYS(WAYS)) u_bank1 (
+  fis_bank u_bank1 (
     .core_clk      (core_clk),
     .core_rst_n    (core_logic_rst_n),
     .req_valid     (req_valid[1]),
@@ -211,7 +209,7 @@ module fis_slice
     .scan_out      (scan_out[15:8])
   );
 
-  fis_bank #(.WAYS(WAYS)) u_bank2 (
+  fis_bank u_bank2 (
     .core_clk      (core_clk),
     .core_rst_n    (core_logic_rst_n),
     .req_valid     (req_valid[2]),
@@ -228,7 +226,7 @@ module fis_slice
     .scan_out      (scan_out[23:16])
   );
 
-  fis_bank #(.WAYS(WAYS)) u_bank3 (
+  fis_bank u_bank3 (
     .core_clk      (core_clk),
     .core_rst_n    (core_logic_rst_n),
     .req_valid     (req_valid[3]),
