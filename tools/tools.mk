@@ -13,6 +13,9 @@ SIGNOFF   ?= signoff
 SYNTH_THREADS ?= 8
 TOOL_THREADS  ?= 4
 
+# Hooks that pass the layout tool's own options; flow scripts source them by name
+PNR_HOOKS ?= $(ROOT)/tools/pnr
+
 # Synthesis of one level by the team's script, settings as name and value pairs
 SYNTH_RUN = $(SYNTH) $(ROOT)/tools/synth.tcl threads $(SYNTH_THREADS)
 
