@@ -51,8 +51,8 @@ sim-random-start: $(TB_DIR)/files.f
 	$(call tb_runs,$(foreach s,1 2 3,reset_both-start$(s):%test=reset_both,%seed=$(s) reset_core-start$(s):%test=reset_core,%seed=$(s)), \
 	  $(SIM_RUN) $(TB_TOP) -f $(TB_DIR)/files.f $(call SIM_RANDOM_START,$$(echo $$name | sed 's/.*start//')))
 
-# SYN flood over the longest interval, about 17 million cycles
+# SYN flood over three of the longest intervals, about 25 million cycles
 sim-long: $(TB_DIR)/files.f
-	$(call tb_runs,long:%test=long,%long_intervals=2,$(SIM_RUN) $(TB_TOP) -f $(TB_DIR)/files.f)
+	$(call tb_runs,long:%test=long,%long_intervals=3,$(SIM_RUN) $(TB_TOP) -f $(TB_DIR)/files.f)
 
 .PHONY: sim sim-verilator sim-ways sim-random-start sim-long
