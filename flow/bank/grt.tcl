@@ -1,0 +1,57 @@
+# Bank global route
+
+source $::env(ROOT)/flow/bank/backend.tcl
+
+set corners {slow fast}
+set clock_tree_built 1
+load_stage [file join $out 7_cts.odb] $corners
+set_layers
+
+# Keep a fifth of each layer's tracks for the detailed router. With the
+# kit's quarter, two gcell edges in the logic stayed a track over while
+# their layers still had free tracks, and the detailed router had closed
+# that route in five rounds.
+set layer_adjustment 0.20
+set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+
+# Route the whole design and count the gcells left over capacity. On any
+# overflow keep the database and the congestion map for reading, and stop.
+set congestion [file join $reports 8_grt.congestion.rpt]
+proc route_globally {} {
+  file delete $::congestion
+  set failed [catch {global_route -congestion_report_file $::congestion -verbose} message]
+  set overflow 0
+  if {[file exists $::congestion]} {
+    set file [open $::congestion]
+    set overflow [regexp -all -line {^violation type:} [read $file]]
+    close $file
+  }
+  if {$failed || $overflow > 0} {
+    write_db [file join $::out 8_grt.overflow.odb]
+    write_def [file join $::out 8_grt.overflow.def]
+    error "global route leaves $overflow gcells over capacity ($message): see $::congestion"
+  }
+  return $overflow
+}
+route_globally
+estimate_parasitics -global_routing
+report_stage 8_grt_routed $corners
+
+# Repair on the global routes, place what moved and route all again, since
+# an incremental route may leave a gcell over capacity
+set setup_margin 10
+set hold_margin 10
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+set overflow [route_globally]
+
+# ASAP7 has no antenna rules, so this reports nothing unless the kit gains some
+set antennas [check_antennas -report_file [file join $reports 8_grt.antenna.rpt]]
+
+estimate_parasitics -global_routing
+report_wire_length -summary -global_route > [file join $reports 8_grt.wires.rpt]
+report_stage 8_grt $corners [list overflow_gcells $overflow antenna_violations $antennas]
+save_stage 8_grt
