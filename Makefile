@@ -9,6 +9,7 @@ export ROOT BUILD
 include tools/tools.mk
 -include flow/kit.mk
 -include flow/bank.mk
+-include flow/bank_route.mk
 -include flow/top.mk
 -include model/model.mk
 -include tb/tb.mk
