@@ -1,0 +1,159 @@
+# Top floorplan
+
+source $::env(ROOT)/flow/common/kit.tcl
+source $::env(ROOT)/flow/common/floorplan.tcl
+source $::env(ROOT)/flow/top/settings.tcl
+source $::env(ROOT)/flow/top/open.tcl
+
+set_thread_count $::env(THREADS)
+read_top_views
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(TOP_SDC)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Find the banks and the CUSUM memories by master
+set banks [lsort [lmap inst [find_instances $bank_master] {$inst getName}]]
+set memories [lsort [lmap inst [find_instances $memory_master] {$inst getName}]]
+if {$banks ne [lsort [dict keys $bank_quadrants]]} {
+  error "floorplan: $bank_master instances are {$banks}, the quadrants name {[dict keys $bank_quadrants]}"
+}
+if {[llength $memories] != 2} {
+  error "floorplan: expected 2 $memory_master at the top, found [llength $memories]"
+}
+set bank [$db findMaster $bank_master]
+set memory [$db findMaster $memory_master]
+puts "floorplan: $bank_master [um [$bank getWidth]] x [um [$bank getHeight]] um,\
+  $memory_master [um [$memory getWidth]] x [um [$memory getHeight]] um"
+
+# Count the wires that cross the band at its worst vertical cut
+set request 0
+set result 0
+foreach mterm [$bank getMTerms] {
+  incr request [string match $band_request_pins [$mterm getName]]
+  incr result [string match $band_result_pins [$mterm getName]]
+}
+set through 0
+foreach bterm [$block getBTerms] {
+  incr through [string match $band_through_ports [$bterm getName]]
+}
+set wires [expr {$through + $request + $result}]
+set demand [expr {$wires * (1.0 + $band_local_share)}]
+puts [format "floorplan: worst cut %d wires (%d pass-through, %d request, %d result) + %.0f%% local = %.0f" \
+  $wires $through $request $result [expr {100 * $band_local_share}] $demand]
+
+# Derated horizontal tracks per micron of band height, from the kit's pitches
+set tracks_per_um 0.0
+dict for {layer share} $band_derating {
+  set pitch [[$tech findLayer $layer] getPitchY]
+  set tracks_per_um [expr {$tracks_per_um + $share * [dbu 1.0] / $pitch}]
+  puts [format "floorplan: %s pitch %s um, %.0f%% of its tracks usable" $layer [um $pitch] [expr {100 * $share}]]
+}
+
+# Size the band so that the cut takes at most its share of those tracks,
+# in whole row pairs, and never below a memory with its halo on both sides
+set site [find_site $kit_site]
+set row_pair [expr {2 * [$site getHeight]}]
+set band_need [expr {$demand / ($band_track_share * $tracks_per_um)}]
+set band_least [expr {max($band_need, [um [$memory getHeight]] + 2 * $memory_halo)}]
+set band_height [snap [dbu $band_least] $row_pair 0 up]
+puts [format "floorplan: %.1f derated tracks per um, band needs %.2f um, set to %s um" \
+  $tracks_per_um $band_need [um $band_height]]
+
+# Size the die from the banks, the band, the channel and the edge margins
+set margin [snap [dbu $edge_margin] [$site getHeight] 0 up]
+set die_width [snap [expr {2 * $margin + 2 * [$bank getWidth] + [dbu $channel_width]}] [$site getWidth] 0 up]
+set die_height [expr {2 * $margin + 2 * [$bank getHeight] + $band_height}]
+puts "floorplan: die [um $die_width] x [um $die_height] um, channel $channel_width um, edge margin [um $margin] um"
+initialize_floorplan -site $kit_site \
+  -die_area [list 0 0 [um $die_width] [um $die_height]] \
+  -core_area [list 0 0 [um $die_width] [um $die_height]]
+source $::env(KIT)/openRoad/make_tracks.tcl
+
+# Place the banks in the quadrants on the track grid
+set band_bottom [expr {$margin + [$bank getHeight]}]
+set band_top [expr {$band_bottom + $band_height}]
+set east_x [expr {$margin + [$bank getWidth] + [dbu $channel_width]}]
+dict for {name quadrant} $bank_quadrants {
+  lassign $quadrant side row orientation
+  set x [expr {$side eq "west" ? $margin : $east_x}]
+  set y [expr {$row eq "south" ? $margin : $band_top}]
+  place_macro -macro_name $name -location [list [um $x] [um $y]] -orientation $orientation
+}
+
+# Place the CUSUM memories in the middle of the band, pins facing each other
+set middle [expr {$die_width / 2}]
+set memory_y [expr {($band_bottom + $band_top - [$memory getHeight]) / 2}]
+lassign $memories memory_west memory_east
+place_macro -macro_name $memory_west -orientation MY \
+  -location [list [um [expr {$middle - [dbu $memory_gap] / 2 - [$memory getWidth]}]] [um $memory_y]]
+place_macro -macro_name $memory_east -orientation R0 \
+  -location [list [um [expr {$middle + [dbu $memory_gap] / 2}]] [um $memory_y]]
+
+foreach inst [concat [find_instances $bank_master] [find_instances $memory_master]] {
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts "floorplan: [$inst getName] [$inst getOrient] at [um [$box xMin]] [um [$box yMin]]\
+    to [um [$box xMax]] [um [$box yMax]]"
+}
+
+# Read the band and the channel back from where the banks landed
+set south_west [[$block findInst u_bank0] getBBox]
+set south_east [[$block findInst u_bank1] getBBox]
+set north_west [[$block findInst u_bank2] getBBox]
+set band_bottom [$south_west yMax]
+set band_top [$north_west yMin]
+puts "floorplan: band [um $band_bottom] to [um $band_top] um ([um [expr {$band_top - $band_bottom}]] um),\
+  channel [um [expr {[$south_east xMin] - [$south_west xMax]}]] um"
+
+# Keep rows in the band alone, so that the channels stay plain and no top
+# cell lands over a bank
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $band_bottom || [$box yMax] > $band_top} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# Add taps and end caps, cutting rows around the memories
+tapcell -distance $tap_distance -tapcell_master $kit_tap -endcap_master $kit_tap \
+  -halo_width_x $memory_halo -halo_width_y $memory_halo -row_min_width $row_min_width
+puts "floorplan: [llength [$block getRows]] rows in the band"
+
+# Sort the ports onto their edges
+set sides [dict create north {} south {} west {} east {}]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $name in $pin_channel_ports} {
+    continue
+  }
+  foreach {pattern side} $pin_sides {
+    if {[string match $pattern $name]} {
+      dict lappend sides $side $name
+      break
+    }
+  }
+}
+dict for {side names} $sides {
+  puts "floorplan: [llength $names] pins on the $side edge"
+}
+
+# Bring the clock in under the south channel, so that it runs north between
+# the banks to the band
+set_io_pin_constraint -pin_names $pin_channel_ports \
+  -region bottom:[um [$south_west xMax]]-[um [$south_east xMin]]
+set_io_pin_constraint -pin_names [dict get $sides south] -region bottom:*
+set_io_pin_constraint -pin_names [dict get $sides north] -region top:*
+
+# Keep the pass-through pins within the band, clear of the banks
+set pin_bottom [expr {[um $band_bottom] + $pin_band_keepout}]
+set pin_top [expr {[um $band_top] - $pin_band_keepout}]
+set_io_pin_constraint -pin_names [dict get $sides west] -region left:$pin_bottom-$pin_top
+set_io_pin_constraint -pin_names [dict get $sides east] -region right:$pin_bottom-$pin_top
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance $edge_margin
+
+write_db $::env(OUT)/2_floorplan.odb
+write_def $::env(OUT)/2_floorplan.def

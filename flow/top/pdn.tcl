@@ -1,0 +1,142 @@
+# Top power grid
+
+source $::env(ROOT)/flow/common/kit.tcl
+source $::env(ROOT)/flow/common/floorplan.tcl
+source $::env(ROOT)/flow/top/settings.tcl
+
+set_thread_count $::env(THREADS)
+read_kit_lef
+read_lef $::env(BANK_LEF)
+read_db $::env(OUT)/2_floorplan.odb
+set block [ord::get_db_block]
+
+# Connect every supply pin, taps and macros included
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Choose the M5 strap offset so that no strap lies over a memory's pin
+# column, where its vias would be dropped and the pins could not be reached
+set pin_columns {}
+foreach inst [find_instances $memory_master] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      lappend pin_columns [expr {([$box xMin] + [$box xMax]) / 2}]
+      break
+    }
+  }
+}
+set pitch [dbu $grid_m5_pitch]
+set pair [dbu [expr {2 * $grid_m5_width + $grid_m5_spacing}]]
+set clearance [dbu $grid_m5_clearance]
+set m5_offset ""
+for {set offset 0} {$offset < $pitch} {incr offset [dbu 0.054]} {
+  set clear 1
+  foreach column $pin_columns {
+    set into [expr {($column - $offset) % $pitch}]
+    if {$into < $pair + $clearance || $into > $pitch - $clearance} {
+      set clear 0
+    }
+  }
+  if {$clear} {
+    set m5_offset [um $offset]
+    break
+  }
+}
+if {$m5_offset eq ""} {
+  error "pdn: no M5 strap offset clears the memory pin columns"
+}
+puts "pdn: M5 straps every $grid_m5_pitch um from $m5_offset um, clear of [llength $pin_columns] memory pin columns"
+
+# Lay the bumps out: VDD and VSS each on a 50 um grid, the VSS grid offset
+# by half a pitch both ways, the pair centred on the die
+set die [$block getDieArea]
+set half_pitch [expr {$grid_bump_pitch / 2}]
+set bump_columns [expr {int([um [$die dx]] / $half_pitch)}]
+set bump_rows [expr {int([um [$die dy]] / $half_pitch)}]
+set first_x [expr {([um [$die dx]] - ($bump_columns - 1) * $half_pitch) / 2}]
+set first_y [expr {([um [$die dy]] - ($bump_rows - 1) * $half_pitch) / 2}]
+
+# Put the M9 straps under the bumps. VDD and VSS alternate every half mesh
+# pitch, which divides the half bump pitch an odd number of times, so every
+# bump lands on a strap of its own net.
+set m9_offset [expr {fmod($first_x - $grid_mesh_width / 2, $grid_mesh_pitch)}]
+set mesh_spacing [expr {$grid_mesh_pitch / 2 - $grid_mesh_width}]
+
+# Band grid: rails with M5 and M6 straps; M7 straps over the whole die
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins {M9}
+add_pdn_stripe -grid top -layer M1 -width $grid_rail_width -followpins
+add_pdn_stripe -grid top -layer M2 -width $grid_rail_width -followpins
+add_pdn_stripe -grid top -layer M5 -width $grid_m5_width -spacing $grid_m5_spacing \
+  -pitch $grid_m5_pitch -offset $m5_offset
+add_pdn_stripe -grid top -layer M6 -width $grid_m6_width \
+  -spacing [expr {$grid_m6_pitch / 2 - $grid_m6_width}] -pitch $grid_m6_pitch -offset $grid_m6_offset
+add_pdn_stripe -grid top -layer M7 -width $grid_m7_width \
+  -spacing [expr {$grid_m7_pitch / 2 - $grid_m7_width}] -pitch $grid_m7_pitch -offset $grid_m7_offset
+
+# Mesh on M8 and M9, for power only
+add_pdn_stripe -grid top -layer M8 -width $grid_mesh_width -spacing $mesh_spacing \
+  -pitch $grid_mesh_pitch -offset $grid_m8_offset
+add_pdn_stripe -grid top -layer M9 -width $grid_mesh_width -spacing $mesh_spacing \
+  -pitch $grid_mesh_pitch -offset $m9_offset
+
+# Join the layers. Cuts from M6 up are spread to the rule deck's spacing,
+# which the default via arrays break.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Join the M7 straps to each bank's M6 supply pins
+define_pdn_grid -name bank -voltage_domains CORE -macro -cells [list $bank_master] -halo 0
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
+
+# Join the M5 straps to each memory's M4 supply pins
+define_pdn_grid -name memory -voltage_domains CORE -macro -cells [list $memory_master] -halo $memory_halo
+add_pdn_connect -grid memory -layers {M4 M5}
+
+pdngen
+
+# Check that every bump lands on an M9 strap of its own net
+proc on_strap {net x y} {
+  foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach shape [$wire getWires] {
+      if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "M9"
+          && [$shape xMin] <= $x && $x <= [$shape xMax] && [$shape yMin] <= $y && $y <= [$shape yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Write the bump plan as sign-off's power sources
+set plan [open $::env(OUT)/3_pdn.bumps.toml w]
+puts $plan "# Bumps of fis_slice, VDD and VSS each on a $grid_bump_pitch um grid"
+foreach net {VDD VSS} shift {0 1} {
+  set points {}
+  for {set row $shift} {$row < $bump_rows} {incr row 2} {
+    for {set column $shift} {$column < $bump_columns} {incr column 2} {
+      set x [expr {$first_x + $column * $half_pitch}]
+      set y [expr {$first_y + $row * $half_pitch}]
+      if {![on_strap $net [dbu $x] [dbu $y]]} {
+        error "pdn: $net bump at $x $y misses its M9 strap"
+      }
+      lappend points [format {["M9", %.3f, %.3f]} $x $y]
+    }
+  }
+  puts $plan "sources.$net = \[[join $points {, }]\]"
+  puts "pdn: [llength $points] $net bumps on the $grid_bump_pitch um grid, each on a $net strap"
+}
+close $plan
+
+# Check that every shape and supply pin is joined
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(OUT)/3_pdn.odb
+write_def $::env(OUT)/3_pdn.def

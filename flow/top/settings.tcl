@@ -1,0 +1,97 @@
+# Top floorplan, grid, scan and placement settings
+
+set design fis_slice
+
+# Banks by quadrant: side, row and orientation, each port edge facing the band
+set bank_master fis_bank
+set bank_quadrants {
+  u_bank0 {west south R0}
+  u_bank1 {east south MY}
+  u_bank2 {west north MX}
+  u_bank3 {east north R180}
+}
+set bank_port_edge north
+set channel_width 10.8
+set channel_max   12.0
+set edge_margin   2.16
+
+# Band sizing: the worst vertical cut holds the pass-through, the request
+# bus and one side's ORed results, plus the top's own nets
+set band_through_ports {pt_in_*}
+set band_request_pins  {req_*}
+set band_result_pins   {rsp_*}
+set band_local_share   0.15
+set band_track_share   0.5
+set band_derating {M2 0.60 M4 0.80 M6 0.85}
+
+# CUSUM memories in the middle of the band, pins facing each other
+set memory_master fakeregfile_128x64
+set memory_gap    20.0
+set memory_halo   2.0
+
+# Taps and rows
+set tap_distance  25.0
+set row_min_width 14.0
+
+# Pins by edge, first match wins; clock under the south channel
+set pin_sides {
+  vrd_*    north
+  exp_*    north
+  pt_in_*  west
+  pt_out_* east
+  *        south
+}
+set pin_channel_ports {core_clk}
+set pin_layers_vertical   {M7}
+set pin_layers_horizontal {M4 M6}
+set pin_band_keepout 1.0
+
+# Power grid
+set grid_rail_width   0.018
+set grid_m5_width     0.12
+set grid_m5_spacing   0.072
+set grid_m5_pitch     5.4
+set grid_m5_clearance 0.5
+set grid_m6_width     0.288
+set grid_m6_pitch     10.8
+set grid_m6_offset    1.0
+set grid_m7_width     0.544
+set grid_m7_pitch     10.8
+set grid_m7_offset    2.0
+set grid_mesh_width   1.6
+set grid_mesh_pitch   10.0
+set grid_m8_offset    2.0
+set grid_bump_pitch   50.0
+
+# Placement
+set place_density  0.45
+set tie_separation 2.0
+set setup_margin   0.0
+
+# Routing
+set signal_layers {M2 M7}
+set clock_layers  {M4 M7}
+set pin_layers    [concat $pin_layers_vertical $pin_layers_horizontal]
+
+# Scan: top chains on ports 32 to 47 by clock domain, the banks' on 0 to 31
+set scan_domains {
+  core_clk {32 46}
+  apb_clk  {47 47}
+}
+set scan_max_length  800
+set scan_sync_first  {sync[^/.]*[/.]meta}
+set scan_end_buffer   {BUFx2_ASAP7_75t_R A Y}
+set scan_end_inverter {INVx1_ASAP7_75t_R A Y}
+
+# Checks of scripts/check_floorplan.tcl and the stages at which each applies
+set floorplan_checks {
+  banks       {floorplan scan placed}
+  channels    {floorplan scan placed}
+  band        {floorplan scan placed}
+  band_cells  {placed}
+  pin_sides   {floorplan scan placed}
+  layers      {floorplan scan placed}
+  power_only  {floorplan scan placed}
+  rows        {floorplan scan placed}
+  top_chains  {placed}
+}
