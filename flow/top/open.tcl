@@ -27,3 +27,30 @@ proc open_top_stage {stage} {
   read_sdc $::env(TOP_SDC)
   set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
 }
+
+# Print setup slack, cells and the band's utilization (cells and taps over
+# the rows, which lie in the band alone)
+proc report_top_placed {stage} {
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set cells 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      incr cells
+      set area [expr {$area + double([$master getArea]) / ($micron * $micron)}]
+    }
+  }
+  set rows 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rows [expr {$rows + double([$box dx]) * [$box dy] / ($micron * $micron)}]
+  }
+  set worst [expr {[worst_slack -max] / 1000.0}]
+  puts [format "$stage: WNS %.3f ns, TNS %.3f ns, worst setup slack %.3f ns (SS, placement parasitics)" \
+    [expr {min(0, $worst)}] [expr {[total_negative_slack -max] / 1000.0}] $worst]
+  puts [format "$stage: %d cells, %.1f um2, band utilization %.1f%% of %.1f um2 of rows" \
+    $cells $area [expr {100.0 * $area / $rows}] $rows]
+}

@@ -1,0 +1,32 @@
+# Top global placement and scan stitching
+
+source $::env(ROOT)/flow/common/kit.tcl
+source $::env(ROOT)/flow/common/scan.tcl
+source $::env(ROOT)/flow/common/scan_top.tcl
+source $::env(ROOT)/flow/top/settings.tcl
+source $::env(ROOT)/flow/top/open.tcl
+
+set_thread_count $::env(THREADS)
+open_top_stage 4_scan
+
+# Place for timing and for room at the memory pins
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Stitch each clock domain's flops into its own chains by placement
+set domains [scan_domain_flops [dict keys $scan_domains]]
+set report [open $::env(OUT)/scan_chains.txt w]
+dict for {clock ports} $scan_domains {
+  lassign $ports first last
+  set flops [dict get $domains $clock]
+  set chains [scan_order_flops $flops [expr {$last - $first + 1}] $scan_max_length $scan_sync_first]
+  set lengths [scan_stitch_ports $chains scan_in scan_out $first $scan_end_buffer $scan_end_inverter $report]
+  puts "gpl: $clock [llength $flops] flops in chains $first to $last of [join $lengths {, }]"
+}
+close $report
+global_connect
+
+report_top_placed gpl
+
+write_db $::env(OUT)/5_gpl.odb
+write_def $::env(OUT)/5_gpl.def
+write_verilog -remove_cells [list $kit_tap] $::env(OUT)/5_gpl.v
