@@ -14,6 +14,7 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
 -include signoff/signoff.mk
+-include flow/ci.mk
 
 help:
 	@echo "make kit          run-time copy of the ASAP7 platform without SLVT"
