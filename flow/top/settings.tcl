@@ -78,6 +78,7 @@ set scan_domains {
   core_clk {32 46}
   apb_clk  {47 47}
 }
+set scan_clock_ports {core_clk core_clk apb_clk apb_pclk}
 set scan_max_length  800
 set scan_sync_first  {sync[^/.]*[/.]meta}
 set scan_end_buffer   {BUFx2_ASAP7_75t_R A Y}
