@@ -41,10 +41,17 @@ $(TB_DIR)/verilator/sim: $(TB_DIR)/files.f
 sim-verilator: $(TB_DIR)/verilator/sim
 	$(call tb_runs,$(foreach t,$(TB_RUNS),$(t):%test=$(t),%period_ns=1.12),$(TB_DIR)/verilator/sim)
 
-# Other sizes of the table, set on the top parameter and in the model
-sim-ways: $(TB_DIR)/files.f
+# Other sizes of the table: a copy of the package with another BANK_WAYS, and
+# the same ways for the bench's model
+$(TB_DIR)/ways%/files.f: $(TB_FILES)
+	@mkdir -p $(@D)
+	@sed 's/localparam int BANK_WAYS   = 2;/localparam int BANK_WAYS   = $*;/' rtl/fis_pkg.sv > $(@D)/fis_pkg.sv
+	@grep -q 'BANK_WAYS   = $*;' $(@D)/fis_pkg.sv
+	@printf '%s\n' $(@D)/fis_pkg.sv $(filter-out rtl/fis_pkg.sv,$(TB_FILES)) > $@
+
+sim-ways: $(TB_DIR)/ways1/files.f $(TB_DIR)/ways3/files.f
 	$(call tb_runs,$(foreach w,1 3,$(foreach t,sameset workload,$(t)-ways$(w):%test=$(t),%ways=$(w))), \
-	  $(SIM_RUN) $(TB_TOP) -f $(TB_DIR)/files.f $(call SIM_DEFINE,FIS_TB_WAYS) $(call SIM_PARAM,WAYS=$$(echo $$name | sed 's/.*ways//')))
+	  $(SIM_RUN) $(TB_TOP) -f $(TB_DIR)/ways$$(echo $$name | sed 's/.*ways//')/files.f)
 
 # Resets from a random start state of the design
 sim-random-start: $(TB_DIR)/files.f
