@@ -54,11 +54,11 @@ dict for {layer share} $band_derating {
 }
 
 # Size the band so that the cut takes at most its share of those tracks,
-# in whole row pairs, and never below a memory with its halo on both sides
+# in whole row pairs, and never below a turned memory with its halo
 set site [find_site $kit_site]
 set row_pair [expr {2 * [$site getHeight]}]
 set band_need [expr {$demand / ($band_track_share * $tracks_per_um)}]
-set band_least [expr {max($band_need, [um [$memory getHeight]] + 2 * $memory_halo)}]
+set band_least [expr {max($band_need, [um [$memory getWidth]] + 2 * $memory_halo)}]
 set band_height [snap [dbu $band_least] $row_pair 0 up]
 puts [format "floorplan: %.1f derated tracks per um, band needs %.2f um, set to %s um" \
   $tracks_per_um $band_need [um $band_height]]
@@ -84,14 +84,21 @@ dict for {name quadrant} $bank_quadrants {
   place_macro -macro_name $name -location [list [um $x] [um $y]] -orientation $orientation
 }
 
-# Place the CUSUM memories in the middle of the band, pins facing each other
+# Place the CUSUM memories side by side across the middle of the band,
+# turned so that each blocks only its width of the band's height for
+# horizontal wires, with the pins on its lower edge. The row stands above
+# the band's centre line, because the headers and the south banks' ports
+# crowd the lower half.
+set memory_width [$memory getHeight]
+set memory_height [$memory getWidth]
 set middle [expr {$die_width / 2}]
-set memory_y [expr {($band_bottom + $band_top - [$memory getHeight]) / 2}]
-lassign $memories memory_west memory_east
-place_macro -macro_name $memory_west -orientation MY \
-  -location [list [um [expr {$middle - [dbu $memory_gap] / 2 - [$memory getWidth]}]] [um $memory_y]]
-place_macro -macro_name $memory_east -orientation R0 \
-  -location [list [um [expr {$middle + [dbu $memory_gap] / 2}]] [um $memory_y]]
+set memory_y [expr {$band_bottom + round($memory_rise * ($band_top - $band_bottom)) - $memory_height / 2}]
+set memory_x [expr {$middle - [dbu $memory_gap] / 2 - $memory_width}]
+foreach name $memories {
+  place_macro -macro_name $name -orientation $memory_orientation \
+    -location [list [um $memory_x] [um $memory_y]]
+  set memory_x [expr {$memory_x + $memory_width + [dbu $memory_gap]}]
+}
 
 foreach inst [concat [find_instances $bank_master] [find_instances $memory_master]] {
   $inst setPlacementStatus FIRM

@@ -16,40 +16,6 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Choose the M5 strap offset so that no strap lies over a memory's pin
-# column, where its vias would be dropped and the pins could not be reached
-set pin_columns {}
-foreach inst [find_instances $memory_master] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] eq "SIGNAL"} {
-      set box [$iterm getBBox]
-      lappend pin_columns [expr {([$box xMin] + [$box xMax]) / 2}]
-      break
-    }
-  }
-}
-set pitch [dbu $grid_m5_pitch]
-set pair [dbu [expr {2 * $grid_m5_width + $grid_m5_spacing}]]
-set clearance [dbu $grid_m5_clearance]
-set m5_offset ""
-for {set offset 0} {$offset < $pitch} {incr offset [dbu 0.054]} {
-  set clear 1
-  foreach column $pin_columns {
-    set into [expr {($column - $offset) % $pitch}]
-    if {$into < $pair + $clearance || $into > $pitch - $clearance} {
-      set clear 0
-    }
-  }
-  if {$clear} {
-    set m5_offset [um $offset]
-    break
-  }
-}
-if {$m5_offset eq ""} {
-  error "pdn: no M5 strap offset clears the memory pin columns"
-}
-puts "pdn: M5 straps every $grid_m5_pitch um from $m5_offset um, clear of [llength $pin_columns] memory pin columns"
-
 # Lay the bumps out: VDD and VSS each on a 50 um grid, the VSS grid offset
 # by half a pitch both ways, the pair centred on the die
 set die [$block getDieArea]
@@ -70,7 +36,7 @@ define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width $grid_rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $grid_rail_width -followpins
 add_pdn_stripe -grid top -layer M5 -width $grid_m5_width -spacing $grid_m5_spacing \
-  -pitch $grid_m5_pitch -offset $m5_offset
+  -pitch $grid_m5_pitch -offset $grid_m5_offset
 add_pdn_stripe -grid top -layer M6 -width $grid_m6_width \
   -spacing [expr {$grid_m6_pitch / 2 - $grid_m6_width}] -pitch $grid_m6_pitch -offset $grid_m6_offset
 add_pdn_stripe -grid top -layer M7 -width $grid_m7_width \
@@ -95,9 +61,16 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name bank -voltage_domains CORE -macro -cells [list $bank_master] -halo 0
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
 
-# Join the M5 straps to each memory's M4 supply pins
-define_pdn_grid -name memory -voltage_domains CORE -macro -cells [list $memory_master] -halo $memory_halo
-add_pdn_connect -grid memory -layers {M4 M5}
+# Cross each turned memory's M4 supply pins, which now run north, with M6
+# straps of its own, and join those to the M7 straps. The grid's halo is
+# narrower than the rows' so that the rails next to the memory keep their
+# vias to the M5 straps.
+define_pdn_grid -name memory -voltage_domains CORE -macro -cells [list $memory_master] \
+  -halo $grid_memory_halo
+add_pdn_stripe -grid memory -layer M6 -width $grid_m6_width -spacing $grid_memory_m6_spacing \
+  -pitch $grid_memory_m6_pitch -offset $grid_memory_m6_offset
+add_pdn_connect -grid memory -layers {M4 M6}
+add_pdn_connect -grid memory -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 

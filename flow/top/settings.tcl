@@ -16,18 +16,22 @@ set channel_max   12.0
 set edge_margin   2.16
 
 # Band sizing: the worst vertical cut holds the pass-through, the request
-# bus and one side's ORed results, plus the top's own nets
+# bus and one side's ORed results, plus the top's own nets. The local share
+# comes from trial global routes, where 15% left the band's middle overflowed.
 set band_through_ports {pt_in_*}
 set band_request_pins  {req_*}
 set band_result_pins   {rsp_*}
-set band_local_share   0.15
+set band_local_share   0.25
 set band_track_share   0.5
 set band_derating {M2 0.60 M4 0.80 M6 0.85}
 
-# CUSUM memories in the middle of the band, pins facing each other
-set memory_master fakeregfile_128x64
-set memory_gap    20.0
-set memory_halo   2.0
+# CUSUM memories side by side across the middle of the band, turned so that
+# the pins lie on the lower edge, their row's centre at a share of the band
+set memory_master      fakeregfile_128x64
+set memory_orientation R90
+set memory_gap         4.0
+set memory_halo        2.0
+set memory_rise        0.65
 
 # Taps and rows
 set tap_distance  25.0
@@ -51,10 +55,14 @@ set grid_rail_width   0.018
 set grid_m5_width     0.12
 set grid_m5_spacing   0.072
 set grid_m5_pitch     5.4
-set grid_m5_clearance 0.5
+set grid_m5_offset    0.3
 set grid_m6_width     0.288
 set grid_m6_pitch     10.8
 set grid_m6_offset    1.0
+set grid_memory_m6_spacing 0.096
+set grid_memory_m6_pitch   2.16
+set grid_memory_m6_offset  1.0
+set grid_memory_halo       1.0
 set grid_m7_width     0.544
 set grid_m7_pitch     10.8
 set grid_m7_offset    2.0
