@@ -78,7 +78,8 @@
  "spec": "doc/specification.rst",
  "model": "model/fis_model.py",
  "macros": [
-  "fakeregfile_128x64"
+  "fakeregfile_128x64",
+  "fis_bank"
  ],
  "platform": "asap7",
  "flow": {
