@@ -515,8 +515,9 @@ proc check_band {} {
   set bank [[ord::get_db] findMaster $::bank_master]
   set wires 0
   foreach mterm [$bank getMTerms] {
-    incr wires [string match $::band_request_pins [$mterm getName]]
-    incr wires [string match $::band_result_pins [$mterm getName]]
+    foreach pattern [concat $::band_request_pins $::band_result_pins] {
+      incr wires [string match $pattern [$mterm getName]]
+    }
   }
   foreach bterm [$block getBTerms] {
     incr wires [string match $::band_through_ports [$bterm getName]]

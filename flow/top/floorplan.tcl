@@ -33,8 +33,12 @@ puts "floorplan: $bank_master [um [$bank getWidth]] x [um [$bank getHeight]] um,
 set request 0
 set result 0
 foreach mterm [$bank getMTerms] {
-  incr request [string match $band_request_pins [$mterm getName]]
-  incr result [string match $band_result_pins [$mterm getName]]
+  foreach pattern $band_request_pins {
+    incr request [string match $pattern [$mterm getName]]
+  }
+  foreach pattern $band_result_pins {
+    incr result [string match $pattern [$mterm getName]]
+  }
 }
 set through 0
 foreach bterm [$block getBTerms] {
@@ -45,7 +49,8 @@ set demand [expr {$wires * (1.0 + $band_local_share)}]
 puts [format "floorplan: worst cut %d wires (%d pass-through, %d request, %d result) + %.0f%% local = %.0f" \
   $wires $through $request $result [expr {100 * $band_local_share}] $demand]
 
-# Derated horizontal tracks per micron of band height, from the kit's pitches
+# Derated horizontal tracks per micron of band height, from the kit's
+# pitches. M2 serves the cells' pins and rails as well.
 set tracks_per_um 0.0
 dict for {layer share} $band_derating {
   set pitch [[$tech findLayer $layer] getPitchY]

@@ -19,11 +19,11 @@ set edge_margin   2.16
 # bus and one side's ORed results, plus the top's own nets. The local share
 # comes from trial global routes, where 15% left the band's middle overflowed.
 set band_through_ports {pt_in_*}
-set band_request_pins  {req_*}
+set band_request_pins  {req_* cfg_*}
 set band_result_pins   {rsp_*}
 set band_local_share   0.25
 set band_track_share   0.5
-set band_derating {M2 0.60 M4 0.80 M6 0.85}
+set band_derating {M2 0.50 M4 0.90 M6 0.90}
 
 # CUSUM memories side by side across the middle of the band, turned so that
 # the pins lie on the lower edge, their row's centre at a share of the band
