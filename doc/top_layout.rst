@@ -1,0 +1,236 @@
+Top layout through placement
+============================
+
+The top ``fis_slice`` places the four hardened banks in the quadrants of the
+die and its own logic in a horizontal band between them. Each bank's port
+edge faces the band, which holds every top cell and both CUSUM macros and
+carries the pass-through, the bank requests and the merged results. This
+page gives the sizes of the floorplan, the power grid and the scan chains,
+and how you build and check them. Figures that rest on the bank's abstract
+and timing view or on the register file's typical-only view are estimates.
+
+Building
+--------
+
+Each stage reads the database of the stage before it and writes its own
+``.odb``, a DEF and a log under ``build/fis_slice/``. A stage runs again
+when the content of its input netlist, database or bank view changes, or
+when one of its scripts changes. The hashes of the bank's views are kept in
+``build/fis_slice/inputs/``.
+
+=================  ===============================  ======================================
+Target             Writes                           Work
+=================  ===============================  ======================================
+``top-floorplan``  ``2_floorplan``                  band, die, banks, macros, rows, pins
+``top-pdn``        ``3_pdn``, ``3_pdn.bumps.toml``  rails, straps, mesh, bump plan
+``top-scan``       ``4_scan``                       every top flop swapped for ``SDFH``
+``top-gpl``        ``5_gpl`` (with ``.v``)          global placement, chains stitched
+``top-place``      ``6_place`` (with ``.v``)        port buffers, repair, legal placement
+``top-picture``    ``fis_slice.png``                picture of the placed top and its grid
+``top-check``      ``check/*.log``                  floorplan and scan targets
+=================  ===============================  ======================================
+
+The floorplan reads the bank's abstract ``build/fis_bank/fis_bank.lef``.
+Global placement and placement time the banks through their slow view
+``build/fis_bank/views/fis_bank_SS.lib`` and stop if it is missing. Global
+placement runs on 8 threads and every other stage on 4.
+
+Band
+----
+
+The band is sized so that its worst vertical cut uses at most half of the
+derated horizontal tracks. That cut lies between a pair of bank ports and
+the merge at the centre. The floorplan script counts the wires from the
+bank's abstract and the top's ports and prints the derivation each time it
+runs.
+
+===================================================  =====
+Wires in the worst cut                               Count
+===================================================  =====
+pass-through (``pt_in_*``)                           576
+request and settings pins (``req_*``, ``cfg_*``)     257
+one side's results after the OR (``rsp_*``)          395
+local nets, 25%                                      307
+total                                                1,535
+===================================================  =====
+
+M2, M4 and M6 give 27.8, 20.8 and 15.6 tracks per um. M2 is derated to 50%
+for the cells' pins and rails, and M4 and M6 to 90%, which gives 46.7
+tracks per um of band height. The band must be 2 x 1,535 / 46.7 = 65.74 um
+high, which the row pair rounds to 65.88 um (244 rows).
+
+The specification counts 15% for local nets, which gives 60.75 um. A trial
+global route of the placed top at that height overflowed in the middle of
+the band, so the share is 25% (see the run record *Top placement*).
+
+Die
+---
+
+=========  ===================================================  ===========
+Axis       Sum                                                  Size
+=========  ===================================================  ===========
+width      2.16 + 88.248 (bank) + 10.8 (channel) + 88.248       191.646 um
+           + 2.16, rounded to the site
+height     2.16 + 115.56 (bank) + 65.88 (band) + 115.56 + 2.16  301.32 um
+=========  ===================================================  ===========
+
+The banks are smaller than the plan's 116 x 116 um, so the die is narrower
+than the first estimate of 250 x 295 um. The 2.16 um margin (8 rows) keeps
+the banks off the die edge.
+
+Banks
+-----
+
+The banks are found by their master, ``fis_bank``, and each name is looked
+up in the settings' quadrant table. ``place_macro`` puts each on the track
+grid, which moved the east banks by 24 nm, so the channels are 10.824 um.
+
+=============  ==========  ===========  ====================  ==============
+Instance       Quadrant    Orientation  Lower left (um)       Port edge
+=============  ==========  ===========  ====================  ==============
+``u_bank0``    south-west  R0           2.160, 2.160          north
+``u_bank1``    south-east  MY           101.232, 2.160        north
+``u_bank2``    north-west  MX           2.160, 183.600        south
+``u_bank3``    north-east  R180         101.232, 183.600      south
+=============  ==========  ===========  ====================  ==============
+
+The band runs from 117.72 to 183.60 um. Rows exist in the band alone, so
+the channels stay plain and no top cell can be placed over a bank. Rows are
+cut 2 um around the CUSUM macros, pieces shorter than 14 um are dropped, and
+taps stand every 25 um.
+
+CUSUM macros
+------------
+
+A register-file macro blocks M1 to M4. Standing upright it would close
+33.6 um of the band's M2 and M4 to horizontal wires, and with its halo
+37.6 um of 65.88. Both macros are therefore turned R90, which puts their
+pins on the lower edge, and stand side by side across the die's centre,
+4 um apart. Each then closes 12.4 um of the band over 33.6 um of its
+length. The row of macros stands with its centre at 65% of the band's
+height, because the headers and the south banks' ports crowd the lower
+half.
+
+============================  ==============  ======================
+Instance                      Orientation     Lower left (um)
+============================  ==============  ======================
+``u_cusum.u_copy.u_macro``    R90             60.223, 156.362
+``u_cusum.u_count.u_macro``   R90             97.823, 156.362
+============================  ==============  ======================
+
+Pins
+----
+
+=================================  =======  ============  ===========
+Ports                              Edge     Layers        Pins
+=================================  =======  ============  ===========
+``vrd_*``, ``exp_*``               north    M7            452
+``pt_in_*``                        west     M4, M6        576
+``pt_out_*``                       east     M4, M6        576
+header, APB, scan, clocks, resets  south    M7            441
+=================================  =======  ============  ===========
+
+The pass-through pins stay within the band, 1 um clear of the banks.
+``core_clk`` enters under the south channel (90.4 to 101.2 um), so that
+the clock runs north between the banks to the band. The other pins are
+placed along their edge for the shortest wires.
+
+Power grid
+----------
+
+================  ========  ==================  =================================
+Layer             Width     Pitch               Use
+================  ========  ==================  =================================
+M1, M2            0.018     row height          rails in the band
+M5                0.12      5.4 (pair, 0.072)   band straps, joined to M2 and M6
+M6                0.288     10.8                band straps
+M6                0.288     2.16                over each CUSUM macro
+M7                0.544     10.8                over the whole die
+M8                1.6       10                  mesh, power only
+M9                1.6       10                  mesh, power only, bump layer
+================  ========  ==================  =================================
+
+The M7 straps cross every bank and join its M6 supply pins (208 to 216
+vias a net and bank). Turned R90, a CUSUM macro's M4 supply pins run north, so
+the macro's own M6 straps cross them and join the M7 straps. That grid's
+halo (1 um) is narrower than the rows' (2 um), so that the rails beside the
+macros keep their vias. Vias from M6 to M8 have a cut pitch of 0.078 um
+and from M8 to M9 0.114 um, because the generator's default arrays break
+the rule deck's cut spacing.
+
+VDD and VSS bumps stand each on a 50 um grid, the VSS grid offset by 25 um
+in both directions. The M9 straps alternate every 5 um, which divides the
+25 um offset an odd number of times, so every bump lands on a strap of its
+own net. The pdn stage checks each bump and writes the 24 VDD and 18 VSS
+points as sign-off's power sources to ``build/fis_slice/3_pdn.bumps.toml``.
+Both supplies pass ``check_power_grid``.
+
+Scan
+----
+
+Every top flop is swapped for the ``SDFH`` of its size after the grid, with
+SE on ``scan_en``. After global placement the timer sorts the flops by
+clock. The 8,927 ``core_clk`` flops are cut into 15 strips of equal count
+from west to east for chains 32 to 46, and the 365 ``apb_clk`` flops form
+chain 47. Each chain runs down the west half of its strip and back up the
+east half, never ends on a synchronizer's first stage, and ends in an
+inverter or a buffer so that ``scan_out[k]`` repeats ``scan_in[k]``. The
+banks' chains 0 to 31 are wired in the netlist. The order of each chain is
+in ``build/fis_slice/scan_chains.txt``.
+
+======  ============  =====================
+Chains  Clock         Flops
+======  ============  =====================
+32-46   ``core_clk``  595 (two of 596)
+47      ``apb_clk``   365
+======  ============  =====================
+
+Placed results
+--------------
+
+==========================================  ===================
+Figure                                      Value
+==========================================  ===================
+instances (taps included)                   29,009
+cell area                                   5,153.5 um2
+band utilization (cells over rows)          47.5%
+worst setup slack, SS, ideal clock          +81.5 ps
+WNS, TNS                                    0, 0
+worst path from a bank result               +508 ps
+worst path into a bank request              +460 ps
+worst hold slack, ideal clock               +19.9 ps
+RVT share of standard cells                 92.2%
+==========================================  ===================
+
+Slack is taken with placement parasitics and ideal clocks, with the banks
+timed by their slow view, so it leaves out the clock tree.
+
+Checking
+--------
+
+``make top-check`` runs ``scripts/check_floorplan.tcl`` with the top's
+settings (``flow/top/settings.tcl``) on the grid, scan and placed DEFs. It
+fails on any miss or on anything it cannot read.
+
+==============  ==========================================================
+Check           Rule
+==============  ==========================================================
+banks           each bank in its quadrant and orientation, fixed, its pins
+                on the edge facing the band and on the top's tracks
+channels        the gap between the banks of each row at most 12 um, with
+                no row or cell in it
+band            at least as tall as its worst cut needs, every row in it
+band_cells      every placed cell of the top in the band
+pin_sides       every signal pin on its interface's edge and layers, the
+                pass-through within the band, the clock under the channel
+layers          settings and layout within the limits' top layers (M7, M9)
+power_only      M8 and M9 carry supply straps and no signal pin or layer
+rows            every row at least 14 um long and holding a tap
+top_chains      chains 32 to 47 traced from ``scan_in`` to ``scan_out``,
+                each on one clock, at most 800 flops, none ending on a
+                synchronizer's first stage, covering every scan flop
+==============  ==========================================================
+
+``make top-check-bad`` turns one bank, widens a channel and moves a
+pass-through pin to the south edge, and passes only if the check fails on
+all three.
