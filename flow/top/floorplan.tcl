@@ -49,7 +49,7 @@ set demand [expr {$wires * (1.0 + $band_local_share)}]
 puts [format "floorplan: worst cut %d wires (%d pass-through, %d request, %d result) + %.0f%% local = %.0f" \
   $wires $through $request $result [expr {100 * $band_local_share}] $demand]
 
-# Derated horizontal tracks per micron of band height, from the kit's
+# Derate the horizontal tracks per micron of band height, from the kit's
 # pitches. M2 serves the cells' pins and rails as well.
 set tracks_per_um 0.0
 dict for {layer share} $band_derating {
@@ -105,6 +105,7 @@ foreach name $memories {
   set memory_x [expr {$memory_x + $memory_width + [dbu $memory_gap]}]
 }
 
+# Fix the macros and show where they landed
 foreach inst [concat [find_instances $bank_master] [find_instances $memory_master]] {
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]

@@ -90,6 +90,7 @@ proc on_strap {net x y} {
 # Write the bump plan as sign-off's power sources
 set plan [open $::env(OUT)/3_pdn.bumps.toml w]
 puts $plan "# Bumps of fis_slice, VDD and VSS each on a $grid_bump_pitch um grid"
+puts $plan "\[power\]"
 foreach net {VDD VSS} shift {0 1} {
   set points {}
   for {set row $shift} {$row < $bump_rows} {incr row 2} {
