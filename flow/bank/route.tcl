@@ -36,11 +36,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Route on M1 to M6 alone, since M7 and up belong to the top
+# Route on M2 to M6, since M7 and up belong to the top. M1 serves only to
+# reach pins: router wires on M1 beside the cells' own M1 break the kit's
+# rule that V0 be exactly as wide as the M1 over it (V0.M1.AUX.3).
 set route_drc [file join $reports 9_route.drc.rpt]
 detailed_route \
   -output_drc $route_drc \
-  -bottom_routing_layer M1 \
+  -bottom_routing_layer [lindex $signal_layers 0] \
   -top_routing_layer [lindex $signal_layers end] \
   -verbose 1
 set violations [detailed_route_num_drvs]
@@ -73,4 +75,5 @@ write_spef $routed_spef
 foreach corner $corners {
   read_spef -corner $corner $routed_spef
 }
-report_stage 9_route $corners [list drc_violations $violations antenna_violations $antennas]
+report_stage 9_route $corners [list drc_violations $violations antenna_violations $antennas \
+  wire_length_um [routed_wire_um]]
