@@ -86,6 +86,16 @@ proc constrain_built_tree {} {
   set_propagated_clock [all_clocks]
 }
 
+# Repair hold with the kit's hold buffers (HB*xp67) allowed. The platform
+# bars them with its other weak cells, but a hold fix takes a fifth fewer
+# cells and 2% less cell area with them than with BUFx2 and BUFx4 alone.
+proc repair_hold {margin} {
+  set hold_buffers [get_lib_cells */HB*_ASAP7_75t_R]
+  unset_dont_use $hold_buffers
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $hold_buffers
+}
+
 proc set_layers {} {
   set_routing_layers \
     -signal [join $::signal_layers -] \
@@ -234,6 +244,29 @@ proc clock_slew_ps {} {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   return [format %.1f $worst]
+}
+
+# Drawn wire of the signal and clock nets, in um
+proc routed_wire_um {} {
+  set block [ord::get_db_block]
+  set length 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      incr length [[$net getWire] getLength]
+    }
+  }
+  return [format %.0f [expr {double($length) / [$block getDbUnitsPerMicron]}]]
+}
+
+# Total of a wire length report by layer, in um
+proc reported_wire_um {report} {
+  set file [open $report]
+  set total 0.0
+  foreach {line length} [regexp -all -inline -line {^M[0-9]+\s+([0-9.]+)\s*um} [read $file]] {
+    set total [expr {$total + $length}]
+  }
+  close $file
+  return [format %.0f $total]
 }
 
 # Print and write a stage's figures

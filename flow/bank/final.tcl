@@ -99,7 +99,7 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
-report_stage 10_final $corners [list lvt_swapped_to_rvt $swapped]
+report_stage 10_final $corners [list lvt_swapped_to_rvt $swapped wire_length_um [routed_wire_um]]
 report_check_types -violators -max_slew -max_capacitance -max_fanout > [file join $reports 10_final.limits.rpt]
 
 # Write the database, the layout and the netlist without fill and taps

@@ -43,7 +43,7 @@ set setup_margin 10
 set hold_margin 10
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 set overflow [route_globally]
@@ -52,6 +52,8 @@ set overflow [route_globally]
 set antennas [check_antennas -report_file [file join $reports 8_grt.antenna.rpt]]
 
 estimate_parasitics -global_routing
-report_wire_length -summary -global_route > [file join $reports 8_grt.wires.rpt]
-report_stage 8_grt $corners [list overflow_gcells $overflow antenna_violations $antennas]
+set wires [file join $reports 8_grt.wires.rpt]
+report_wire_length -summary -global_route > $wires
+report_stage 8_grt $corners [list overflow_gcells $overflow antenna_violations $antennas \
+  wire_length_um [reported_wire_um $wires]]
 save_stage 8_grt
