@@ -5,6 +5,7 @@ TOP_NETLIST   ?= $(TOP_OUT)/1_synth.v
 TOP_SDC       ?= constraints/fis_slice.func.sdc
 BANK_LEF      ?= $(BUILD)/fis_bank/fis_bank.lef
 BANK_LIB      ?= $(BUILD)/fis_bank/views/fis_bank_SS.lib
+BANK_LIB_TT   ?= $(BUILD)/fis_bank/views/fis_bank_TT.lib
 
 TOP_SCRIPTS := flow/common/kit.tcl flow/common/floorplan.tcl flow/common/scan.tcl \
                flow/common/scan_top.tcl flow/top/settings.tcl flow/top/open.tcl
@@ -19,11 +20,16 @@ $(TOP_OUT)/inputs/bank_ss.lib.sha256: $(BANK_LIB) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $< | cut -d' ' -f1 | cmp -s - $@ || sha256sum $< | cut -d' ' -f1 > $@
 
+$(TOP_OUT)/inputs/bank_tt.lib.sha256: $(BANK_LIB_TT) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cut -d' ' -f1 | cmp -s - $@ || sha256sum $< | cut -d' ' -f1 > $@
+
 # Run one stage script with its thread count, keep its log and show its summary.
 # The fourth argument is 1 where the stage times paths into the banks.
 top_stage = @mkdir -p $(TOP_OUT) && \
   OUT=$(abspath $(TOP_OUT)) NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
-  BANK_LEF=$(abspath $(BANK_LEF)) BANK_LIB=$(abspath $(BANK_LIB)) BANK_LIB_REQUIRED=$(4) THREADS=$(2) \
+  BANK_LEF=$(abspath $(BANK_LEF)) BANK_LIB=$(abspath $(BANK_LIB)) BANK_LIB_TT=$(abspath $(BANK_LIB_TT)) \
+  BANK_LIB_REQUIRED=$(4) THREADS=$(2) \
   $(PNR) -threads $(2) -exit flow/top/$(1).tcl > $(TOP_OUT)/$(3).log 2>&1; \
   status=$$?; grep -E '^($(1)|open):' $(TOP_OUT)/$(3).log; \
   test $$status -eq 0 || (grep -E 'ERROR|Error' $(TOP_OUT)/$(3).log | tail -5; exit 1)
@@ -44,6 +50,11 @@ $(TOP_OUT)/5_gpl.odb: $(TOP_OUT)/4_scan.odb.sha256 $(TOP_OUT)/inputs/bank_ss.lib
 $(TOP_OUT)/6_place.odb: $(TOP_OUT)/5_gpl.odb.sha256 $(TOP_OUT)/inputs/bank_ss.lib.sha256 $(TOP_SDC) flow/top/place.tcl $(TOP_SCRIPTS)
 	$(call top_stage,place,4,6_place,1)
 
+# Static drop of the placed top from its bumps, an estimate before the tree
+$(TOP_OUT)/ir/VDD.csv: $(TOP_OUT)/6_place.odb.sha256 $(TOP_OUT)/inputs/bank_tt.lib.sha256 flow/top/ir.tcl $(TOP_SCRIPTS)
+	@mkdir -p $(TOP_OUT)/ir
+	$(call top_stage,ir,4,ir/ir,1)
+
 $(TOP_OUT)/fis_slice.png: $(TOP_OUT)/6_place.odb.sha256 $(TOP_OUT)/inputs/bank.lef.sha256 flow/top/picture.tcl
 	DEF=$(abspath $(TOP_OUT))/6_place.def PICTURE=$(abspath $@) BANK_LEF=$(abspath $(BANK_LEF)) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads 4 -exit flow/top/picture.tcl > $(TOP_OUT)/picture.log 2>&1 \
@@ -56,6 +67,7 @@ top-scan: $(TOP_OUT)/4_scan.odb
 top-gpl: $(TOP_OUT)/5_gpl.odb
 top-place: $(TOP_OUT)/6_place.odb
 top-picture: $(TOP_OUT)/fis_slice.png
+top-ir: $(TOP_OUT)/ir/VDD.csv
 
 # Floorplan and scan targets of the top at each stage
 top_check = ROOT=$(ROOT) SETTINGS=flow/top/settings.tcl STAGE=$(1) DEF=$(abspath $(2)) \
@@ -82,4 +94,4 @@ top-check-bad: $(TOP_OUT)/6_place.odb
 	  echo "the check passed a bad layout"; exit 1; fi
 	@grep -E '^(FAIL|[0-9]+ passed)' $(TOP_OUT)/check/bad.log
 
-.PHONY: top-floorplan top-pdn top-scan top-gpl top-place top-picture top-check top-check-bad
+.PHONY: top-floorplan top-pdn top-scan top-gpl top-place top-picture top-ir top-check top-check-bad

@@ -277,11 +277,12 @@ proc check_rows {} {
 }
 
 # Next stage of a chain from a net: a scan input, or a scan output port,
-# through any buffers and inverters that repair put in between
+# through any buffers and inverters that repair put in between. A top's
+# scan output 117 um from its chain's end sits behind nine of them.
 proc chain_next {net} {
   set queue [list $net]
   set found {}
-  for {set depth 0} {$depth < 8 && [llength $queue]} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $queue]} {incr depth} {
     set next {}
     foreach net $queue {
       foreach bterm [$net getBTerms] {

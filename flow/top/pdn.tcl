@@ -17,11 +17,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Lay the bumps out: VDD and VSS each on a 50 um grid, the VSS grid offset
-# by half a pitch both ways, the pair centred on the die
+# by half a pitch both ways, the pair centred on the die and clear of its edge
 set die [$block getDieArea]
 set half_pitch [expr {$grid_bump_pitch / 2}]
-set bump_columns [expr {int([um [$die dx]] / $half_pitch)}]
-set bump_rows [expr {int([um [$die dy]] / $half_pitch)}]
+set bump_columns [expr {int(([um [$die dx]] - 2 * $grid_bump_edge) / $half_pitch) + 1}]
+set bump_rows [expr {int(([um [$die dy]] - 2 * $grid_bump_edge) / $half_pitch) + 1}]
 set first_x [expr {([um [$die dx]] - ($bump_columns - 1) * $half_pitch) / 2}]
 set first_y [expr {([um [$die dy]] - ($bump_rows - 1) * $half_pitch) / 2}]
 
@@ -87,12 +87,14 @@ proc on_strap {net x y} {
   return 0
 }
 
-# Write the bump plan as sign-off's power sources
+# Write the bump plan as sign-off's power sources, and as source files for
+# the placed top's drop estimate
 set plan [open $::env(OUT)/3_pdn.bumps.toml w]
 puts $plan "# Bumps of fis_slice, VDD and VSS each on a $grid_bump_pitch um grid"
 puts $plan "\[power\]"
 foreach net {VDD VSS} shift {0 1} {
   set points {}
+  set sources {}
   for {set row $shift} {$row < $bump_rows} {incr row 2} {
     for {set column $shift} {$column < $bump_columns} {incr column 2} {
       set x [expr {$first_x + $column * $half_pitch}]
@@ -101,9 +103,13 @@ foreach net {VDD VSS} shift {0 1} {
         error "pdn: $net bump at $x $y misses its M9 strap"
       }
       lappend points [format {["M9", %.3f, %.3f]} $x $y]
+      lappend sources [format "%.3f, %.3f, %s" $x $y $grid_mesh_width]
     }
   }
   puts $plan "sources.$net = \[[join $points {, }]\]"
+  set file [open $::env(OUT)/3_pdn.$net.sources w]
+  puts $file [join $sources \n]
+  close $file
   puts "pdn: [llength $points] $net bumps on the $grid_bump_pitch um grid, each on a $net strap"
 }
 close $plan

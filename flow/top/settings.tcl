@@ -70,6 +70,17 @@ set grid_mesh_width   1.6
 set grid_mesh_pitch   10.0
 set grid_m8_offset    2.0
 set grid_bump_pitch   50.0
+set grid_bump_edge    5.0
+
+# Static drop estimate at the typical corner. A bank draws 37 mW: its placed
+# run's 59 mW with every clock free, less the macro clock energy that the
+# read and write gates save, plus sign-off's 1.2 mW a macro. A CUSUM macro
+# draws 1.2 mW and its clock pins' energy at every cycle.
+set ir_supply      0.7
+set ir_budget_pct  2.5
+set ir_activity    0.1
+set ir_bank_mw     37.0
+set ir_memory_mw   6.0
 
 # Placement
 set place_density  0.45
