@@ -27,6 +27,7 @@ Target             Writes                           Work
 ``top-gpl``        ``5_gpl`` (with ``.v``)          global placement, chains stitched
 ``top-place``      ``6_place`` (with ``.v``)        port buffers, repair, legal placement
 ``top-picture``    ``fis_slice.png``                picture of the placed top and its grid
+``top-ir``         ``ir/*.csv``                     static drop estimate of the placed top
 ``top-check``      ``check/*.log``                  floorplan and scan targets
 =================  ===============================  ======================================
 
@@ -159,11 +160,37 @@ and from M8 to M9 0.114 um, because the generator's default arrays break
 the rule deck's cut spacing.
 
 VDD and VSS bumps stand each on a 50 um grid, the VSS grid offset by 25 um
-in both directions. The M9 straps alternate every 5 um, which divides the
+in both directions, and the lattice is centred on the die at least 5 um
+inside its edge. The M9 straps alternate every 5 um, which divides the
 25 um offset an odd number of times, so every bump lands on a strap of its
-own net. The pdn stage checks each bump and writes the 24 VDD and 18 VSS
-points as sign-off's power sources to ``build/fis_slice/3_pdn.bumps.toml``.
-Both supplies pass ``check_power_grid``.
+own net. The pdn stage checks each bump and writes the 24 VDD and 24 VSS
+points to ``build/fis_slice/3_pdn.bumps.toml`` as a ``[power]`` table that
+a sign-off configuration can include for its sources. Both supplies pass
+``check_power_grid``.
+
+Static drop
+-----------
+
+``make top-ir`` estimates the static drop of the placed top at the typical
+corner (0.7 V), fed at the bumps. The bank's timing view carries no power,
+so the settings give each bank 37 mW: its placed run's 59 mW with every
+clock free, less the macro clock energy that the read and write gates save,
+plus sign-off's 1.2 mW a macro. Each CUSUM macro gets 6 mW and the top's
+cells switch once in ten cycles. The analysis lumps a bank's current on one
+node, so only the drop at the top's own cells is reported.
+
+=============  ======  ======  ======  =====
+Net            Median  99%     99.9%   Worst
+=============  ======  ======  ======  =====
+VDD            0.91%   1.24%   1.83%   3.69%
+VSS            0.91%   1.38%   2.34%   3.27%
+=============  ======  ======  ======  =====
+
+The worst cells are the export queue's clock gates, which before the clock
+tree drive 385 clock pins each. The tree moves that load onto its buffers.
+Halving the M5 pitch brings the worst to about 2.3%, but its via stacks
+close M4 tracks and tripled the trial global-route overflow, so the pitch
+stays at 5.4 um until the drop after the tree is known.
 
 Scan
 ----
@@ -191,15 +218,15 @@ Placed results
 ==========================================  ===================
 Figure                                      Value
 ==========================================  ===================
-instances (taps included)                   29,009
-cell area                                   5,153.5 um2
-band utilization (cells over rows)          47.5%
-worst setup slack, SS, ideal clock          +81.5 ps
+instances (taps included)                   29,409
+cell area                                   5,184.5 um2
+band utilization (cells over rows)          47.8%
+worst setup slack, SS, ideal clock          +75.3 ps
 WNS, TNS                                    0, 0
-worst path from a bank result               +508 ps
-worst path into a bank request              +460 ps
-worst hold slack, ideal clock               +19.9 ps
-RVT share of standard cells                 92.2%
+worst path from a bank result               +516 ps
+worst path into a bank request              +489 ps
+worst hold slack, ideal clock               +20.1 ps
+RVT share of standard cells                 89.2%
 ==========================================  ===================
 
 Slack is taken with placement parasitics and ideal clocks, with the banks

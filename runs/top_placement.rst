@@ -51,16 +51,17 @@ turned, 20 um apart, 25% local               65.34      505          104%
 turned, 20 um apart, row at 65%, 25% local   65.34      1,214        107%
 turned, centred, 30% local                   68.04      2,206        112%
 turned, centred, 35% local                   70.74      1,475        107%
-final: row at 65%, 25% local, cfg counted    65.88      909          108%
+row at 65%, 25% local, cfg counted           65.88      909          108%
+final, with the balanced bumps               65.88      529          104%
 ===========================================  =========  ===========  ============
 
 A taller band did not help further, so 25% is kept. The final layout's
 trial route::
 
-  M2   396457  149445  37.70%   2 / 0 / 238
-  M4   426451  229078  53.72%   2 / 0 / 390
-  M6   280134  159413  56.91%   1 / 0 / 280
-  [INFO GRT-9011] Tightest area (85.5, 126.5) (87.8, 128.8) um: 108% of what detailed routing can fill; 0.3% of the die is above 100%.
+  M2   396484  154847  39.06%   2 / 0 / 136
+  M4   426451  230329  54.01%   2 / 0 / 244
+  M6   280134  154969  55.32%   1 / 0 / 148
+  [INFO GRT-9011] Tightest area (85.5, 125.4) (87.8, 127.7) um: 104% of what detailed routing can fill; 0.2% of the die is above 100%.
 
 Timing
 ------
@@ -68,35 +69,64 @@ Timing
 Setup is met at placement with ideal clocks and placement parasitics at
 SS. The worst paths are the CUSUM statistic's adders::
 
-  u_cusum.stage3_high_q[23]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1043.43  961.90   81.53 (MET)
-  u_cusum.sweep3_high_q[22]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1037.82  954.50   83.32 (MET)
-  u_cusum.result_q[29]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1052.54  968.09   84.45 (MET)
+  u_cusum.result_q[62]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1043.82  968.49   75.33 (MET)
+  u_cusum.sweep4_statistic_q[23]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1043.54  967.05   76.49 (MET)
+  u_cusum.stage3_low_q[23]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1043.21  966.09   77.12 (MET)
 
 ==========================================  ===================
 Figure                                      Value
 ==========================================  ===================
 WNS, TNS                                    0, 0
-worst setup slack                           +81.5 ps
-worst path from a bank result to the merge  +508 ps
-worst path into a bank request              +460 ps
-worst header input path                     +170 ps
-worst pass-through output                   +106 ps
-worst hold slack, ideal clock               +19.9 ps
-instances                                   29,009
-band utilization                            47.5%
-RVT share                                   92.2%
+worst setup slack                           +75.3 ps
+worst path from a bank result to the merge  +516 ps
+worst path into a bank request              +489 ps
+worst header input path                     +177 ps
+worst pass-through output                   +94 ps
+worst hold slack, ideal clock               +20.1 ps
+instances                                   29,409
+band utilization                            47.8%
+RVT share                                   89.2%
 ==========================================  ===================
 
 The boundary paths are timed by the bank's slow view, whose clock-to-output
 and setup already hold the bank's own insertion delay, with the top's clock
 still ideal. They will move by the difference between the two trees.
 
+Static drop
+-----------
+
+The first estimate of the grid (typical corner, 37 mW a bank, 6 mW a CUSUM
+macro, the top's cells at 0.1 activity, point sources at the bumps) read
+3.4% on VSS, over the top's 2.5%. The die then had 24 VDD bumps but only 18
+VSS bumps, because the offset VSS lattice lost a column at the east edge.
+Counting the columns that fit 5 um inside the die gave 24 of each. The
+worst cells were then the export queue's clock gates, which drive 385 clock
+pins each until the tree is built, on M1 and M2 rails midway between M5
+straps. Halving the M5 pitch lowered that peak but closed M4 tracks at every
+rail via stack.
+
+=========================================  ============  ============  ==========
+Grid (drop at the top's cells, VDD / VSS)  99%           Worst         Overflow
+=========================================  ============  ============  ==========
+M5 every 5.4 um, 24 / 18 bumps             1.11 / 1.74%  3.06 / 3.39%  909
+M5 every 5.4 um, 24 / 24 bumps             1.19 / 1.24%  3.03 / 3.05%  529
+M5 every 4.32 um, 24 / 24 bumps                          2.66 / 2.89%
+M5 every 2.7 um, 24 / 24 bumps             1.10 / 1.10%  2.04 / 2.28%  2,596
+=========================================  ============  ============  ==========
+
+The flow keeps the 5.4 um pitch with balanced bumps. On the final
+placement ``make top-ir`` reads::
+
+  ir: VDD over 29411 cell pins: median 0.91%, 99% 1.24%, 99.9% 1.83%, worst 3.69% (u_export_queue.g_slot\[1\].u_gate.u_icg at 41.1480 159.0300), budget 2.5%
+  ir: VSS over 29411 cell pins: median 0.91%, 99% 1.38%, 99.9% 2.34%, worst 3.27% (u_export_queue.u_head_gate.u_icg at 57.6180 160.3800), budget 2.5%
+
 Not checked
 -----------
 
-Static IR drop was not analysed, because the bank's timing view carries no
-power and the top's own cells are a small part of the die's current.
-Sign-off takes each bank's power from its own run. Hold is left to the
-clock tree stage, and the trial global routes are no part of the flow:
-the routing stage must still reach zero overflow, most likely with
-routability settings in the band's lower middle.
+The drop estimate lumps each bank's current on one node, so the drop from
+the bumps to the banks' M6 pins is not measured, and it rests on assumed
+bank and macro power. Sign-off takes each bank's power from its own run.
+The peak at the clock gates must be measured again after the clock tree.
+Hold is left to the clock tree stage, and the trial global routes are no
+part of the flow: the routing stage must still reach zero overflow, most
+likely with routability settings in the band's lower middle.
