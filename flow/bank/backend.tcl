@@ -86,16 +86,6 @@ proc constrain_built_tree {} {
   set_propagated_clock [all_clocks]
 }
 
-# Repair hold with the kit's hold buffers (HB*xp67) allowed. The platform
-# bars them with its other weak cells, but a hold fix takes a fifth fewer
-# cells and 2% less cell area with them than with BUFx2 and BUFx4 alone.
-proc repair_hold {margin} {
-  set hold_buffers [get_lib_cells */HB*_ASAP7_75t_R]
-  unset_dont_use $hold_buffers
-  repair_timing -hold -hold_margin $margin
-  set_dont_use $hold_buffers
-}
-
 proc set_layers {} {
   set_routing_layers \
     -signal [join $::signal_layers -] \
@@ -278,6 +268,8 @@ proc report_stage {stage corners {extra {}}} {
     }
   }
   lappend figures {*}[cell_figures]
+  lappend figures slew_violations [sta::max_slew_violation_count]
+  lappend figures capacitance_violations [sta::max_capacitance_violation_count]
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     lappend figures {*}[clock_figures $corners]
   }

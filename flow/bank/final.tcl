@@ -100,7 +100,14 @@ global_connect
 check_placement -verbose
 
 report_stage 10_final $corners [list lvt_swapped_to_rvt $swapped wire_length_um [routed_wire_um]]
-report_check_types -violators -max_slew -max_capacitance -max_fanout > [file join $reports 10_final.limits.rpt]
+
+# Stop on any pin over its slew or load limit, which no later step mends
+set limits [file join $reports 10_final.limits.rpt]
+report_check_types -violators -max_slew -max_capacitance -max_fanout > $limits
+set over [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$over > 0} {
+  error "$over pins over their slew or load limit: see $limits"
+}
 
 # Write the database, the layout and the netlist without fill and taps
 save_stage 10_final
