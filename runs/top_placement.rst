@@ -92,6 +92,14 @@ The boundary paths are timed by the bank's slow view, whose clock-to-output
 and setup already hold the bank's own insertion delay, with the top's clock
 still ideal. They will move by the difference between the two trees.
 
+The early sign-off run on the placed DEF passed its taps and constraints::
+
+  PASS  placement    2 of 2 items passed, 7 s
+  PASS  exceptions   3 of 3 items passed, 138 s
+  PASS  constrained  19 of 19 items passed, 139 s
+  PASS  sdc          21 of 21 items passed, 142 s
+  SIGNOFF PARTIAL fis_slice (not signed off): 5 passed; not run: ...
+
 Static drop
 -----------
 
