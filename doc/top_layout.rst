@@ -119,6 +119,16 @@ Instance                      Orientation     Lower left (um)
 ``u_cusum.u_count.u_macro``   R90             97.823, 156.362
 ============================  ==============  ======================
 
+Pass-through
+------------
+
+The first pass-through stage (``u_passthrough.west_q``) is held within a
+15 um strip at the band's west end and the second (``east_q``) within one
+at its east end, so that both port paths stay short and the 576-bit bus
+crosses the die between the stages, with a whole cycle. The strips are
+inclusive placement regions, which other cells may share. Global placement
+sets them up, because the scan swap replaces every flop.
+
 Pins
 ----
 
@@ -182,8 +192,8 @@ node, so only the drop at the top's own cells is reported.
 =============  ======  ======  ======  =====
 Net            Median  99%     99.9%   Worst
 =============  ======  ======  ======  =====
-VDD            0.91%   1.24%   1.83%   3.69%
-VSS            0.91%   1.38%   2.34%   3.27%
+VDD            0.91%   1.28%   1.84%   2.72%
+VSS            0.93%   1.56%   2.57%   3.83%
 =============  ======  ======  ======  =====
 
 The worst cells are the export queue's clock gates, which before the clock
@@ -218,15 +228,16 @@ Placed results
 ==========================================  ===================
 Figure                                      Value
 ==========================================  ===================
-instances (taps included)                   29,409
-cell area                                   5,184.5 um2
-band utilization (cells over rows)          47.8%
-worst setup slack, SS, ideal clock          +75.3 ps
+instances (taps included)                   29,780
+cell area                                   5,208.7 um2
+band utilization (cells over rows)          48.0%
+worst setup slack, SS, ideal clock          +75.4 ps
 WNS, TNS                                    0, 0
-worst path from a bank result               +516 ps
-worst path into a bank request              +489 ps
-worst hold slack, ideal clock               +20.1 ps
-RVT share of standard cells                 89.2%
+worst path from a bank result               +534 ps
+worst path into a bank request              +474 ps
+pass-through in, across, out                +432, +612, +331 ps
+worst hold slack, ideal clock               +26.8 ps
+RVT share of standard cells                 94.1%
 ==========================================  ===================
 
 Slack is taken with placement parasitics and ideal clocks, with the banks

@@ -52,16 +52,34 @@ turned, 20 um apart, row at 65%, 25% local   65.34      1,214        107%
 turned, centred, 30% local                   68.04      2,206        112%
 turned, centred, 35% local                   70.74      1,475        107%
 row at 65%, 25% local, cfg counted           65.88      909          108%
-final, with the balanced bumps               65.88      529          104%
+with the balanced bumps                      65.88      529          104%
+final, pass-through stages at the edges      65.88      832          105%
 ===========================================  =========  ===========  ============
 
 A taller band did not help further, so 25% is kept. The final layout's
 trial route::
 
-  M2   396484  154847  39.06%   2 / 0 / 136
-  M4   426451  230329  54.01%   2 / 0 / 244
-  M6   280134  154969  55.32%   1 / 0 / 148
-  [INFO GRT-9011] Tightest area (85.5, 125.4) (87.8, 127.7) um: 104% of what detailed routing can fill; 0.2% of the die is above 100%.
+  M2   396691  156976  39.57%   2 / 0 / 215
+  M4   426451  234351  54.95%   1 / 0 / 365
+  M6   280134  160630  57.34%   2 / 0 / 252
+  [INFO GRT-9011] Tightest area (174.4, 157.3) (176.7, 159.6) um: 105% of what detailed routing can fill; 0.4% of the die is above 100%.
+
+Pass-through stages
+-------------------
+
+Left free, global placement put both pass-through stages near the east
+end: the first stage's flops had a median x of 157 um, so the 576 input
+wires ran most of the die's width inside the 560 ps port budget. Each stage
+is now held in a 15 um strip at its own end of the band.
+
+================================  ============  =================
+Figure                            Free          Held at the edges
+================================  ============  =================
+first stage, median x             156.8 um      7.5 um
+second stage, median x            174.3 um      181.7 um
+worst ``pt_out`` path             +94 ps        +331 ps
+trial route overflow              529           832
+================================  ============  =================
 
 Timing
 ------
@@ -69,23 +87,24 @@ Timing
 Setup is met at placement with ideal clocks and placement parasitics at
 SS. The worst paths are the CUSUM statistic's adders::
 
-  u_cusum.result_q[62]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1043.82  968.49   75.33 (MET)
-  u_cusum.sweep4_statistic_q[23]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1043.54  967.05   76.49 (MET)
-  u_cusum.stage3_low_q[23]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1043.21  966.09   77.12 (MET)
+  u_cusum.sweep3_high_q[22]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1037.52  962.14   75.38 (MET)
+  u_cusum.result_q[29]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1052.06  975.31   76.75 (MET)
+  u_cusum.result_q[28]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1044.78  964.49   80.28 (MET)
 
 ==========================================  ===================
 Figure                                      Value
 ==========================================  ===================
 WNS, TNS                                    0, 0
-worst setup slack                           +75.3 ps
-worst path from a bank result to the merge  +516 ps
-worst path into a bank request              +489 ps
-worst header input path                     +177 ps
-worst pass-through output                   +94 ps
-worst hold slack, ideal clock               +20.1 ps
-instances                                   29,409
-band utilization                            47.8%
-RVT share                                   89.2%
+worst setup slack                           +75.4 ps
+worst path from a bank result to the merge  +534 ps
+worst path into a bank request              +474 ps
+worst header input path                     +119 ps
+worst export output path                    +135 ps
+pass-through in, across, out                +432, +612, +331 ps
+worst hold slack, ideal clock               +26.8 ps
+instances                                   29,780
+band utilization                            48.0%
+RVT share                                   94.1%
 ==========================================  ===================
 
 The boundary paths are timed by the bank's slow view, whose clock-to-output
@@ -125,8 +144,11 @@ M5 every 2.7 um, 24 / 24 bumps             1.10 / 1.10%  2.04 / 2.28%  2,596
 The flow keeps the 5.4 um pitch with balanced bumps. On the final
 placement ``make top-ir`` reads::
 
-  ir: VDD over 29411 cell pins: median 0.91%, 99% 1.24%, 99.9% 1.83%, worst 3.69% (u_export_queue.g_slot\[1\].u_gate.u_icg at 41.1480 159.0300), budget 2.5%
-  ir: VSS over 29411 cell pins: median 0.91%, 99% 1.38%, 99.9% 2.34%, worst 3.27% (u_export_queue.u_head_gate.u_icg at 57.6180 160.3800), budget 2.5%
+  ir: VDD over 29782 cell pins: median 0.91%, 99% 1.28%, 99.9% 1.84%, worst 2.72% (u_export_queue.g_slot\[10\].u_gate.u_icg at 51.6780 164.9700), budget 2.5%
+  ir: VSS over 29782 cell pins: median 0.93%, 99% 1.56%, 99.9% 2.57%, worst 3.83% (u_export_queue.g_slot\[2\].u_gate.u_icg at 50.2200 163.0800), budget 2.5%
+
+The peak moves with each placement, because it sits wherever the export
+queue's clock gates land relative to the M5 straps.
 
 Not checked
 -----------

@@ -4,10 +4,37 @@ source $::env(ROOT)/flow/common/kit.tcl
 source $::env(ROOT)/flow/common/scan.tcl
 source $::env(ROOT)/flow/common/scan_top.tcl
 source $::env(ROOT)/flow/top/settings.tcl
+source $::env(ROOT)/flow/common/floorplan.tcl
 source $::env(ROOT)/flow/top/open.tcl
 
 set_thread_count $::env(THREADS)
 open_top_stage 4_scan
+
+# Hold each pass-through stage within a strip at its edge of the band, so
+# that both port paths stay short and the bus crosses the die between the
+# stages. The strips are set here because the scan swap makes new flops.
+set block [ord::get_db_block]
+set rows [lmap row [$block getRows] {$row getBBox}]
+set band_bottom [tcl::mathfunc::min {*}[lmap box $rows {$box yMin}]]
+set band_top [tcl::mathfunc::max {*}[lmap box $rows {$box yMax}]]
+set core [$block getCoreArea]
+foreach {pattern side} $passthrough_stages {
+  set region [odb::dbRegion_create $block passthrough_$side]
+  $region setRegionType INCLUSIVE
+  if {$side eq "west"} {
+    odb::dbBox_create $region [$core xMin] $band_bottom [expr {[$core xMin] + [dbu $passthrough_strip]}] $band_top
+  } else {
+    odb::dbBox_create $region [expr {[$core xMax] - [dbu $passthrough_strip]}] $band_bottom [$core xMax] $band_top
+  }
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $region addInst $inst
+      incr count
+    }
+  }
+  puts "gpl: $count pass-through flops ($pattern) held within $passthrough_strip um of the $side edge"
+}
 
 # Place for timing and for room at the memory pins
 global_placement -timing_driven -routability_driven -density $place_density

@@ -82,7 +82,12 @@ set ir_activity    0.1
 set ir_bank_mw     37.0
 set ir_memory_mw   6.0
 
-# Placement
+# Placement; pass-through stages by edge
+set passthrough_stages {
+  u_passthrough.west_q* west
+  u_passthrough.east_q* east
+}
+set passthrough_strip 15.0
 set place_density  0.45
 set tie_separation 2.0
 set setup_margin   0.0
