@@ -18,18 +18,19 @@ when the content of its input netlist, database or bank view changes, or
 when one of its scripts changes. The hashes of the bank's views are kept in
 ``build/fis_slice/inputs/``.
 
-=================  ===============================  ======================================
-Target             Writes                           Work
-=================  ===============================  ======================================
-``top-floorplan``  ``2_floorplan``                  band, die, banks, macros, rows, pins
-``top-pdn``        ``3_pdn``, ``3_pdn.bumps.toml``  rails, straps, mesh, bump plan
-``top-scan``       ``4_scan``                       every top flop swapped for ``SDFH``
-``top-gpl``        ``5_gpl`` (with ``.v``)          global placement, chains stitched
-``top-place``      ``6_place`` (with ``.v``)        port buffers, repair, legal placement
-``top-picture``    ``fis_slice.png``                picture of the placed top and its grid
-``top-ir``         ``ir/*.csv``                     static drop estimate of the placed top
-``top-check``      ``check/*.log``                  floorplan and scan targets
-=================  ===============================  ======================================
+==================  ===============================  ======================================
+Target              Writes                           Work
+==================  ===============================  ======================================
+``top-floorplan``   ``2_floorplan``                  band, die, banks, macros, rows, pins
+``top-pdn``         ``3_pdn``, ``3_pdn.bumps.toml``  rails, straps, mesh, bump plan
+``top-scan``        ``4_scan``                       every top flop swapped for ``SDFH``
+``top-gpl``         ``5_gpl`` (with ``.v``)          global placement, chains stitched
+``top-place``       ``6_place`` (with ``.v``)        port buffers, repair, legal placement
+``top-picture``     ``fis_slice.png``                picture of the placed top and its grid
+``top-ir``          ``ir/*.csv``                     static drop estimate of the placed top
+``top-congestion``  ``congestion/overflow.rpt``      trial global route, overflow only
+``top-check``       ``check/*.log``                  floorplan and scan targets
+==================  ===============================  ======================================
 
 The floorplan reads the bank's abstract ``build/fis_bank/fis_bank.lef``.
 Global placement and placement time the banks through their slow view
@@ -61,8 +62,9 @@ tracks per um of band height. The band must be 2 x 1,535 / 46.7 = 65.74 um
 high, which the row pair rounds to 65.88 um (244 rows).
 
 The specification counts 15% for local nets, which gives 60.75 um. A trial
-global route of the placed top at that height overflowed in the middle of
-the band, so the share is 25% (see the run record *Top placement*).
+global route of the placed top at that height (``make top-congestion``)
+overflowed in the middle of the band, so the share is 25% (see the run
+record *Top placement, first netlist*).
 
 Die
 ---

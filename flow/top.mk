@@ -55,6 +55,11 @@ $(TOP_OUT)/ir/VDD.csv: $(TOP_OUT)/6_place.odb.sha256 $(TOP_OUT)/inputs/bank_tt.l
 	@mkdir -p $(TOP_OUT)/ir
 	$(call top_stage,ir,4,ir/ir,1)
 
+# Trial global route of the placed top, for its overflow alone
+$(TOP_OUT)/congestion/overflow.rpt: $(TOP_OUT)/6_place.odb.sha256 flow/top/congestion.tcl $(TOP_SCRIPTS)
+	@mkdir -p $(TOP_OUT)/congestion
+	$(call top_stage,congestion,4,congestion/congestion,1)
+
 $(TOP_OUT)/fis_slice.png: $(TOP_OUT)/6_place.odb.sha256 $(TOP_OUT)/inputs/bank.lef.sha256 flow/top/picture.tcl
 	DEF=$(abspath $(TOP_OUT))/6_place.def PICTURE=$(abspath $@) BANK_LEF=$(abspath $(BANK_LEF)) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads 4 -exit flow/top/picture.tcl > $(TOP_OUT)/picture.log 2>&1 \
@@ -68,6 +73,7 @@ top-gpl: $(TOP_OUT)/5_gpl.odb
 top-place: $(TOP_OUT)/6_place.odb
 top-picture: $(TOP_OUT)/fis_slice.png
 top-ir: $(TOP_OUT)/ir/VDD.csv
+top-congestion: $(TOP_OUT)/congestion/overflow.rpt
 
 # Floorplan and scan targets of the top at each stage
 top_check = ROOT=$(ROOT) SETTINGS=flow/top/settings.tcl STAGE=$(1) DEF=$(abspath $(2)) \
@@ -94,4 +100,4 @@ top-check-bad: $(TOP_OUT)/6_place.odb
 	  echo "the check passed a bad layout"; exit 1; fi
 	@grep -E '^(FAIL|[0-9]+ passed)' $(TOP_OUT)/check/bad.log
 
-.PHONY: top-floorplan top-pdn top-scan top-gpl top-place top-picture top-ir top-check top-check-bad
+.PHONY: top-floorplan top-pdn top-scan top-gpl top-place top-picture top-ir top-congestion top-check top-check-bad

@@ -22,7 +22,8 @@ both macros::
   M6   263234  167009  63.45%   4 / 0 / 10912
   [INFO GRT-9011] Tightest area (83.2, 135.7) (85.5, 137.9) um: 184% of what detailed routing can fill
 
-Every overflowing edge was horizontal and lay in the macros' columns, above
+These trial routes are what ``make top-congestion`` runs; it saves no
+database. Every overflowing edge was horizontal and lay in the macros' columns, above
 and below them. An upright macro closes 37.6 um of the band's M2 and M4,
 halo included, so the cut over it keeps 22 um of the lower layers for the
 pass-through and the local nets. Moving the macros to the centre had not
@@ -157,6 +158,7 @@ The drop estimate lumps each bank's current on one node, so the drop from
 the bumps to the banks' M6 pins is not measured, and it rests on assumed
 bank and macro power. Sign-off takes each bank's power from its own run.
 The peak at the clock gates must be measured again after the clock tree.
-Hold is left to the clock tree stage, and the trial global routes are no
-part of the flow: the routing stage must still reach zero overflow, most
-likely with routability settings in the band's lower middle.
+Hold is left to the clock tree stage. The trial global route still leaves
+832 overflowing edges, and the routing stage must reach zero, most likely
+with routability settings in the band's lower middle and at its east
+strip.

@@ -92,8 +92,9 @@ set place_density  0.45
 set tie_separation 2.0
 set setup_margin   0.0
 
-# Routing
+# Routing; the trial global route takes the kit's layer adjustment
 set signal_layers {M2 M7}
+set congestion_adjustment 0.25
 set clock_layers  {M4 M7}
 set pin_layers    [concat $pin_layers_vertical $pin_layers_horizontal]
 
