@@ -65,6 +65,11 @@ trial route::
   M6   280134  160630  57.34%   2 / 0 / 252
   [INFO GRT-9011] Tightest area (174.4, 157.3) (176.7, 159.6) um: 105% of what detailed routing can fill; 0.4% of the die is above 100%.
 
+On that layout the placer's routability target (its ratio of routing
+demand to capacity) was tried at 1.0, 0.85, 0.8 and 0.7: 832, 292, 983 and
+846 overflowing edges. The spread is that of one placement to the next, so
+the default stays. Padding every cell by one site on each side gave 3,010.
+
 Pass-through stages
 -------------------
 
