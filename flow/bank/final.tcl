@@ -8,8 +8,10 @@ load_stage [file join $out 9_route.odb] $corners
 
 # Read the routed parasitics into every corner. The wires are those of the
 # route stage, and extracting again here would drop the router's patches.
+# The copy is dated now, since make judges this stage by its outputs' dates.
 set spef [file join $out 10_final.spef]
 file copy -force [file join $out 9_route.spef] $spef
+file mtime $spef [clock seconds]
 foreach corner $corners {
   read_spef -corner $corner $spef
 }
