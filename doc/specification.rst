@@ -38,7 +38,9 @@ Partition   ``fis_bank``     ``u_bank0`` to ``u_bank3``    one 128-set flow cach
 The bank's parameter ``WAYS`` sets the ways per set (1 to 3, shipped as 2).
 At 2 ways the slice holds 4 x 128 x 2 = 1,024 flows in 4 x 12 + 2 = 50 SRAM
 macros. The planned sizes are 24,000 placed instances per bank and 17,000 in
-the top's own logic, 4 x 24,000 + 17,000 = 113,000 in all.
+the top's own logic, 4 x 24,000 + 17,000 = 113,000 in all. The first
+netlists have 10,547 cells in the bank and 21,437 in the top (run record
+*First synthesis of both levels*), and the layout below is sized from them.
 
 Each level has a sign-off configuration (``signoff/fis_slice.toml`` and
 ``signoff/fis_bank.toml``) that includes the specification's limits in
@@ -105,8 +107,8 @@ The outcome at every port is listed in :doc:`interface`, section Resets.
 
 After the core reset is released, the banks and the CUSUM write every one of
 their 128 sets to zero in parallel. ``hdr_ready`` stays low until that clear
-is done, about 140 cycles after the release (128 sets, plus the
-synchronizer and the pipeline). STATUS.INIT_DONE then reads 1.
+is done (128 sets, plus the synchronizer and the pipeline), within the bound
+that :doc:`interface` gives in section Resets. STATUS.INIT_DONE then reads 1.
 
 Top pipeline
 ------------
@@ -189,8 +191,11 @@ critical path. It ends in the compare register, so the update starts from a
 register. The SRAM data arrives about 240 ps after the edge (218 ps
 typical, with the 10% derate). The whole compare stage was first estimated
 at about 760 ps at SS with LVT logic and 940 ps with RVT only, against the
-1,120 - 34 = 1,086 ps that the period leaves after uncertainty. These are
-estimates, because they rest on the typical-only SRAM view.
+1,120 - 34 = 1,086 ps that the period leaves after uncertainty. In the
+placed bank this path has 81 ps to spare at SS with ideal clocks (run record
+*Bank placement, first netlist*), and the routed bank's worst setup slack is
++25 ps (run record *Bank clock tree, routing and views, first runs*). These
+are estimates, because they rest on the typical-only SRAM view.
 
 When a packet reads its set, the three packets before it may still be
 unwritten. The compare stage covers each as follows, newest first.
@@ -274,11 +279,17 @@ sticky 128-bit map, readable over APB and reflected in every verdict.
 Pass-through
 ------------
 
-``pt_in_data`` and ``pt_in_side`` are registered near the west edge and
-again near the east edge, and ``pt_out_*`` is driven from the second
-register. The bus carries no valid, so it is neither gated nor reset, and it
-keeps running through a core reset. It runs horizontally in the band on M2,
-M4 and M6.
+``pt_in_data`` and ``pt_in_side`` are registered at the band's west end and
+again at its east end, and ``pt_out_*`` is driven from the second register.
+The bus carries no valid, so it is neither gated nor reset, and it keeps
+running through a core reset. It runs horizontally in the band on M2, M4
+and M6.
+
+Each stage is held in a 15 um strip at its own end of the band. Left free,
+global placement put both stages near the east end, so the 576 input wires
+ran most of the die's width inside the 560 ps port budget. With the strips
+the worst ``pt_out`` path went from +94 to +331 ps (run record *Top
+placement, first netlist*).
 
 Memories
 --------
@@ -316,7 +327,7 @@ Floorplan
      +--------------------+----+--------------------+
      |  u_bank2 (MX)      | ch |  u_bank3 (R180)    |
      +--------------------+----+--------------------+
-     | west pt_in -> band: top logic, CUSUM SRAMs -> pt_out east |
+     | pt_in -> west strip    CUSUM x2    east strip -> pt_out |
      +--------------------+----+--------------------+
      |  u_bank0 (R0)      | ch |  u_bank1 (MY)      |
      +--------------------+----+--------------------+
@@ -339,8 +350,10 @@ The band holds all of the top's logic and both CUSUM macros, and carries the
 pass-through and the bank requests and results. Every horizontal top wire
 must run in the band, because the banks own M1 to M6 and M7 is vertical.
 Headers run north from the south edge, and verdicts and export records run
-north to the north edge, on M7 over the banks and in the vertical channel
-between them. The channel is plain (no cells) and at most 12 um wide.
+north to the north edge, on M7 over the banks and in the vertical channels
+between them. The channels have no rows, so they stay free of cells, and
+they are 10.824 um wide against the limit of 12 um (10.8 um, and 24 nm more
+where the east banks were put on the track grid).
 
 To keep the band's wiring short, each bank drives its result ports to zero
 while ``rsp_valid`` is low, and the results of the two banks in each half
@@ -349,79 +362,136 @@ of the die (``u_bank0`` with ``u_bank2`` in the west, ``u_bank1`` with
 merge at the band's centre. The request word is common to both banks of a
 half.
 
+The figures below are those of the placed top and bank. The layout's own
+documents, :doc:`top_layout` and :doc:`bank_layout`, give the scripts that
+derive them and the checks that hold the layout to them.
+
 Band height
 ~~~~~~~~~~~
 
 The band is sized so that its worst vertical cut uses at most half of the
 derated horizontal tracks. That cut lies in either half of the band,
-between the banks' ports and the merge.
+between a pair of bank ports and the merge. The floorplan script counts the
+wires from the bank's abstract and the top's ports.
 
 ===================================================  =====
 Wires in the worst cut                               Count
 ===================================================  =====
 pass-through (512 data, 64 sideband)                 576
-request word, two ``req_valid``, ``cfg_window``      258
-results after the OR (``rsp_valid``, 9 verdict,
-``rsp_exp_valid``, 384 export)                       395
-local nets, about 15%                                184
-total                                                1,413
+one bank's request and settings pins (``req_*``,     257
+``cfg_window``)
+one side's results after the OR (``rsp_valid``,      395
+9 verdict, ``rsp_exp_valid``, 384 export)
+signal wires                                         1,228
+local nets, 25% of the signal wires                  307
+total                                                1,535
 ===================================================  =====
 
 The horizontal layers give 1/0.036 = 27.8 tracks per um on M2, 1/0.048 =
 20.8 on M4 and 1/0.064 = 15.6 on M6. M2 is derated to 50% for cell pins
 and rails, M4 and M6 to 90%, which gives 13.9 + 18.8 + 14.1 = 46.7 derated
 tracks per um of band height. The band must therefore be at least
-2 x 1,413 / 46.7 = 60.5 um high, which the 0.27 um row grid rounds to
-60.75 um (225 rows).
+2 x 1,535 / 46.7 = 65.74 um high, which the 0.27 um rows round up to
+65.88 um (244 rows).
 
-A CUSUM macro blocks M1 to M4. If one stood upright under the worst cut,
-that cut would keep (60.75 - 33.6) x 46.7 + 33.6 x 14.1 = 1,742 tracks,
-so 1,413 wires would use 81%. The CUSUM macros are therefore placed near the
-band's centre, where the bank buses have ended and the cut carries the
-pass-through and local nets only (about 760 wires, 44%).
+The plan counted 15% for local nets, which gave a band of about 60 um, but a
+trial global route at that height still left 6,550 overflowing edges with
+the CUSUM macros turned, so the share was raised to 25% (run record *Top
+placement, first netlist*). A taller band, with 30% or 35%, gave more
+overflow, not less. The trial route of the final placement leaves 832
+overflowing edges with a worst gcell at 105%, which the router has yet to
+clear.
+
+A CUSUM macro blocks M1 to M4. The plan stood both upright at the band's
+centre, but an upright macro closes 37.6 um of the band's M2 and M4 (33.6 um
+and its 2 um halo on each side), and the first trial route overflowed on
+26,651 edges around the macros. Both are therefore turned R90 and stand side
+by side across the die's centre, 4 um apart, where each closes only
+8.36 + 2 x 2 = 12.4 um of the band over 33.6 um of its length. Their row
+stands with its centre at 65% of the band's height, because the headers and
+the south banks' ports crowd the lower half, and this gave the lowest
+overflow of the trials (402 edges). The macros are placed as follows
+(:doc:`top_layout`, section CUSUM macros).
+
+=============================  ===========  ====================
+Instance                       Orientation  Lower left (um)
+=============================  ===========  ====================
+``u_cusum.u_copy.u_macro``     R90          60.223, 156.362
+``u_cusum.u_count.u_macro``    R90          97.823, 156.362
+=============================  ===========  ====================
 
 Bank outline
 ~~~~~~~~~~~~
 
-Starting utilization is 52%, counted as standard cells after scan insertion
-plus macros over the core area. At an average of 0.15 um2 per placed
-instance (a scan flop is 0.36 um2, a two-input gate about 0.09 um2), the
-24,000 instances take 3,600 um2. The 12 macros take 12 x 280.9 = 3,371 um2.
-The core is then (3,600 + 3,371) / 0.52 = 13,405 um2, or 116 x 116 um. The
-floorplan script takes the cell area from the synthesized netlist and
-prints the same derivation, so these figures are an estimate until then.
+The starting utilization is 52%, counted as standard cells after scan
+insertion plus macros over the core area. The floorplan script takes the
+cell area from the synthesized netlist and prints this derivation every
+time it runs (:doc:`bank_layout`, section Outline).
 
-The macros stand in four columns of three (3 x 33.6 = 100.8 um of the
-116 um height). The two ways mirror each other on the west and east sides
-with their pins facing the central logic, and the key macros sit nearest
-the compare logic. The bank's 673 ports (request 241, ``cfg_window`` 16,
-results 395, scan 16, control and clocks 5) on the north edge need 65 um at
-two M5 pitches, well within the 116 um edge.
+=======================================  ==================
+Item                                     Size
+=======================================  ==================
+standard cells (10,535)                  1,501.0 um2
+added by the scan swap (2,746 flops)     200.2 um2
+macros (12 x 8.36 x 33.6)                3,370.8 um2
+placed area                              5,071.9 um2
+core at 52% (5,071.9 / 0.52)             9,753.7 um2
+=======================================  ==================
+
+A square core would be 98.8 um high, less than the macro stack needs: three
+macros of 33.6 um with two gaps of 0.288 um (101.38 um), the 2 um halo and a
+10 um strip of rows along the port edge. The core is therefore 113.4 um high
+(420 rows) and 86.076 um wide, which gives 51.96%. With a 1.08 um margin on
+each side, and the width rounded to an odd multiple of half the M5 pitch so
+that the mirrored copies keep their pins on the top's tracks, the bank is
+88.248 x 115.56 um.
+
+The plan's outline was 116 x 116 um, estimated before the RTL from 24,000
+instances at 0.15 um2 each. The netlist has 10,535 standard cells, so the
+bank is 28 um narrower than planned, and its height is set by the macros.
+
+The macros stand in four columns of three. The two ways mirror each other
+on the west and east sides with their pins facing the central logic, and the
+key macros sit nearest the compare logic. The bank's 673 ports (request
+241, ``cfg_window`` 16, results 395, scan 16, control and clocks 5) on the
+north edge need 65 um at two M5 pitches, within the 88.248 um edge. They are
+spread over the edge 2 um clear of the corners.
 
 Die
 ~~~
 
-=========  ===============================================  =========
-Axis       Sum                                              Size
-=========  ===============================================  =========
-width      116 (bank) + 12 (channel) + 116 (bank) + 2 x 3   250 um
-           (edge margins)
-height     116 (bank) + 60.75 (band) + 116 (bank) + 2 x 3   299 um
-           (edge margins)
-=========  ===============================================  =========
+=========  ================================================  ===========
+Axis       Sum                                               Size
+=========  ================================================  ===========
+width      2.16 (margin) + 88.248 (bank) + 10.824            191.646 um
+           (channel) + 88.248 (bank) + 2.166 (margin, to
+           the site grid)
+height     2.16 (margin) + 115.56 (bank) + 65.88 (band)      301.32 um
+           + 115.56 (bank) + 2.16 (margin)
+=========  ================================================  ===========
 
-The first die estimate is 250 x 299 um (0.075 mm2). The band's 244 x 60.75
-= 14,823 um2 hold the top's 17,000 instances (2,550 to 3,400 um2 at 0.15 to
-0.2 um2 each) and the two CUSUM macros (562 um2), about 21 to 27% of the
-band. The band is sized by its wires, not by its cells. On M7 the 258
-header wires and 452 verdict and export wires use at most 13% of the
-3,400 tracks (derated to 90%) across the 244 um core width.
+The die is 191.646 x 301.32 um (0.058 mm2), from the placed top's floorplan
+(:doc:`top_layout`, sections Die and Banks). The plan's first estimate was
+250 x 299 um, with 116 um banks, a 12 um channel and 3 um margins. The
+banks came out narrower, and the band grew by 5.1 um for its local nets.
+The 2.16 um margin (8 rows) keeps the banks off the die edge. The band runs
+from 117.72 to 183.60 um.
+
+The band's rows hold the placed top's 29,780 instances (taps included,
+5,208.7 um2 of cells) at 48.0% utilization (run record *Top placement,
+first netlist*). The band is sized by its wires, not by its cells. On M7
+the 452 verdict and export wires in the north half, and the 258 header
+wires in the south half, use at most 452 / 2,690 = 17% of the M7 tracks
+across the die (191.6 / 0.064 = 2,994, derated to 90%).
 
 Clock tree
 ----------
 
-Each bank is hardened with its own clock tree. A first estimate of its
-insertion delay is 200 ps at SS and 110 ps at FF. The top's tree clocks
+Each bank is hardened with its own clock tree. The plan estimated its
+insertion delay at 200 ps at SS and 110 ps at FF. The routed bank's timing
+views give a mean register clock arrival of 157 ps at SS, 112 ps at TT and
+88 ps at FF (run record *Bank clock tree, routing and views, first runs*,
+and :doc:`bank_backend`, section Hand-off views). The top's tree clocks
 each bank's ``core_clk`` pin early by the insertion delay from the bank's
 timing view, so that bank and top registers share one arrival. The two
 sides of a boundary path then add up to one period less the uncertainty
@@ -432,7 +502,12 @@ both levels.
 
 The SRAM clock pins hang on the register tree, not on a separate macro
 tree. Their read and write clocks are gated inside ``fis_sram_128x64`` by
-the read and write enables.
+the read and write enables. In the bank the gates were resized to
+``ICGx8DC`` and each macro's pair got a ``BUFx4`` of its own on the tree's
+root net, because the synthesized ``ICGx1`` gave the 25 fF clock pins edges
+of 420 to 470 ps at SS and hold repair at the SRAM inputs could not close.
+The macros are then clocked 10 to 25 ps after the registers' mean
+(:doc:`bank_backend`, section Clock tree).
 
 Power
 -----
@@ -447,8 +522,24 @@ Because the drops of the two levels add, the specification's 3% static
 drop per rail is split into 0.5% inside a bank and 2.5% in the top. At the
 typical corner's 0.7 V this is 21 mV in all, 3.5 mV in a bank and 17.5 mV
 from the bumps to the bank pins. The bank takes the small share because its
-grid spans only 116 um and is fed over its whole M6 strap area, while the
-top carries the current of the whole die from the bumps.
+grid spans only 88 x 116 um and is fed over its whole M6 strap area, while
+the top carries the current of the whole die from the bumps.
+
+The first static drop estimates are below. Both rest on the macro clock
+energy of the typical-only SRAM view and on assumed activity, so they are
+estimates. The top's peak sits at the export queue's clock gates, which
+drive 385 clock pins each until the clock tree moves that load onto its
+buffers, so it must be measured again after the tree.
+
+==========  ============================================  ==============  ==========================
+Level       Conditions                                    Worst drop      Record
+==========  ============================================  ==============  ==========================
+bank        placed, TT, 59 mW with every clock running,   0.25% on each   *Bank placement, first
+            M5 straps every 2.16 um                       rail            netlist*
+top         placed, TT, 37 mW a bank, 6 mW a CUSUM        2.72% VDD,      *Top placement, first
+            macro, the top's cells at 0.1 activity,       3.83% VSS       netlist*
+            before the clock tree
+==========  ============================================  ==============  ==========================
 
 The specification assumes 1.2 mW per macro. Sign-off adds to that the
 energy that the macro's Liberty charges on its clock pins, 1.345 pJ an
@@ -480,18 +571,18 @@ their test enable on ``test_mode``, and synchronizers are behind
 ``fis_sync``. No chain ends on a synchronizer's first stage.
 
 ==================  ======  ======================  ============================
-Owner               Chains  Inputs                  Flops a chain, estimate
+Owner               Chains  Inputs                  Flops a chain
 ==================  ======  ======================  ============================
-bank *k*            8       ``scan_in[8k+7:8k]``    about 2,900 / 8 = 360
-top, core domain    15      ``scan_in[46:32]``      about 8,700 / 15 = 580
-top, APB domain     1       ``scan_in[47]``         about 300
+bank *k*            8       ``scan_in[8k+7:8k]``    343 or 344 (2,746 in all)
+top, core domain    15      ``scan_in[46:32]``      595 or 596 (8,927 in all)
+top, APB domain     1       ``scan_in[47]``         365
 ==================  ======  ======================  ============================
 
 The top has 4 x 8 + 15 + 1 = 48 scan inputs and 48 scan outputs. No chain
 may hold more than 800 flops, so a load takes at most 800 x 10 ns = 8 us at
-100 MHz. The flop counts are estimates from the registers named above (the
-queues alone hold 4,608 + 768 flops and the pass-through 1,152) until the
-scan insertion reports them.
+100 MHz. The counts are those of the placed bank and top, whose chains are
+stitched by placement (:doc:`bank_layout` and :doc:`top_layout`, sections
+Scan). The plan's estimates were 360, 580 and 300.
 
 Threshold voltage
 -----------------
