@@ -223,13 +223,15 @@ transfer completes at the ninth edge after the accepting edge when
 ``vrd_ready`` is high (latency 9). The export record, if any, is offered
 in the same cycle as the verdict.
 
-Each queue holds 12 entries. ``hdr_ready`` is low whenever an accepted header
-might not find room in either queue, so no verdict or export record is ever
-lost. Headers are never dropped while the slice is out of reset.
+Each queue holds 12 entries, so at most 12 verdicts and at most 12 export
+records are held or offered at a time. ``hdr_ready`` is low whenever an
+accepted header might not find room in either queue, so no verdict or export
+record is ever lost. Headers are never dropped while the slice is out of
+reset.
 
-``hdr_ready`` does not depend on ``hdr_valid`` in the same cycle, and
-``vrd_valid`` and ``exp_valid`` do not depend on their readies in the same
-cycle.
+``hdr_ready`` is driven from registers, so it never depends on ``vrd_ready``,
+``exp_ready`` or ``hdr_valid`` in the same cycle. ``vrd_valid`` and
+``exp_valid`` do not depend on their readies in the same cycle.
 
 Pass-through
 ------------
@@ -273,7 +275,8 @@ interval this needs 75 ms without a counted header to that group.
 
 At the end of interval ``n`` (counter value ``(n+1)*P``) a sweep reads every
 group and computes the statistic at the end of ``n``: ``y`` itself when
-``tag == n + 1``, else ``clamp(y + net - (n - tag + 1) * DRIFT, 0, 2^24 - 1)``.
+``tag == n + 1``, else ``clamp(y + net - gap * DRIFT, 0, 2^24 - 1)`` with
+``gap = (n - tag + 1) mod 2^16``, as for a header.
 A group whose statistic exceeds CUSUM_THRESHOLD raises its alarm bit. The
 sweep reads group ``g`` at counter value ``(n+1)*P + 16 + g``, and all alarm
 bits that it finds are set at the edge that ends the cycle with counter value
@@ -305,7 +308,8 @@ Offset      Name                   Type  Reset         Content
 ``0x000``   ID                     RO    0x46495301    identification
 ``0x004``   CTRL                   RW    0             bit 0 ALARM_CLEAR: write 1 to clear the whole
                                                        alarm map; reads 1 until the clear has reached
-                                                       the core domain. Other bits read 0.
+                                                       the core domain, at most 20 APB cycles after
+                                                       the write. Other bits read 0.
 ``0x008``   STATUS                 RO    0             bit 0 INIT_DONE: the core domain is out of reset
                                                        and has cleared its tables
 ``0x010``   WINDOW                 RW    0xFFFF        ``[15:0]`` window given to new flows, in bytes
@@ -360,19 +364,22 @@ Core reset alone:
   are emptied;
 - the flow tables, the CUSUM table and the alarm map are cleared, and the
   interval counter restarts;
-- ``hdr_ready`` stays low until the tables are clear, about 140 cycles after
-  the release (128 to write every set, plus the synchronizers and pipeline);
+- ``hdr_ready`` stays low until the tables are clear (128 cycles to write
+  every set, plus the synchronizers and pipeline). It rises at most 160 core
+  cycles after the first edge that samples ``core_rst_n`` high;
 - the APB registers keep their values and APB transfers go on. STATUS,
   ALARM0 to ALARM3, HEADERS, EXPORTS and INTERVAL follow the core domain's
-  reset values within the handshake delay, and the core takes up the RW
-  registers again after its release;
+  reset values within the handshake delay. The core takes the RW registers
+  up again within 10 APB cycles of its release, which is before ``hdr_ready``
+  rises when ``apb_pclk`` runs at 100 MHz;
 - the pass-through is unaffected.
 
 APB reset alone:
 
 - every RW register returns to its reset value and a pending ALARM_CLEAR is
-  dropped; the core domain takes the reset values up within the handshake
-  delay, and traffic goes on;
+  dropped, and traffic goes on. While the APB domain is in reset the core
+  domain keeps the values it has. It takes the reset values up within 10 APB
+  cycles after ``apb_pready`` rises again;
 - ``apb_pready`` is low during the reset and ``apb_prdata`` is zero.
 
 Both resets together give the sum of the above.
