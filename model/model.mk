@@ -30,7 +30,7 @@ model-messages:
 	$(MURPHI_CC) $(MURPHI_CFLAGS) -o $(MURPHI_BUILD)/messages $(MURPHI_BUILD)/messages.c
 	timeout $(MURPHI_LIMIT) $(MURPHI_BUILD)/messages > $(MURPHI_BUILD)/messages.log 2>&1 \
 		|| { tail -40 $(MURPHI_BUILD)/messages.log; exit 1; }
-	@grep -A1 'State Space Explored' $(MURPHI_BUILD)/messages.log | tail -1
+	@grep -A2 'State Space Explored' $(MURPHI_BUILD)/messages.log | tail -1
 
 # the variants change only the size constants
 model-bank:
@@ -46,7 +46,7 @@ model-bank:
 		$(MURPHI_CC) $(MURPHI_CFLAGS) -o $(MURPHI_BUILD)/$$name $(MURPHI_BUILD)/$$name.c; \
 		timeout $(MURPHI_LIMIT) $(MURPHI_BUILD)/$$name > $(MURPHI_BUILD)/$$name.log 2>&1 \
 			|| { tail -40 $(MURPHI_BUILD)/$$name.log; exit 1; }; \
-		grep -A1 'State Space Explored' $(MURPHI_BUILD)/$$name.log | tail -1; \
+		grep -A2 'State Space Explored' $(MURPHI_BUILD)/$$name.log | tail -1; \
 	done
 
 .PHONY: model-test cases model model-messages model-bank
