@@ -4,14 +4,18 @@ Design review
 The architecture of the slice has been reviewed twice against its
 requirements, the first time before any design work by reviewers who had no
 part in it. Each fault below was shown with a concrete failing case. Rows 1
-to 10 come from the first review and rows 11 to 13 from the second. The
-design has been changed for each of them, and the results of the runs that
-cover them stand in the run records under ``runs/``.
+to 10 come from the first review and rows 11 to 13 from the second. Rows 14
+and 15 are changes that the layout made to the architecture, each shown by
+the run named in it. The design has been changed for each of them, and the
+results of the runs that cover them stand in the run records under
+``runs/``.
 
-A run named ``test=NAME`` is a run of the top-level testbench, and
-``make sim-ways``, ``make sim-random-start`` and ``make sim-long`` are its
-longer runs outside sign-off. A row marked planned names a test or run that
-is not written yet.
+A run named ``test=NAME`` is a run of the top-level testbench
+(``tb/fis_slice_tb.sv``), and ``make sim-ways``, ``make sim-random-start``
+and ``make sim-long`` are its longer runs outside sign-off. A case of
+``test=vectors`` is a directed case in ``tests/cases``, written by
+``model/gen_cases.py``. A row marked planned names a test or run that does
+not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +37,10 @@ is not written yet.
        valid, time, whether it writes) and the next compare overrides that
        way from it. The update self-forward is by set and way, not by flow.
      - ``test=sameset`` at WAYS 2, ``make sim-ways`` at WAYS 1 and 3, the
-       back-to-back cases of ``test=vectors``, and planned: the bank
-       pipeline model in Murphi.
+       cases ``set_gap_1`` to ``set_gap_3``, ``syn_back_to_back``,
+       ``evicted_flow`` and ``murphi_three_older`` of ``test=vectors``, and
+       the bank pipeline model of ``make model``
+       (``model/murphi/bank_pipeline.m``).
    * - 2
      - In a 40 um band the worst vertical cut needs the pass-through, the
        requests and the results of two banks, 85% of the derated horizontal
@@ -44,8 +50,8 @@ is not written yet.
        ORed before the run to the merge. The band is sized so that the worst
        cut uses at most half of the derated tracks (60.5 um), the CUSUM
        macros sit at its centre, and the pass-through pins use M4 and M6.
-     - planned: global route of the top with no overflow, with its
-       congestion map in the run record.
+       Row 14 later raised the band and turned the macros.
+     - as for row 14
    * - 3
      - A CUSUM word with separate SYN and FIN/RST counts holds 20 bits
        each, which one group fills in 1.17 ms at one header per cycle. A
@@ -62,7 +68,7 @@ is not written yet.
        flow is evicted.
      - moderate
      - Evict the way with the largest age, (time - last seen) modulo 2^16.
-     - ``test=wrap``, and the time-wrap case of ``test=vectors``.
+     - ``test=wrap``, and the case ``time_wrap`` of ``test=vectors``.
    * - 5
      - A 35-bit byte counter of a long flow wraps within 0.69 s at 50 GB/s,
        so the exported count is off by an unknown multiple.
@@ -88,8 +94,9 @@ is not written yet.
        first sweep.
      - moderate
      - ``fis_clock_gate`` opens while its domain's reset is asserted.
-     - ``make sim-random-start``, and planned: the four-state simulation in
-       which no control output is unknown after reset.
+     - ``make sim-random-start`` (``reset_core`` and ``reset_both`` from
+       three random start states), and planned: the four-state simulation
+       in which no control output is unknown after reset.
    * - 8
      - A hardened bank's clock tree adds about 200 ps at SS and 110 ps at
        FF. Request paths from the top then miss hold at FF by about 70 ps on
@@ -99,7 +106,9 @@ is not written yet.
      - The top's tree clocks each bank's clock pin early by the insertion
        delay from the bank's timing view. The boundary budgets subtract any
        arrival difference that remains.
-     - planned: flat timing across both levels at SS and FF in both modes.
+     - the routed bank's timing views with their insertion delays (run
+       record *Bank clock tree, routing and views, first runs*), and
+       planned: flat timing across both levels at SS and FF in both modes.
    * - 9
      - The SRAM's Liberty charges 1.345 pJ per edge on each clock pin,
        4.8 mW per macro if its clocks run freely, and sign-off adds the
@@ -107,16 +116,20 @@ is not written yet.
      - moderate
      - Each SRAM's read and write clocks are gated by their enables. The IR
        limit is judged with both parts.
-     - planned: power and static IR drop at each level with the activity of
-       ``test=workload``.
+     - ``make top-ir`` and the placed bank's drop estimate, both with
+       assumed activity, and planned: power and static IR drop at each
+       level with the activity of ``test=workload``.
    * - 10
      - The verdict leaves 9 cycles after acceptance, not 8, so the margin to
        13 is 4 cycles. The queue depth grows with every added stage.
      - minor
      - The latency is stated as 9 and the queue depth (12) is derived from
        the stage count in the specification.
-     - The largest verdict latency of every run without backpressure
-       (``test=workload`` and others), which must be exactly 9.
+     - Every testbench run checks that each verdict taken with the
+       readies high has latency exactly 9 (``test=workload`` and others),
+       and the case ``murphi_full_rate`` of ``test=vectors`` fills both
+       queues at full rate. The message model of ``make model``
+       (``model/murphi/messages.m``) checks the credits at a scaled depth.
    * - 11
      - ``core_rst_n`` is asserted between edges in mid-traffic. An
        asynchronous clear would drop ``vrd_valid`` at once, inside the
@@ -127,7 +140,7 @@ is not written yet.
      - The reset synchronizer synchronizes assertion as well as release.
        The handshake outputs are gated from its output and fall at an edge,
        one edge before the logic is reset.
-     - ``test=reset_core``, ``test=reset_apb``
+     - ``test=reset_core``, ``test=reset_apb`` and ``test=reset_both``
    * - 12
      - Intervals timed by the headers' coarse time end only when a later
        header arrives. With drift 100 and threshold 1,000, 1,150 SYNs to one
@@ -146,4 +159,29 @@ is not written yet.
      - Each direction's window is the WINDOW register's value when the
        flow is installed.
      - ``test=workload``, ``test=apb`` (WINDOW written while traffic runs),
-       and the window cases of ``test=vectors``.
+       and the case ``sequence_window`` of ``test=vectors``.
+   * - 14
+     - With 15% local nets the band was about 60 um high. A trial global
+       route of the placed top, with the CUSUM macros upright at the
+       band's centre, overflowed on 26,651 edges, because an upright macro
+       closes 37.6 um of the band's M2 and M4. With the macros turned,
+       6,550 edges still overflowed in the lower middle of the band.
+     - serious
+     - Both CUSUM macros are turned R90 and stand side by side, their row
+       at 65% of the band's height, where each closes 12.4 um. Local nets
+       count 25%, which makes the band 65.88 um high. The pass-through
+       stages are held at the band's ends.
+     - ``make top-congestion`` (26,651 down to 832 edges, run record *Top
+       placement, first netlist*), ``make top-check`` (band, band_cells),
+       and planned: the routed top with no overflow.
+   * - 15
+     - The synthesized bank has 10,535 cells, not 24,000. In the planned
+       116 x 116 um outline it would start at 38% utilization, against
+       52%, and the top's die and channels would be sized for it.
+     - moderate
+     - The core is sized from the netlist at 52% and its height from the
+       macro stack, which gives a bank of 88.248 x 115.56 um (51.96%). The
+       top takes the bank's size from its abstract, and the die is
+       191.646 x 301.32 um.
+     - ``make bank-check`` (utilization 52% +/- 1) and ``make top-check``
+       (banks, channels).

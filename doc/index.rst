@@ -10,4 +10,7 @@ processor, on ASAP7 without SLVT at 893 MHz.
    specification
    interface
    integration
+   bank_layout
+   bank_backend
+   top_layout
    design_review
