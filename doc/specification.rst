@@ -611,3 +611,32 @@ The following points are settled in :doc:`interface`:
 - The APB registers reach the core domain, and the status registers reach
   the APB domain, as whole copies through four-phase handshakes, within 10
   APB cycles.
+
+Model checking
+--------------
+
+Two Murphi models (``model/murphi``, run by ``make model`` outside CI) were
+checked before the bank's pipeline was relied on. The message model follows
+headers through the banks into both queues with free readies and resets. The
+bank pipeline model runs the input, read, compare, update and write stages
+cycle by cycle, with the three overrides and the self-forward of the plan,
+against a shadow that takes one header at a time. Their sizes, state counts
+and what they leave out are in ``model/murphi/README.rst``. Both pass.
+
+Seeded faults showed what each cover is for, and each counterexample is now
+a directed case in ``tests/cases``:
+
+- a queue one entry short of latency plus 2 lets ``hdr_ready`` fall at full
+  rate after five headers (case ``murphi_full_rate``), so the credit rule
+  needs a depth of at least 10 and the shipped 12 leaves 2 spare;
+- without the last-written copy, a SYN, two idle cycles and a SYN of the
+  same flow read the old record (case ``murphi_three_older``);
+- without the decision register, two SYNs of one flow back to back install
+  the flow twice (case ``syn_back_to_back``).
+
+Writing the models settled these points, which :doc:`interface` states:
+a BAD_FLAGS hit reports the hit way and the stored states; PASS,
+OUT_OF_WINDOW and NEW write their way, MISS and BAD_FLAGS write nothing and
+override nothing; an OUT_OF_WINDOW hit changes neither the flags seen nor
+the counters; the first packet in a direction whose state is NONE is taken
+with any sequence number; the alarm threshold is strict (greater than).
