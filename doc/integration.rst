@@ -2,7 +2,7 @@ Integration
 ===========
 
 ``fis_slice`` is delivered as one hard block, placed once per port, four
-times on the chip. Its first outline estimate is 250 x 299 um (see
+times on the chip. Its outline as placed is 191.646 x 301.32 um (see
 :doc:`specification`, section Floorplan). It contains its four ``fis_bank``
 partitions, so you integrate ``fis_slice`` alone. Its behaviour at the ports
 is given in :doc:`interface`.
@@ -64,7 +64,7 @@ The south and north pins are on M7, because the banks own M1 to M6
 behind those edges. The pass-through pins of the two edges line up, so that slices placed side
 by side join bus to bus in straight wires. The exact coordinates of every
 pin are in the block's LEF. At two pitches per pin, the 441 south pins need
-56 um and the 452 north pins 58 um of the 250 um edges, and the 576 west
+56 um and the 452 north pins 58 um of the 191.6 um edges, and the 576 west
 pins (288 on M4, 288 on M6) need 28 um and 37 um of the band's height.
 
 Clocks and resets
