@@ -14,6 +14,7 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
 -include signoff/signoff.mk
+-include flow/pictures.mk
 -include flow/ci.mk
 
 help:

@@ -15,10 +15,14 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# Draw about 1600 pixels across the die
+# Draw about 1600 pixels across the die, or PIXELS where given
+set pixels 1600
+if {[info exists ::env(PIXELS)]} {
+  set pixels $::env(PIXELS)
+}
 set block [ord::get_db_block]
 set width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
-save_image -resolution [format %.4f [expr {$width / 1600}]] $::env(PICTURE)
+save_image -resolution [format %.4f [expr {$width / $pixels}]] $::env(PICTURE)
 if {![file exists $::env(PICTURE)]} {
   error "picture: no image written to $::env(PICTURE)"
 }

@@ -1,0 +1,17 @@
+# Small layout pictures for the documents, drawn from the latest layouts
+
+DOC_PICTURE_PIXELS ?= 420
+BANK_PICTURE_DEF   ?= $(BUILD)/fis_bank/10_final.def
+TOP_PICTURE_DEF    ?= $(lastword $(sort $(wildcard $(BUILD)/fis_slice/6_place.def $(BUILD)/fis_slice/10_final.def)))
+
+doc/images/%.png: FORCE
+	@mkdir -p doc/images
+	DEF=$(abspath $(if $(filter fis_bank,$*),$(BANK_PICTURE_DEF),$(TOP_PICTURE_DEF))) \
+	  PICTURE=$(abspath $@) PIXELS=$(DOC_PICTURE_PIXELS) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -threads 4 -exit flow/common/picture.tcl > $(BUILD)/picture_$*.log 2>&1 \
+	  || (tail -20 $(BUILD)/picture_$*.log; exit 1)
+	@echo "picture: $@"
+
+doc-pictures: doc/images/fis_bank.png doc/images/fis_slice.png
+
+.PHONY: doc-pictures FORCE
