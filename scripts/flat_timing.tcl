@@ -1,0 +1,109 @@
+# Flat timing of the top with its banks
+
+set corner $env(CORNER)
+set mode $env(MODE)
+set failures {}
+set start [clock seconds]
+
+proc progress {text} {
+  puts "flat: [expr {[clock seconds] - $::start}] s, $text"
+  flush stdout
+}
+
+proc need_file {path} {
+  if {![file isfile $path]} {
+    puts "FAIL flat: missing $path"
+    exit 1
+  }
+}
+
+# Read the corner's Liberty
+progress "$corner $mode, reading Liberty"
+foreach lib $env(LIBS) {
+  need_file $lib
+  read_liberty $lib
+}
+
+# Link the top with the banks as hierarchy
+foreach netlist [list $env(TOP_NETLIST) $env(BANK_NETLIST)] {
+  need_file $netlist
+  progress "reading $netlist"
+  read_verilog $netlist
+}
+link_design fis_slice
+
+# Annotate each bank instance, then the top
+set banks [lsort [lmap cell [get_cells -filter "ref_name == fis_bank" *] {get_full_name $cell}]]
+if {[llength $banks] != 4} {
+  puts "FAIL flat: [llength $banks] fis_bank instances found, 4 expected"
+  exit 1
+}
+need_file $env(BANK_SPEF)
+foreach bank $banks {
+  progress "parasitics of $bank"
+  read_spef -path $bank $env(BANK_SPEF)
+}
+if {$env(TOP_SPEF) ne ""} {
+  need_file $env(TOP_SPEF)
+  progress "parasitics of the top"
+  read_spef $env(TOP_SPEF)
+} else {
+  lappend failures "the top has no parasitics yet, so its nets are unannotated and these figures are not flat timing"
+}
+
+# Constrain with the mode's SDC, with clocks propagated once the top has its tree
+need_file $env(SDC)
+progress "reading $env(SDC)"
+set ::clock_tree_built $env(PROPAGATED)
+read_sdc $env(SDC)
+if {$env(PROPAGATED)} {
+  set_propagated_clock [all_clocks]
+} else {
+  lappend failures "the top has no clock tree yet, so every clock is ideal"
+}
+
+# Count driven nets without parasitics; a driver whose pin has no net is left out
+progress "counting nets without parasitics"
+set annotation [with_output_to_variable report_parasitic_annotation -report_unannotated]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
+  lappend failures "the annotation report could not be read"
+  set listed 0
+}
+set unannotated 0
+foreach line [split $annotation "\n"] {
+  if {![regexp {^ (\S+)$} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_nets -quiet -of_objects $pin] ne ""} { incr unannotated }
+}
+puts "flat: $unannotated nets without parasitics, of $listed drivers listed"
+if {$unannotated > 0} {
+  lappend failures "$unannotated nets without parasitics"
+}
+
+# Report setup and hold
+progress "timing"
+set report $env(REPORT)
+file mkdir [file dirname $report]
+report_checks -path_delay max -group_path_count 5 -digits 1 > $report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+set setup_ps [format %.1f [worst_slack -max]]
+set hold_ps [format %.1f [worst_slack -min]]
+set tns_ps [format %.1f [total_negative_slack -max]]
+puts "flat: $corner $mode setup WNS $setup_ps ps, TNS $tns_ps ps, hold WNS $hold_ps ps"
+puts "flat: paths in $report"
+if {$setup_ps < 0} { lappend failures "setup slack $setup_ps ps" }
+if {$hold_ps < 0} { lappend failures "hold slack $hold_ps ps" }
+
+# Check clock-path slew where the constraints set a limit on it
+if {$env(CLOCK_SLEW_LIMIT)} {
+  set slews [with_output_to_variable report_check_types -max_slew -violators]
+  puts $slews
+  if {[regexp {\S} $slews]} { lappend failures "slew over its limit" }
+}
+
+if {[llength $failures]} {
+  foreach failure $failures { puts "FAIL flat: $corner $mode: $failure" }
+  exit 1
+}
+puts "pass flat: $corner $mode"
+exit 0
