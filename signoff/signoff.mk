@@ -1,0 +1,144 @@
+# Sign-off of both levels and the project's own checks
+
+ifndef SIM_GATE_RUN
+include $(ROOT)/tools/sim.mk
+endif
+
+OWN_OUT     := $(BUILD)/own
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+LVT_MODELS  := $(OWN_OUT)/lvt_cells.v
+BANK_FINAL  := $(BUILD)/fis_bank/10_final
+TOP_DIR     := $(BUILD)/fis_slice
+
+# Latest stitched netlist of the top, the final one once it exists
+TOP_SCAN_NETLIST = $(firstword $(wildcard $(TOP_DIR)/10_final.v $(TOP_DIR)/9_route.v $(TOP_DIR)/6_place.v $(TOP_DIR)/5_gpl.v))
+
+$(LVT_MODELS): scripts/lvt_models.py
+	$(PYTHON) scripts/lvt_models.py --cells $(CELL_MODELS) --out $@
+
+# Scan shift through every chain of a netlist
+scan_flush = $(PYTHON) scripts/scan_flush.py --cells $(CELL_MODELS) --model $(LVT_MODELS) \
+  --model sim/fakeregfile_128x64.sv --simulator "$(SIM_GATE_RUN)"
+
+bank-scan-sim: $(LVT_MODELS)
+	$(scan_flush) --top fis_bank --netlist $(BANK_FINAL).v --chains $(BUILD)/fis_bank/scan_chains.txt \
+	  --expect 8 --work $(OWN_OUT)/scan_bank
+
+top-scan-sim: $(LVT_MODELS)
+	@test -n "$(TOP_SCAN_NETLIST)" || (echo "FAIL scan: the top has no stitched netlist"; exit 1)
+	@test "$(notdir $(TOP_SCAN_NETLIST))" = 10_final.v || \
+	  echo "scan: the top is not final yet, so its chains are flushed on $(TOP_SCAN_NETLIST)"
+	$(scan_flush) --top fis_slice --netlist $(TOP_SCAN_NETLIST) --netlist $(BANK_FINAL).v \
+	  --chains $(TOP_DIR)/scan_chains.txt --chains $(BUILD)/fis_bank/scan_chains.txt@0,8,16,24 \
+	  --expect 48 --work $(OWN_OUT)/scan_top
+
+# The flush must fail on a bank copy in which one flop takes its scan input from its data input
+bank-scan-sim-bad: $(LVT_MODELS)
+	@mkdir -p $(OWN_OUT)/scan_bad
+	perl -0pe 's/(SDFHx1_ASAP7_75t_R \\input_request\[101\]\$$_DFF_P_\s*\(.*?\.D\((\S+?)\),.*?\.SI\()[^)]*\)/$$1$$2)/s' \
+	  $(BANK_FINAL).v > $(OWN_OUT)/scan_bad/10_final.v
+	@! cmp -s $(BANK_FINAL).v $(OWN_OUT)/scan_bad/10_final.v || (echo "the copy was not rewired"; exit 1)
+	@if $(scan_flush) --top fis_bank --netlist $(OWN_OUT)/scan_bad/10_final.v \
+	  --chains $(BUILD)/fis_bank/scan_chains.txt --expect 8 --work $(OWN_OUT)/scan_bad; then \
+	  echo "the flush passed a broken chain"; exit 1; fi
+
+# Four-state runs from X through both resets
+XCHECK_SLICE_FILES = $(TOP_RTL) $(sort $(wildcard sim/*.sv)) tb/xcheck_slice_tb.sv
+XCHECK_BANK_FILES  = $(sort $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v)) $(LVT_MODELS) \
+                     sim/fakeregfile_128x64.sv $(BANK_FINAL).v tb/xcheck_bank_tb.sv
+
+# Run one four-state bench on a file list and judge its last line
+define xcheck_run
+	@mkdir -p $(OWN_OUT)/xcheck
+	@printf '%s\n' $(3) > $(OWN_OUT)/xcheck/$(1).f
+	@echo "xcheck: $(1) on $(words $(3)) files"
+	@$(2) $(1)_tb -f $(OWN_OUT)/xcheck/$(1).f > $(OWN_OUT)/xcheck/$(1).log 2>&1; \
+	  grep -E '^(xcheck|XCHECK)' $(OWN_OUT)/xcheck/$(1).log; \
+	  grep -q '^XCHECK PASS' $(OWN_OUT)/xcheck/$(1).log || (tail -5 $(OWN_OUT)/xcheck/$(1).log; exit 1)
+endef
+
+xcheck: $(LVT_MODELS)
+	$(call xcheck_run,xcheck_slice,$(SIM_RUN),$(XCHECK_SLICE_FILES))
+	$(call xcheck_run,xcheck_bank,$(SIM_GATE_RUN),$(XCHECK_BANK_FILES))
+
+# The check must fail on a copy of the RTL whose queue head valid has no reset
+xcheck-bad:
+	@mkdir -p $(OWN_OUT)/xcheck_bad
+	sed '/head_valid_q <= 1.b0;/d' rtl/fis_queue.sv > $(OWN_OUT)/xcheck_bad/fis_queue.sv
+	@! cmp -s rtl/fis_queue.sv $(OWN_OUT)/xcheck_bad/fis_queue.sv || (echo "the copy was not changed"; exit 1)
+	@if $(MAKE) --no-print-directory OWN_OUT=$(OWN_OUT)/xcheck_bad xcheck-slice-only \
+	  XCHECK_SLICE_FILES="$(subst rtl/fis_queue.sv,$(OWN_OUT)/xcheck_bad/fis_queue.sv,$(XCHECK_SLICE_FILES))"; then \
+	  echo "the check passed a register without reset"; exit 1; fi
+
+xcheck-slice-only:
+	$(call xcheck_run,xcheck_slice,$(SIM_RUN),$(XCHECK_SLICE_FILES))
+
+# Flat timing of the top with its banks, one session a corner and mode
+TOP_TIMING_NETLIST = $(firstword $(wildcard $(TOP_DIR)/10_final.v $(TOP_DIR)/6_place.v))
+TOP_TIMING_SPEF    = $(wildcard $(TOP_DIR)/10_final.spef)
+CLOCK_SLEW_LIMIT  := $(if $(shell grep -l -e '-clock_path' constraints/*.sdc 2>/dev/null),1,0)
+
+flat_timing = CORNER=$(1) MODE=$(2) LIBS="$(KIT_LIBS_$(1)) $(KIT_SRAM_LIB)" \
+  TOP_NETLIST=$(TOP_TIMING_NETLIST) TOP_SPEF=$(TOP_TIMING_SPEF) PROPAGATED=$(if $(TOP_TIMING_SPEF),1,0) \
+  BANK_NETLIST=$(BANK_FINAL).v BANK_SPEF=$(BANK_FINAL).spef SDC=constraints/fis_slice.$(2).sdc \
+  REPORT=$(OWN_OUT)/flat/$(1)_$(2).rpt CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+  sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl > $(OWN_OUT)/flat/$(1)_$(2).log 2>&1
+
+flat-timing:
+	@mkdir -p $(OWN_OUT)/flat
+	@test -n "$(TOP_TIMING_NETLIST)" || (echo "FAIL flat: the top has no netlist"; exit 1)
+	@echo "flat: top $(TOP_TIMING_NETLIST), banks $(BANK_FINAL).v"
+	@failed=0; \
+	for mode in func shift; do \
+	  ( $(call flat_timing,SS,$$mode) ) & ( $(call flat_timing,FF,$$mode) ); wait; \
+	  for corner in SS FF; do \
+	    grep -E '^(flat|pass|FAIL)' $(OWN_OUT)/flat/$${corner}_$$mode.log; \
+	    grep -q '^pass flat' $(OWN_OUT)/flat/$${corner}_$$mode.log || failed=1; \
+	  done; \
+	done; \
+	test $$failed -eq 0
+
+# Flavours of each level's netlist, DEF and GDS
+bank-vt-all:
+	$(PYTHON) scripts/vt_report.py $(BANK_FINAL).v $(BANK_FINAL).def $(BANK_FINAL).gds
+
+top-vt-all:
+	$(PYTHON) scripts/vt_report.py --stop fis_bank $(TOP_DIR)/10_final.v $(TOP_DIR)/10_final.def $(TOP_DIR)/10_final.gds
+
+# Utilization, channels, clock tree and areas against the specification
+measures:
+	$(PYTHON) scripts/measures.py --root $(ROOT) --build $(BUILD) --openroad "$(OPENROAD)"
+
+# Every level from a clean checkout to GDS, then sign-off and the checks above.
+# A level counts as passed only on SIGNOFF PASS, because OPEN exits 0 too.
+SIGNOFF_STEPS := bank-final bank-gds bank-views top-final top-gds signoff-bank signoff-top \
+                 bank-scan-sim top-scan-sim xcheck flat-timing bank-vt-all top-vt-all measures
+
+signoff-bank:
+	$(SIGNOFF) run signoff/fis_bank.toml
+
+signoff-top:
+	$(SIGNOFF) run signoff/fis_slice.toml
+
+signoff:
+	@mkdir -p $(OWN_OUT)/signoff
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  log=$(OWN_OUT)/signoff/$$step.log; \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step > $$log 2>&1 < /dev/null; status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  verdict=""; \
+	  case $$step in signoff-*) \
+	    verdict=$$(grep -E '^SIGNOFF ' $$log | tail -n 1); \
+	    [ "$${verdict%% *}" = SIGNOFF ] && [ "$$(echo $$verdict | cut -d' ' -f2)" = PASS ] || status=1;; esac; \
+	  if [ $$status -eq 0 ]; then printf '%-14s pass %6s s  %s\n' $$step $$seconds "$$verdict"; \
+	  else failed="$$failed $$step"; printf '%-14s FAIL %6s s  %s (%s)\n' $$step $$seconds "$$verdict" $$log; fi; \
+	  case $$step in bank-final|bank-gds|bank-views|top-final|top-gds) \
+	    [ $$status -eq 0 ] || { echo "signoff: stopped, the layout did not build"; exit 1; };; esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+.PHONY: bank-scan-sim top-scan-sim bank-scan-sim-bad xcheck xcheck-bad xcheck-slice-only flat-timing \
+  bank-vt-all top-vt-all measures signoff signoff-bank signoff-top
