@@ -10,6 +10,13 @@ proc progress {text} {
   flush stdout
 }
 
+# Capture a report; with_output_to_variable misses what the reports print
+proc captured {args} {
+  sta::redirect_string_begin
+  {*}$args
+  return [sta::redirect_string_end]
+}
+
 proc need_file {path} {
   if {![file isfile $path]} {
     puts "FAIL flat: missing $path"
@@ -62,19 +69,25 @@ if {$env(PROPAGATED)} {
   lappend failures "the top has no clock tree yet, so every clock is ideal"
 }
 
-# Count driven nets without parasitics; a driver whose pin has no net is left out
+# Count driven nets without parasitics; a driver without a load is left out
 progress "counting nets without parasitics"
-set annotation [with_output_to_variable report_parasitic_annotation -report_unannotated]
+set annotation [captured report_parasitic_annotation -report_unannotated]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
   lappend failures "the annotation report could not be read"
   set listed 0
 }
-set unannotated 0
+set dangling 0
 foreach line [split $annotation "\n"] {
+  if {[string match "*partially*" $line]} break
   if {![regexp {^ (\S+)$} $line -> name]} continue
   set pin [get_pins -quiet $name]
-  if {$pin eq "" || [get_nets -quiet -of_objects $pin] ne ""} { incr unannotated }
+  if {$pin eq ""} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net in {"" NULL} || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    incr dangling
+  }
 }
+set unannotated [expr {$listed - $dangling}]
 puts "flat: $unannotated nets without parasitics, of $listed drivers listed"
 if {$unannotated > 0} {
   lappend failures "$unannotated nets without parasitics"
@@ -96,7 +109,7 @@ if {$hold_ps < 0} { lappend failures "hold slack $hold_ps ps" }
 
 # Check clock-path slew where the constraints set a limit on it
 if {$env(CLOCK_SLEW_LIMIT)} {
-  set slews [with_output_to_variable report_check_types -max_slew -violators]
+  set slews [captured report_check_types -max_slew -violators]
   puts $slews
   if {[regexp {\S} $slews]} { lappend failures "slew over its limit" }
 }
