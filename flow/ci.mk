@@ -41,12 +41,12 @@ ci-model-test:
 ci-cases:
 	$(MAKE) cases
 
-# Lock, design, bench and mutants of each level; only SIGNOFF FAIL or ERROR exits non-zero
+# Lock, design, bench, coverage and mutants of each level; only SIGNOFF FAIL or ERROR exits non-zero
 ci-signoff-bank:
-	$(SIGNOFF) run signoff/fis_bank.toml --only lock,design,bench,mutants --out $(CI_OUT)/fis_bank -j 8
+	$(SIGNOFF) run signoff/fis_bank.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fis_bank -j 8
 
 ci-signoff-top:
-	$(SIGNOFF) run signoff/fis_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/fis_slice -j 8
+	$(SIGNOFF) run signoff/fis_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fis_slice -j 8
 
 # Bank through global placement, then its constraints, macros and supplies
 ci-bank-gpl:
