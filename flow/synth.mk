@@ -18,8 +18,19 @@ $(BUILD)/fis_bank/1_synth.v: $(BANK_RTL) constraints/fis_bank.func.sdc tools/syn
 	@grep -h '^synth:' $(BUILD)/fis_bank/1_synth/synth.log
 	$(PYTHON) scripts/unit_cells.py $@ > $(BUILD)/fis_bank/1_synth/units.txt && cat $(BUILD)/fis_bank/1_synth/units.txt
 
-# The top, with every bank a black box until the bank's timing view exists
-$(BUILD)/fis_slice/1_synth.v: $(TOP_RTL) constraints/fis_slice.func.sdc tools/synth.tcl $(KIT_STAMP) $(wildcard $(BANK_LIB))
+# The top, with every bank a black box timed by the bank's slow view once
+# that exists. The view is named here, since this file is read before the
+# top's layout targets. It is judged by the content of the view as
+# delivered, so that the top never starts a run of the bank.
+BANK_LIB ?= $(BUILD)/fis_bank/views/fis_bank_SS.lib
+
+$(BUILD)/fis_slice/inputs/synth_bank_ss.lib.sha256: FORCE
+	@mkdir -p $(@D)
+	@hash=$$(sha256sum $(BANK_LIB) 2>/dev/null | cut -d' ' -f1); \
+	  echo "$${hash:-none}" | cmp -s - $@ || echo "$${hash:-none}" > $@
+
+$(BUILD)/fis_slice/1_synth.v: $(TOP_RTL) constraints/fis_slice.func.sdc tools/synth.tcl $(KIT_STAMP) \
+    $(BUILD)/fis_slice/inputs/synth_bank_ss.lib.sha256
 	@mkdir -p $(BUILD)/fis_slice/1_synth
 	$(SYNTH_RUN) top fis_slice rtl "$(TOP_RTL)" blackboxes fis_bank resets "core_rst_n apb_presetn" \
 	  sdc constraints/fis_slice.func.sdc macro_libs "$(KIT_SRAM_LIB) $(wildcard $(BANK_LIB))" $(SYNTH_COMMON) \
