@@ -105,6 +105,39 @@ foreach name $memories {
   set memory_x [expr {$memory_x + $memory_width + [dbu $memory_gap]}]
 }
 
+# Move each turned memory by a few nm so that its pins sit on the tracks:
+# across on an M4 track, along on an M5 track, so that the router can reach
+# every pin from above. place_macro aligns a turned macro's corner but not
+# its pins, which the router then could not reach at all.
+proc nearest {grid value} {
+  set best [lindex $grid 0]
+  foreach line $grid {
+    if {abs($line - $value) < abs($best - $value)} {
+      set best $line
+    }
+  }
+  return $best
+}
+set across [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+set along [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+foreach inst [find_instances $memory_master] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      set pin [$iterm getBBox]
+      break
+    }
+  }
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set shift_x [expr {[nearest $along $x] - $x}]
+  set shift_y [expr {[nearest $across $y] - $y}]
+  lassign [$inst getLocation] left bottom
+  $inst setPlacementStatus PLACED
+  place_macro -macro_name [$inst getName] -orientation $memory_orientation \
+    -location [list [um [expr {$left + $shift_x}]] [um [expr {$bottom + $shift_y}]]]
+  puts "floorplan: [$inst getName] moved by [um $shift_x], [um $shift_y] um to put its pins on the tracks"
+}
+
 # Fix the macros and show where they landed
 foreach inst [concat [find_instances $bank_master] [find_instances $memory_master]] {
   $inst setPlacementStatus FIRM
@@ -166,7 +199,22 @@ set pin_bottom [expr {[um $band_bottom] + $pin_band_keepout}]
 set pin_top [expr {[um $band_top] - $pin_band_keepout}]
 set_io_pin_constraint -pin_names [dict get $sides west] -region left:$pin_bottom-$pin_top
 set_io_pin_constraint -pin_names [dict get $sides east] -region right:$pin_bottom-$pin_top
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance $edge_margin
+
+# Keep the side pins off the band's M6 straps, which the grid runs out to
+# the die's edge. Wide metal asks 72 nm to any pin beside it, and pins placed
+# on free tracks there left the router with shorts to the straps.
+set strap_keepout [expr {$grid_m6_width / 2 + 0.072 + 0.032}]
+set excludes {}
+for {set y $grid_m6_offset} {$y < [um $die_height]} {set y [expr {$y + $grid_m6_pitch / 2}]} {
+  if {$y > $pin_bottom - $strap_keepout && $y < $pin_top + $strap_keepout} {
+    foreach edge {left right} {
+      lappend excludes -exclude [format "%s:%.3f-%.3f" $edge [expr {$y - $strap_keepout}] [expr {$y + $strap_keepout}]]
+    }
+  }
+}
+puts "floorplan: [expr {[llength $excludes] / 4}] M6 straps kept clear of the side pins"
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance $edge_margin \
+  {*}$excludes
 
 write_db $::env(OUT)/2_floorplan.odb
 write_def $::env(OUT)/2_floorplan.def

@@ -36,6 +36,8 @@ foreach {pattern side} $passthrough_stages {
   puts "gpl: $count pass-through flops ($pattern) held within $passthrough_strip um of the $side edge"
 }
 
+join_port_cells
+
 # Place for timing and for room at the memory pins
 global_placement -timing_driven -routability_driven -density $place_density
 

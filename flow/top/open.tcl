@@ -54,3 +54,27 @@ proc report_top_placed {stage} {
   puts [format "$stage: %d cells, %.1f um2, band utilization %.1f%% of %.1f um2 of rows" \
     $cells $area [expr {100.0 * $area / $rows}] $rows]
 }
+
+# Put every cell on the nets of a strip's ports into the strip. A strip
+# keeps other cells out, so left free the port cells of the east stage
+# piled against its inner edge, and each bit crossed that edge three times.
+proc join_port_cells {} {
+  set block [ord::get_db_block]
+  dict for {side pattern} $::passthrough_ports {
+    set region [$block findRegion passthrough_$side]
+    set count 0
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock] && [$inst getRegion] eq "NULL"} {
+          $region addInst $inst
+          incr count
+        }
+      }
+    }
+    puts "open: $count cells on the $pattern nets held in the $side strip"
+  }
+}

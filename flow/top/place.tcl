@@ -11,6 +11,7 @@ estimate_parasitics -placement
 # Give every port a cell of its own; with rows in the band alone, the cells
 # of south and north ports settle at the band's edge
 buffer_ports
+join_port_cells
 
 # Give each tied pin its own tie cell beside it
 repair_tie_fanout -separation $tie_separation [join $kit_tie_high /]

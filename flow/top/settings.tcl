@@ -88,6 +88,13 @@ set passthrough_stages {
   u_passthrough.east_q* east
 }
 set passthrough_strip 15.0
+
+# Ports of each strip, whose inverters and buffers join the strip's flops
+set passthrough_ports {
+  west pt_in_*
+  east pt_out_*
+}
+
 set place_density  0.45
 set tie_separation 2.0
 set setup_margin   0.0
