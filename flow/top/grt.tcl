@@ -1,0 +1,132 @@
+# Top global route
+
+source $::env(ROOT)/flow/top/backend.tcl
+
+set_thread_count $::env(THREADS)
+set corners {slow fast}
+set clock_tree_built 1
+load_stage 7_cts $corners
+set block [ord::get_db_block]
+
+# Keep a share of each layer's tracks for the detailed router. With the
+# kit's flat quarter every horizontal edge in the band's middle overflowed.
+# The edges that stay fullest are those beside the M5 straps, whose via
+# stacks close M2 and M4 tracks at every rail across the whole band, so that
+# every horizontal wire crosses one of them every 5.4 um. The router already
+# takes those vias out of its capacity, and any reserve on M4 and M6 on top
+# left single edges there a track over while every layer had free tracks.
+# The last such edges lay on M2 beside the straps, though M2 is filled to
+# under a third, so the horizontal layers keep no reserve. The vertical
+# layers are a quarter full, and a tenth is kept on them.
+set layer_adjustments {M2 0.0 M3 0.10 M4 0.0 M5 0.10 M6 0.0 M7 0.10}
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route the whole design and count the overflowing tracks. The first route
+# only serves repair, which moves cells and is followed by a full route
+# again. On overflow after that, keep the database and the congestion map
+# for reading, and stop.
+set congestion [file join $reports 8_grt.congestion.rpt]
+proc route_globally {final} {
+  file delete $::congestion
+
+  # Drop the markers of an earlier route, which the report would repeat
+  set block [ord::get_db_block]
+  set markers [$block findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+  }
+  set failed [catch {global_route -congestion_report_file $::congestion -verbose} message]
+  set overflow 0
+  if {[file exists $::congestion]} {
+    set file [open $::congestion]
+    foreach count [regexp -all -inline {congestion:([0-9]+)} [read $file]] {
+      if {[string is integer $count]} {
+        incr overflow $count
+      }
+    }
+    close $file
+  }
+  puts "grt: $overflow tracks of overflow"
+  if {$failed || ($final && $overflow > 0)} {
+    write_db [file join $::out 8_grt.overflow.odb]
+    write_def [file join $::out 8_grt.overflow.def]
+    error "global route leaves $overflow tracks of overflow ($message): see $::congestion"
+  }
+  return $overflow
+}
+set first_overflow [route_globally 0]
+estimate_parasitics -global_routing
+report_stage 8_grt_routed $corners [list overflow $first_overflow]
+
+# Repair on the global routes, place what moved and route all again, since
+# an incremental route may leave a gcell over capacity. Slew, load and setup
+# are repaired only where they miss. On a top that met them, the design
+# repair still buffered 6,700 nets that run over the banks, for edges that
+# no limit asks, and the route then overflowed.
+set setup_margin 10
+set hold_margin 4
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+  repair_design
+}
+if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+repair_timing -hold -hold_margin $hold_margin
+
+# Centre of a pin
+proc centre_of {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Split every two-pin net whose ends lie far apart with a buffer at its
+# middle. The routed wires of four such nets, 126 to 137 um long, came 3 to
+# 125 ps over the cells' 320 ps slew limit at SS, where the estimate on the
+# global routes read 210 ps at most. Their wires run in bundles along the
+# band and couple to their neighbours, which the estimate leaves out.
+set split_length 90.0
+set split_buffer BUFx4_ASAP7_75t_R
+set micron [$block getDbUnitsPerMicron]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      set load $iterm
+    }
+  }
+  lassign [centre_of $driver] driver_x driver_y
+  lassign [centre_of $load] load_x load_y
+  if {abs($driver_x - $load_x) + abs($driver_y - $load_y) < $split_length * $micron} {
+    continue
+  }
+  set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+  if {[sta::is_clock $pin]} {
+    continue
+  }
+  insert_buffer -buffer_cell $split_buffer -load_pins [list $pin] -buffer_name long_split -net_name long_split \
+    -location [list [expr {($driver_x + $load_x) / 2.0 / $micron}] [expr {($driver_y + $load_y) / 2.0 / $micron}]]
+  incr split
+}
+puts "grt: split $split nets longer than $split_length um"
+detailed_placement
+check_placement -verbose
+
+set overflow [route_globally 1]
+
+# ASAP7 has no antenna rules, so this reports nothing unless the kit gains some
+set antennas [check_antennas -report_file [file join $reports 8_grt.antenna.rpt]]
+
+estimate_parasitics -global_routing
+set wires [file join $reports 8_grt.wires.rpt]
+report_wire_length -summary -global_route > $wires
+report_stage 8_grt $corners [list overflow $overflow antenna_violations $antennas clock_slew_ps [clock_slew_ps]]
+save_stage 8_grt
