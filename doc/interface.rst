@@ -309,7 +309,9 @@ Offset      Name                   Type  Reset         Content
 ``0x004``   CTRL                   RW    0             bit 0 ALARM_CLEAR: write 1 to clear the whole
                                                        alarm map; reads 1 until the clear has reached
                                                        the core domain, at most 20 APB cycles after
-                                                       the write. Other bits read 0.
+                                                       the write or, for a write during a core
+                                                       reset, after the core's release. Other bits
+                                                       read 0.
 ``0x008``   STATUS                 RO    0             bit 0 INIT_DONE: the core domain is out of reset
                                                        and has cleared its tables
 ``0x010``   WINDOW                 RW    0xFFFF        ``[15:0]`` window given to new flows, in bytes
