@@ -13,4 +13,5 @@ processor, on ASAP7 without SLVT at 893 MHz.
    bank_layout
    bank_backend
    top_layout
+   top_backend
    design_review

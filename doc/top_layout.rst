@@ -114,11 +114,16 @@ length. The row of macros stands with its centre at 65% of the band's
 height, because the headers and the south banks' ports crowd the lower
 half.
 
+``place_macro`` puts a turned macro's corner on the grid but not its pins,
+which then lay between M4 tracks where the router could not reach them.
+The floorplan therefore moves each macro by a few nm, so that its pins sit
+on M4 tracks across and on M5 tracks along the edge.
+
 ============================  ==============  ======================
 Instance                      Orientation     Lower left (um)
 ============================  ==============  ======================
-``u_cusum.u_copy.u_macro``    R90             60.223, 156.362
-``u_cusum.u_count.u_macro``   R90             97.823, 156.362
+``u_cusum.u_copy.u_macro``    R90             60.216, 156.384
+``u_cusum.u_count.u_macro``   R90             97.800, 156.384
 ============================  ==============  ======================
 
 Pass-through
@@ -128,8 +133,15 @@ The first pass-through stage (``u_passthrough.west_q``) is held within a
 15 um strip at the band's west end and the second (``east_q``) within one
 at its east end, so that both port paths stay short and the 576-bit bus
 crosses the die between the stages, with a whole cycle. The strips are
-inclusive placement regions, which other cells may share. Global placement
-sets them up, because the scan swap replaces every flop.
+inclusive placement regions. Global placement sets them up, because the
+scan swap replaces every flop.
+
+Note that the placer keeps cells that are not members out of a strip. Each
+strip therefore also holds every cell on the nets of its own ports: the
+input buffers of ``pt_in_*`` in the west strip, and the output inverters and
+buffers of ``pt_out_*`` in the east strip. Left free, the east stage's 576
+inverters and buffers piled up against the strip's inner edge, where each
+bit crossed that edge three times.
 
 Pins
 ----
@@ -143,7 +155,9 @@ Ports                              Edge     Layers        Pins
 header, APB, scan, clocks, resets  south    M7            441
 =================================  =======  ============  ===========
 
-The pass-through pins stay within the band, 1 um clear of the banks.
+The pass-through pins stay within the band, 1 um clear of the banks, and
+about 0.25 um clear of each M6 strap of the band, because the grid runs the
+straps out to the die's edge and wide metal asks 72 nm of spacing.
 ``core_clk`` enters under the south channel (90.4 to 101.2 um), so that
 the clock runs north between the banks to the band. The other pins are
 placed along their edge for the shortest wires.
@@ -243,7 +257,10 @@ RVT share of standard cells                 94.1%
 ==========================================  ===================
 
 Slack is taken with placement parasitics and ideal clocks, with the banks
-timed by their slow view, so it leaves out the clock tree.
+timed by their slow view, so it leaves out the clock tree. These figures
+are those of the first netlist. The run record *Top clock tree, routing
+and GDS* gives the placed figures of the current netlist, which synthesis
+now times against the bank's slow view.
 
 Checking
 --------

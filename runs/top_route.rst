@@ -1,0 +1,172 @@
+Top clock tree, routing and GDS
+===============================
+
+The top was synthesized again against the bank's slow view, which the
+synthesis rule had never read because its name was set only after the rule.
+The RTL had also changed since the first netlist. The new netlist (21,361
+cells, 9,294 registers) was taken through ``make top-place`` and then with
+the targets of ``doc/top_backend.rst`` to GDS. From the netlist to GDS the
+flow takes about three minutes, one of them in detailed routing. The pictures
+are ``build/fis_slice/10_final.png`` and ``10_final_grid.png``.
+
+Band congestion
+---------------
+
+The trial global route of the new placement overflowed by 3,688 tracks, all
+horizontal, while every overflowing edge still had free tracks. The kit's
+flat quarter of reserve takes more of M4 and M6 than the
+band's sizing does. With the router's reserve set per layer, the overflow
+fell to 119 tracks, and 106 of them lay in one column at x = 176.7 um, the
+inner edge of the east pass-through strip. There 518 inverters and 571
+output buffers of the east stage stood in the 4 um just outside the strip.
+The placer keeps cells that are not members out of a strip, so the
+inverter and buffer after each flop piled against its edge, and each
+``pt_out`` bit crossed it three times. Padding those inverters only brought
+the count to 57. Holding every cell on the strip's port nets inside the
+strip brought it to 16.
+
+After the tree and the repairs the route overflowed again by single tracks
+in the band's lower middle. The edges sat in the columns beside the M5
+straps, every 5.4 um, whose via stacks from the rails close M2 and M4 tracks
+across the whole band, so every horizontal wire crosses one of them. Giving
+the horizontal layers no reserve, since the router already takes those vias
+out of its capacity, ended the final route with none. Spreading the cells
+around the last overflowing edge and routing those nets again did not clear
+it in three rounds, and more congestion iterations changed nothing, so
+neither is kept. The design repair on the global routes buffered 6,700 nets
+that run over the banks for sharper edges (35 tracks over afterwards), so
+that stage now repairs only what misses.
+
+::
+
+  M2              550863        145140           26.35%             0 /  0 /  0
+  M4              573363        236685           41.28%             0 /  0 /  0
+  M6              416074        169514           40.74%             0 /  0 /  0
+  Total          3860782       1041462           26.98%             0 /  0 /  0
+
+=============================================  ============  ==========
+Global route                                   Database      Overflow
+=============================================  ============  ==========
+kit's 25% on every layer                       placed        3,688
+M2 20%, M4 and M6 10%, vertical 15%            placed        119
+same, pass-through inverters padded 4 sites    placed        57
+same, port cells held in their strips          placed        16
+port cells held, kit's 25%                     placed        2,885
+M2 20%, M4 and M6 10%, vertical 15%            tree, final   58
+M2 15%, M4 and M6 5%, design repair            tree, final   35
+M2 10%, M4 and M6 5%, hold repair only         tree, final   4
+M2, M4, M6 none, vertical 10%                  tree, final   0
+=============================================  ============  ==========
+
+The first four rows are trial routes of one placement each, and the later
+rows the stage's route after repair. Single edges come and go with each
+placement, so only the last row is taken as settled.
+
+Clock tree
+----------
+
+The tree builder balances each bank's pin by the latest register of the
+bank's view with its late derate, which put the bank's registers 47 ps
+ahead of the top's at SS and 17 ps at FF. One ``BUFx2`` beside each pin
+brings them within 7 ps at every corner. The first memory hookup walked up
+from the nearest leaf through an export-queue clock gate and hung a CUSUM
+memory on that gate's output, so the chain now stops at anything but a
+buffer.
+
+Routing
+-------
+
+The first detailed route found no access to 368 pins of the turned CUSUM
+memories, which lay between M4 tracks after ``place_macro``. With the
+macros moved by 7 to 23 nm in x and 22 nm in y, the pins are reached. The
+route then also shorted side pins to the band's M6 straps at the die's
+edge, where the pins had been placed before the grid; they are now kept
+clear of the straps.
+
+Four nets of 126 to 137 um came 3 to 125 ps over the 320 ps slew limit at
+SS once extracted, where the global-route estimate read 210 ps at most.
+The global-route stage now puts a buffer in the middle of every two-pin net
+longer than 90 um (225 nets), and the final stage passes.
+
+The router stops after six rounds with 548 markers, all at the memories'
+pin edge::
+
+  Viol/Layer          M4     V4
+  Corner Spacing      54      0
+  Cut Spacing          0     32
+  eolKeepOut          64      0
+  EOL                 86      0
+  Metal Spacing      280      0
+  Short               32      0
+
+The memory's M4 supply pins are 96 nm wide and start 48 nm from the pin
+edge, and wide metal asks 72 nm. Turned R90, every via pad on a signal pin
+comes too near the supply pin beside it. Blocking V3 and V4 on each pin, so
+that the router leaves along M4 as in the bank, ended at 1,310 markers
+after eight rounds. The
+extractor refuses the shorts among them, so the route stage extracts with
+the layout tool's fallback.
+
+Figures
+-------
+
+Times in ps, at SS for setup and FF for hold unless named. Slack before the
+route stage is on estimated wires.
+
+==============================  =========  =========  =========  =========  =========
+Figure                          place      cts        grt        route      final
+==============================  =========  =========  =========  =========  =========
+worst setup slack, SS           +85        +53        +20        +46        +46
+worst setup slack, FF                      +300       +327       +337       +337
+worst hold slack, FF                       +1         +2         +8         +8
+worst hold slack, SS                       +14        +26        +19        +19
+WNS and TNS, setup and hold     0          0          0          0          0
+overflow (tracks)                                     0
+router markers                                                   548        548
+antenna violations                                    0          0          0
+cells (fill aside)              29,681     36,374     40,149     40,149     40,149
+hold buffers added                         6,067      3,550
+band utilization                48.2%      52.9%      56.0%      56.0%      56.0%
+register skew, SS                          18.4       32.5       19.9       19.9
+insertion delay, SS                        364        393        349        349
+insertion delay, TT                                                         246
+insertion delay, FF                        199        221        189        189
+bank offset, SS                            +1 to +6   -9 to -8   +1 to +4   +1 to +4
+bank offset, FF                            +2 to +7   -1 to 0    +3 to +6   +3 to +6
+memory clock arrival, SS                   374-378    399-407    356-360    356-360
+clock pin slew, TT                                                          44.4
+run time (s)                    about 20   19         11         66         9
+==============================  =========  =========  =========  =========  =========
+
+The bank offset is a bank's pin arrival plus its own insertion delay less
+the top registers' mean. The final wire length is 584,315 um and the RVT
+share 93.5%. The worst paths across the bank's edge at the final database:
+
+==========================  ==========  ==========
+Path                        SS          FF
+==========================  ==========  ==========
+into a bank, setup          +271        +467
+out of a bank, setup        +190        +409
+into a bank, hold           +78         +31
+out of a bank, hold         +146        +60
+==========================  ==========  ==========
+
+The GDS merge reads the bank's own stream under the four instances::
+
+  merge_gds: fis_bank from build/fis_bank/10_final.gds under 4 instances
+  merge_gds: fakeregfile_128x64 stays a black box
+  merge_gds: wrote build/fis_slice/10_final.gds (191 cells, 18 kinds of via)
+
+It was seen to fail on a bank stream without a ``fis_bank`` cell.
+
+Not checked
+-----------
+
+The 548 router markers at the memories' pins are open, so sign-off's
+routing check and DRC cannot pass yet. The fix needs the memories upright,
+with a band laid out for them, or a memory whose supply pins stand clear
+of its signal pins. Sign-off itself was not run on this layout. The
+9,600 hold buffers are mostly on scan inputs; stitching the chains by leaf
+of the clock tree would need far fewer. The static drop was not measured
+again after the tree. The bank's netlist predates the last change of its
+RTL, and the top reads the bank's views as delivered.
