@@ -41,7 +41,7 @@ of the die's 108 windows and left 30,631 markers of the 12 rules that stock
 blocks break too; the other windows were not checked. The crossings check
 found no crossing in the bank, and shift mode was not searched for them.
 
-The four bank mutant survivors on the SRAM clock gates' reset term and the
+The seven bank mutant survivors on the SRAM clock gates' reset term and the
 one on a read enable were shown to change nothing at the ports: the macros
 act only on their own enables, and no resettable register sits behind those
 gates. They stay as survivors, within the bars.
