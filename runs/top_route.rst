@@ -103,7 +103,10 @@ The memory's M4 supply pins are 96 nm wide and start 48 nm from the pin
 edge, and wide metal asks 72 nm. Turned R90, every via pad on a signal pin
 comes too near the supply pin beside it. Blocking V3 and V4 on each pin, so
 that the router leaves along M4 as in the bank, ended at 1,310 markers
-after eight rounds. The
+after eight rounds. A trial floorplan with the memories upright (R0 and MY,
+pins facing out, 40 um apart, centred at 58% of the band) came to 2 tracks
+of overflow at its final global route, but the router then left 4,436
+markers around the east memory, so the memories stay turned. The
 extractor refuses the shorts among them, so the route stage extracts with
 the layout tool's fallback.
 
