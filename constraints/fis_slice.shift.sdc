@@ -44,6 +44,10 @@ set_input_delay {*}$core -min 0 $core_inputs
 set core_outputs [get_ports [concat hdr_ready vrd_valid vrd_data* exp_valid exp_data* pt_out_* $core_scan_out]]
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
+# The core reset pin is asynchronous in shift as well, and only the two-stage
+# synchronizer samples it, so it has no edge to hold against. Its setup side
+# keeps the shift budget above.
+set_false_path -hold -from [get_ports core_rst_n]
 
 # apb_clk
 set apb_inputs [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[47]}]

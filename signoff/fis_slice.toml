@@ -1,6 +1,6 @@
 # Flow-inspection slice top level
 
-include = "signoff/fis_slice.limits.toml"
+include = ["signoff/fis_slice.limits.toml", "signoff/fis_slice.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -38,3 +38,33 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 scheme = "reset"
 from = ["core_rst_n", "apb_presetn"]
 reason = "both resets are asynchronous pins, sampled by two-stage synchronizers on assertion and release"
+
+# Register crossings: four-phase request and acknowledge, each sampled by a
+# two-flop synchronizer, and a data word held by the sender while its request is up
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_settings_send.request", "u_settings_receive.acknowledge", "u_status_send.request", "u_status_receive.acknowledge"]
+reason = "handshake request and acknowledge of the two register copies, each into fis_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_settings_send.held"]
+to = ["u_settings_receive.data"]
+reason = "the settings word is held in the APB domain while the request is up; the core captures it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_send.held"]
+to = ["u_status_receive.data"]
+reason = "the status word is held in the core domain while the request is up; the APB side captures it on the synchronized request"
+
+# Constant outputs and unread inputs that the interface specification fixes
+[[allow]]
+what = "constant_output"
+names = ["vrd_data[43]", "vrd_data[44]", "vrd_data[45]", "vrd_data[46]", "vrd_data[47]", "vrd_data[48]", "vrd_data[49]", "vrd_data[50]", "vrd_data[51]", "vrd_data[52]", "vrd_data[53]", "vrd_data[54]", "vrd_data[55]", "vrd_data[56]", "vrd_data[57]", "vrd_data[58]", "vrd_data[59]", "vrd_data[60]", "vrd_data[61]", "vrd_data[62]", "vrd_data[63]"]
+reason = "bits 63 to 43 of the verdict word are zero by the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB byte-address bits are ignored, and no register has a bit above 23"
