@@ -82,11 +82,12 @@ proc centre_of {iterm} {
 }
 
 # Split every two-pin net whose ends lie far apart with a buffer at its
-# middle. The routed wires of four such nets, 126 to 137 um long, came 3 to
-# 125 ps over the cells' 320 ps slew limit at SS, where the estimate on the
-# global routes read 210 ps at most. Their wires run in bundles along the
-# band and couple to their neighbours, which the estimate leaves out.
-set split_length 90.0
+# middle. The routed wires of five such nets, with ends 89 to 98 um apart
+# and 123 to 137 um of wire, came 3 to 125 ps over the cells' 320 ps slew
+# limit at SS, where the estimate on the global routes read 210 ps at most.
+# Their wires run in bundles along the band and couple to their neighbours,
+# which the estimate leaves out.
+set split_length 75.0
 set split_buffer BUFx4_ASAP7_75t_R
 set micron [$block getDbUnitsPerMicron]
 set split 0
