@@ -62,6 +62,9 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # functional crossings stay asynchronous here too. Bound each to one shift
 # period and leave hold unchecked, because the clocks have no phase relation.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# Bound the APB to core crossings to one shift period as well
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# Leave hold unchecked from core to APB, the clocks have no phase relation
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# Leave hold unchecked from APB to core for the same reason
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
