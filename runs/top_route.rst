@@ -86,7 +86,24 @@ clear of the straps.
 Four nets of 126 to 137 um came 3 to 125 ps over the 320 ps slew limit at
 SS once extracted, where the global-route estimate read 210 ps at most.
 The global-route stage now puts a buffer in the middle of every two-pin net
-longer than 90 um (225 nets), and the final stage passes.
+whose ends lie more than 75 um apart (1,036 nets). At 90 um (225 nets) a
+fifth net, with ends 89 um apart, still came 3.6 ps over.
+
+A first sign-off run of slack, electrical rules, placement and routing on
+this layout passed all but routing and the shift mode's hold at the core
+reset's synchronizer, 16 ps short at SS::
+
+  fail hold/shift/SS: -0.016289 ns (at least 0), core_rst_n to u_core_reset.u_sync.meta$_DFF_P_/D
+
+The functional SDC leaves that pin's hold out, and in shift mode it is a
+plain core input. The flow now times it too, and repairs it as if the pin
+came 30 ps early, because the path read 20 to 40 ps worse once extracted
+than on the global routes. Sign-off's slack and electrical checks then
+passed on the final layout::
+
+  PASS  electrical   13 of 13 items passed, 400 s
+  PASS  slack        36 of 36 items passed, 402 s
+  figures: period_ns=1.12 setup_slack_ns=0.062998 hold_slack_ns=0.007136
 
 The router stops after six rounds with 548 markers, all at the memories'
 pin edge::
@@ -119,39 +136,39 @@ route stage is on estimated wires.
 ==============================  =========  =========  =========  =========  =========
 Figure                          place      cts        grt        route      final
 ==============================  =========  =========  =========  =========  =========
-worst setup slack, SS           +85        +53        +20        +46        +46
-worst setup slack, FF                      +300       +327       +337       +337
-worst hold slack, FF                       +1         +2         +8         +8
-worst hold slack, SS                       +14        +26        +19        +19
+worst setup slack, SS           +85        +53        +18        +44        +44
+worst setup slack, FF                      +300       +327       +335       +335
+worst hold slack, FF                       +1         +1         +7         +7
+worst hold slack, SS                       +14        +23        +26        +26
 WNS and TNS, setup and hold     0          0          0          0          0
 overflow (tracks)                                     0
 router markers                                                   548        548
 antenna violations                                    0          0          0
-cells (fill aside)              29,681     36,374     40,149     40,149     40,149
-hold buffers added                         6,067      3,550
-band utilization                48.2%      52.9%      56.0%      56.0%      56.0%
-register skew, SS                          18.4       32.5       19.9       19.9
-insertion delay, SS                        364        393        349        349
-insertion delay, TT                                                         246
-insertion delay, FF                        199        221        189        189
-bank offset, SS                            +1 to +6   -9 to -8   +1 to +4   +1 to +4
-bank offset, FF                            +2 to +7   -1 to 0    +3 to +6   +3 to +6
-memory clock arrival, SS                   374-378    399-407    356-360    356-360
-clock pin slew, TT                                                          44.4
-run time (s)                    about 20   19         11         66         9
+cells (fill aside)              29,681     36,374     40,941     40,941     40,941
+hold buffers added                         6,067      3,531
+band utilization                48.2%      52.9%      56.8%      56.8%      56.8%
+register skew, SS                          18.4       34.5       19.5       19.5
+insertion delay, SS                        364        393        348        348
+insertion delay, TT                                                         245
+insertion delay, FF                        199        221        188        188
+bank offset, SS                            +1 to +6   -9 to -5   +2 to +4   +2 to +4
+bank offset, FF                            +2 to +7   -1 to +2   +3 to +6   +3 to +6
+memory clock arrival, SS                   374-378    399-407    356-359    356-359
+clock pin slew, TT                                                          43.6
+run time (s)                    about 20   30         19         97         14
 ==============================  =========  =========  =========  =========  =========
 
 The bank offset is a bank's pin arrival plus its own insertion delay less
-the top registers' mean. The final wire length is 584,315 um and the RVT
-share 93.5%. The worst paths across the bank's edge at the final database:
+the top registers' mean. The final wire length is 583,633 um and the RVT
+share 93.6%. The worst paths across the bank's edge at the final database:
 
 ==========================  ==========  ==========
 Path                        SS          FF
 ==========================  ==========  ==========
-into a bank, setup          +271        +467
-out of a bank, setup        +190        +409
-into a bank, hold           +78         +31
-out of a bank, hold         +146        +60
+into a bank, setup          +279        +466
+out of a bank, setup        +186        +407
+into a bank, hold           +82         +34
+out of a bank, hold         +147        +60
 ==========================  ==========  ==========
 
 The GDS merge reads the bank's own stream under the four instances::
@@ -166,10 +183,13 @@ Not checked
 -----------
 
 The 548 router markers at the memories' pins are open, so sign-off's
-routing check and DRC cannot pass yet. The fix needs the memories upright,
-with a band laid out for them, or a memory whose supply pins stand clear
-of its signal pins. Sign-off itself was not run on this layout. The
-9,600 hold buffers are mostly on scan inputs; stitching the chains by leaf
-of the clock tree would need far fewer. The static drop was not measured
+routing check (which found the same markers and the 32 shorts among them)
+and DRC cannot pass yet. The fix needs the memories upright, with a band
+laid out for them that the trial did not find, or a memory whose supply
+pins stand clear of its signal pins. Of sign-off only placement, slack,
+electrical rules and routing were run, routing and placement on the layout
+before the last two fixes. Most of the 9,600 hold buffers sit on scan
+inputs, and chains stitched by leaf of the clock tree would need far
+fewer. The static drop was not measured
 again after the tree. The bank's netlist predates the last change of its
 RTL, and the top reads the bank's views as delivered.
