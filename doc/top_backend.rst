@@ -121,7 +121,7 @@ Detailed route
 
 M1 serves only to reach pins, because router wire on M1 beside a cell's own
 M1 breaks the rule that V0 be exactly as wide as the M1 over it. The
-router's antenna check runs after detailed routing; ASAP7 has no antenna
+router's antenna check runs after detailed routing. ASAP7 has no antenna
 rules, so it finds nothing. Fill uses ``FILLER`` and ``FILLERxp5`` of both
 flavours, without decap cells, and ``global_connect`` joins their supply
 pins.

@@ -80,7 +80,7 @@ The first detailed route found no access to 368 pins of the turned CUSUM
 memories, which lay between M4 tracks after ``place_macro``. With the
 macros moved by 7 to 23 nm in x and 22 nm in y, the pins are reached. The
 route then also shorted side pins to the band's M6 straps at the die's
-edge, where the pins had been placed before the grid; they are now kept
+edge, where the pins had been placed before the grid. They are now kept
 clear of the straps.
 
 Four nets of 126 to 137 um came 3 to 125 ps over the 320 ps slew limit at
