@@ -82,12 +82,6 @@ estimate on the global routes leaves out the coupling of such wires, which
 run in bundles along the band, and five of them came over the 320 ps slew
 limit once extracted.
 
-The functional SDC leaves the hold of ``core_rst_n`` out, but the shift mode
-times it as a plain core input. The flow therefore times that pin's hold
-too, and repairs it as if the pin came 30 ps early
-(``reset_hold_margin``), because its path to the synchronizer read 20 to
-40 ps worse once extracted than on the global routes.
-
 Global route
 ------------
 

@@ -95,24 +95,25 @@ reset's synchronizer, 16 ps short at SS::
 
   fail hold/shift/SS: -0.016289 ns (at least 0), core_rst_n to u_core_reset.u_sync.meta$_DFF_P_/D
 
-The functional SDC leaves that pin's hold out, and in shift mode it is a
-plain core input. The flow now times it too, and repairs it as if the pin
-came 30 ps early, because the path read 20 to 40 ps worse once extracted
-than on the global routes. Sign-off's slack and electrical checks then
-passed on the final layout::
+The flow first repaired that hold itself, as if the pin came 30 ps early,
+and sign-off's slack and electrical checks passed on that layout::
 
   PASS  electrical   13 of 13 items passed, 400 s
   PASS  slack        36 of 36 items passed, 402 s
   figures: period_ns=1.12 setup_slack_ns=0.062998 hold_slack_ns=0.007136
 
-The router stops after six rounds with 548 markers, all at the memories'
+The shift constraints now leave that asynchronous pin's hold out, as the
+functional ones do, so the repair was dropped again, and the figures below
+are from the flow without it.
+
+The router stops after six rounds with 550 markers, all at the memories'
 pin edge::
 
   Viol/Layer          M4     V4
-  Corner Spacing      54      0
+  Corner Spacing      55      0
   Cut Spacing          0     32
   eolKeepOut          64      0
-  EOL                 86      0
+  EOL                 87      0
   Metal Spacing      280      0
   Short               32      0
 
@@ -136,39 +137,39 @@ route stage is on estimated wires.
 ==============================  =========  =========  =========  =========  =========
 Figure                          place      cts        grt        route      final
 ==============================  =========  =========  =========  =========  =========
-worst setup slack, SS           +85        +53        +18        +44        +44
-worst setup slack, FF                      +300       +327       +335       +335
-worst hold slack, FF                       +1         +1         +7         +7
-worst hold slack, SS                       +14        +23        +26        +26
+worst setup slack, SS           +85        +53        +19        +48        +48
+worst setup slack, FF                      +300       +330       +335       +335
+worst hold slack, FF                       +1         +8         +8         +8
+worst hold slack, SS                       +14        +25        +19        +19
 WNS and TNS, setup and hold     0          0          0          0          0
 overflow (tracks)                                     0
-router markers                                                   548        548
+router markers                                                   550        550
 antenna violations                                    0          0          0
-cells (fill aside)              29,681     36,374     40,941     40,941     40,941
-hold buffers added                         6,067      3,531
+cells (fill aside)              29,681     36,374     40,960     40,960     40,960
+hold buffers added                         6,067      3,550
 band utilization                48.2%      52.9%      56.8%      56.8%      56.8%
-register skew, SS                          18.4       34.5       19.5       19.5
-insertion delay, SS                        364        393        348        348
+register skew, SS                          18.4       35.0       20.6       20.6
+insertion delay, SS                        364        392        348        348
 insertion delay, TT                                                         245
-insertion delay, FF                        199        221        188        188
-bank offset, SS                            +1 to +6   -9 to -5   +2 to +4   +2 to +4
-bank offset, FF                            +2 to +7   -1 to +2   +3 to +6   +3 to +6
-memory clock arrival, SS                   374-378    399-407    356-359    356-359
-clock pin slew, TT                                                          43.6
-run time (s)                    about 20   30         19         97         14
+insertion delay, FF                        199        220        188        188
+bank offset, SS                            +1 to +6   -9 to -6   +2 to +5   +2 to +5
+bank offset, FF                            +2 to +7   0 to +1    +3 to +6   +3 to +6
+memory clock arrival, SS                   374-378    398-406    356-359    356-359
+clock pin slew, TT                                                          44.0
+run time (s)                    about 20   26         21         94         11
 ==============================  =========  =========  =========  =========  =========
 
 The bank offset is a bank's pin arrival plus its own insertion delay less
-the top registers' mean. The final wire length is 583,633 um and the RVT
+the top registers' mean. The final wire length is 583,689 um and the RVT
 share 93.6%. The worst paths across the bank's edge at the final database:
 
 ==========================  ==========  ==========
 Path                        SS          FF
 ==========================  ==========  ==========
-into a bank, setup          +279        +466
-out of a bank, setup        +186        +407
-into a bank, hold           +82         +34
-out of a bank, hold         +147        +60
+into a bank, setup          +272        +463
+out of a bank, setup        +193        +413
+into a bank, hold           +79         +32
+out of a bank, hold         +146        +60
 ==========================  ==========  ==========
 
 The GDS merge reads the bank's own stream under the four instances::
@@ -182,7 +183,7 @@ It was seen to fail on a bank stream without a ``fis_bank`` cell.
 Not checked
 -----------
 
-The 548 router markers at the memories' pins are open, so sign-off's
+The 550 router markers at the memories' pins are open, so sign-off's
 routing check (which found the same markers and the 32 shorts among them)
 and DRC cannot pass yet. The fix needs the memories upright, with a band
 laid out for them that the trial did not find, or a memory whose supply

@@ -80,17 +80,7 @@ proc free_test_ports {} {
   set test_ports [get_ports {scan_en test_mode}]
   unset_case_analysis $test_ports
   set_false_path -from $test_ports
-
-  # Time the core reset pin's hold as the shift mode does, where it is a
-  # plain core input; the functional SDC leaves its hold out. The pin's
-  # path to its synchronizer read 20 to 40 ps worse once extracted than on
-  # the global routes, so it is repaired as if the pin came 30 ps early.
-  unset_path_exceptions -hold -from [get_ports core_rst_n]
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_input_delay {*}[at_mean_arrival core_clk] -min -$::reset_hold_margin [get_ports core_rst_n]
-  }
 }
-set reset_hold_margin 30
 
 # Read the constraints again once the tree stands, so that port delays follow it
 proc constrain_built_tree {} {
