@@ -70,9 +70,9 @@ Repair
 ------
 
 After the tree, setup is repaired with a 10 ps margin and hold at both
-corners with a 4 ps margin. Most hold buffers go to scan inputs, because
-neighbours in a chain hang on different leaves of the tree, and a 10 ps
-hold margin asked about 6,000 of them.
+corners with a 4 ps margin. Most of the 6,000 hold buffers of this stage go
+to scan inputs, because neighbours in a chain hang on different leaves of
+the tree.
 
 On the global routes only hold is repaired unless slew, load or setup miss.
 The design repair would otherwise buffer thousands of nets that run over

@@ -239,8 +239,8 @@ estimate_parasitics -placement
 report_stage 7_cts_tree $corners [list memory_target_ps [format %.1f $target] clock_slew_ps [clock_slew_ps]]
 
 # Repair setup, then hold at both corners. Most hold buffers go to scan
-# inputs, whose neighbours in a chain hang on other leaves of the tree, and
-# a 10 ps margin asked 6,000 of them, so the hold margin is kept small.
+# inputs, whose neighbours in a chain hang on other leaves of the tree, so
+# the hold margin is kept small.
 set setup_margin 10
 set hold_margin 4
 repair_design
