@@ -12,6 +12,7 @@ include tools/tools.mk
 -include flow/bank_route.mk
 -include flow/top.mk
 -include flow/top_route.mk
+-include flow/handoff.mk
 -include model/model.mk
 -include tb/tb.mk
 -include signoff/signoff.mk
