@@ -60,12 +60,13 @@ east        ``pt_out_data`` then ``pt_out_side``, each bit at    M4 and M6
             the height of the same bit on the west edge
 ==========  ===================================================  ==========
 
-The south and north pins are on M7, because the banks own M1 to M6
-behind those edges. The pass-through pins of the two edges line up, so that slices placed side
-by side join bus to bus in straight wires. The exact coordinates of every
-pin are in the block's LEF. At two pitches per pin, the 441 south pins need
-56 um and the 452 north pins 58 um of the 191.6 um edges, and the 576 west
-pins (288 on M4, 288 on M6) need 28 um and 37 um of the band's height.
+The south and north pins are on M7, because the banks own M1 to M6 behind
+those edges. The pass-through pins of the two edges line up, so that slices
+placed side by side join bus to bus in straight wires. The exact
+coordinates of every pin are in the block's LEF and its pin-order file (see
+Hand-off views). At two pitches per pin, the 441 south pins need 56 um and
+the 452 north pins 58 um of the 191.6 um edges, and the 576 west pins (288
+on M4, 288 on M6) need 28 um and 37 um of the band's height.
 
 Clocks and resets
 -----------------
@@ -106,29 +107,79 @@ must be 0.
 Hand-off views
 --------------
 
-``make signoff`` rebuilds both levels from the repository to GDS. The views
-for the chip are collected per level under ``build/handoff/``.
+``make signoff`` rebuilds both levels from the repository to GDS.
+``make handoff`` then collects the views of each level from ``build/`` into
+``build/handoff/fis_slice/`` and ``build/handoff/fis_bank/``, and rebuilds
+any view that is out of date first. The top's own abstract, netlist,
+constraints and Liberty are written by ``make top-views`` to
+``build/fis_slice/views/``.
 
-=================  ==================================================  ====================
-View               File under ``build/handoff/fis_slice/``             Notes
-=================  ==================================================  ====================
-layout             ``fis_slice.gds``                                   banks merged in
-abstract           ``fis_slice.lef``                                   pins and obstructions
-timing             ``fis_slice_SS.lib``, ``fis_slice_TT.lib``,         one corner a session
+=================  ==============================  =======================================  =========================
+View               File in ``fis_slice/``          Copied from ``build/fis_slice/``         Notes
+=================  ==============================  =======================================  =========================
+layout             ``fis_slice.gds``               ``10_final.gds``                         banks merged in
+abstract           ``fis_slice.lef``               ``views/fis_slice.lef``                  M1 to M9 blocked, supply
+                                                                                            pins on the M9 straps
+timing             ``fis_slice_SS.lib``,           ``views/fis_slice_SS.lib``,              one corner a session
+                   ``fis_slice_TT.lib``,           ``_TT.lib``, ``_FF.lib``
                    ``fis_slice_FF.lib``
-netlist            ``fis_slice.v``                                     after scan and routing
-parasitics         ``fis_slice_SS.spef``, ``fis_slice_TT.spef``,
-                   ``fis_slice_FF.spef``
-constraints        ``fis_slice.func.sdc``, ``fis_slice.shift.sdc``     copies of
-                                                                       ``constraints/``
-=================  ==================================================  ====================
+netlist            ``fis_slice.v``                 ``views/fis_slice.v``                    routed, without fill and
+                                                                                            taps
+parasitics         ``fis_slice.spef``              ``10_final.spef``                        serves every corner
+constraints        ``fis_slice.func.sdc``,         ``views/fis_slice.sdc``,                 without
+                   ``fis_slice.shift.sdc``         ``views/fis_slice.shift.sdc``            ``set_driving_cell``
+pin order          ``fis_slice.pins.txt``          written from ``10_final.def``            signal pins
+=================  ==============================  =======================================  =========================
 
-``build/handoff/fis_bank/`` holds the same views of the bank, which the top
-uses and which you need only for flat timing. Each Liberty view is written
-in a session with its corner alone, from an SDC without the port driver,
-so that no corner's clock-to-output leaks into another and no driver delay
-is counted twice. The SRAM macros are black boxes in every view, because
-the kit has no GDS for them.
+``build/handoff/fis_bank/`` holds the same files named ``fis_bank``, copied
+from ``build/fis_bank/`` and its ``views/`` folder. You need them only for
+flat timing, because ``fis_slice.gds`` already contains the bank. The bank's
+abstract blocks M1 to M6. Its views hold the functional SDC alone, so
+``make handoff`` writes ``fis_bank.shift.sdc`` itself from
+``constraints/fis_bank.shift.sdc``.
+
+Both levels have one SPEF, because the routed wires are extracted once with
+the kit's extraction rules and read into every corner. Every SDC is the
+project's own without ``set_driving_cell``, so the driver of each input is
+the chip's. Each Liberty view is written in a session with its corner alone,
+from the functional SDC, so that no corner's clock-to-output leaks into
+another and no driver delay is counted twice. The views are written with
+``scan_en`` and ``test_mode`` free, so they also time the scan ports. The
+SRAM macros are black boxes in every view, because the kit has no GDS for
+them.
+
+Each line of a pin-order file gives one pin: its name, its edge, its layer,
+and the x and y of its centre in um from the block's lower left corner. The
+pins are sorted by edge (south, north, west, east), then by x along the
+south and north edges and by y along the west and east edges. Lines that
+begin with ``#`` are comments. ``VDD`` and ``VSS`` are left out, and their
+straps are in the LEF.
+
+=============  =====  =====  =====  =====  =====
+Level          South  North  West   East   Total
+=============  =====  =====  =====  =====  =====
+``fis_slice``  441    452    576    576    2045
+``fis_bank``   0      673    0      0      673
+=============  =====  =====  =====  =====  =====
+
+Your chip's clock tree must allow for the block's own insertion delay on
+``core_clk``, which is the mean register clock arrival in the session that
+writes each Liberty view, counted from the pin with no driver. The figures
+are in ``build/fis_slice/views/reports/views_CORNER.figures``.
+
+========  ===========================  ===================
+Corner    Mean register clock arrival  Register spread
+========  ===========================  ===================
+SS        308 ps                       298 to 318 ps
+TT        223 ps                       215 to 231 ps
+FF        175 ps                       167 to 181 ps
+========  ===========================  ===================
+
+``make handoff`` checks each level's folder and prints a table with the
+size and content of every file. It fails if a file is missing or empty, if
+a file does not name its level, if two corners' Liberty views are the same,
+if an SDC still sets a driving cell, or if the pin-order file and the LEF
+list different signal pins.
 
 Power
 -----
@@ -157,5 +208,8 @@ record under ``runs/`` gives its latest figure.
 - The bank's port budgets, which follow from the top's placement.
 - The pin coordinates and the outline, which are estimates until the top
   is placed.
-- The make target that collects the hand-off views in
-  ``build/handoff/``.
+- The pass-through pins, which the pin placer put in no bit order. On the
+  routed top the west edge has 342 pins on M4 and 234 on M6, 270 of the 576
+  bits have their west and east pins on different layers, and 45 lie more
+  than 0.15 um apart in height (at most 1.35 um). Slices side by side
+  therefore do not yet join in straight wires.
