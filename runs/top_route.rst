@@ -104,7 +104,13 @@ and sign-off's slack and electrical checks passed on that layout::
 
 The shift constraints now leave that asynchronous pin's hold out, as the
 functional ones do, so the repair was dropped again, and the figures below
-are from the flow without it.
+are from the flow without it. On that final layout sign-off's clock, slack
+and electrical checks pass::
+
+  PASS  electrical   13 of 13 items passed, 364 s
+  PASS  slack        36 of 36 items passed, 365 s
+  PASS  clocks       16 of 16 items passed, 1146 s
+  figures: period_ns=1.12 setup_slack_ns=0.06654 hold_slack_ns=0.007141
 
 The router stops after six rounds with 550 markers, all at the memories'
 pin edge::
@@ -188,8 +194,8 @@ routing check (which found the same markers and the 32 shorts among them)
 and DRC cannot pass yet. The fix needs the memories upright, with a band
 laid out for them that the trial did not find, or a memory whose supply
 pins stand clear of its signal pins. Of sign-off only placement, slack,
-electrical rules and routing were run, routing and placement on the layout
-before the last two fixes. Most of the 9,600 hold buffers sit on scan
+electrical rules, clocks and routing were run, routing and placement on the
+layout before the last two fixes. Most of the 9,600 hold buffers sit on scan
 inputs, and chains stitched by leaf of the clock tree would need far
 fewer. The static drop was not measured
 again after the tree. The bank's netlist predates the last change of its
