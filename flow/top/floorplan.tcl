@@ -52,21 +52,30 @@ puts [format "floorplan: worst cut %d wires (%d pass-through, %d request, %d res
 # Derate the horizontal tracks per micron of band height, from the kit's
 # pitches. M2 serves the cells' pins and rails as well.
 set tracks_per_um 0.0
+set open_per_um 0.0
 dict for {layer share} $band_derating {
   set pitch [[$tech findLayer $layer] getPitchY]
   set tracks_per_um [expr {$tracks_per_um + $share * [dbu 1.0] / $pitch}]
+  if {$layer in $memory_open_layers} {
+    set open_per_um [expr {$open_per_um + $share * [dbu 1.0] / $pitch}]
+  }
   puts [format "floorplan: %s pitch %s um, %.0f%% of its tracks usable" $layer [um $pitch] [expr {100 * $share}]]
 }
 
-# Size the band so that the cut takes at most its share of those tracks,
-# in whole row pairs, and never below a turned memory with its halo
+# Size the band so that the cut takes at most its share of those tracks.
+# The cut through an upright memory keeps only the open layers over the
+# memory and its halo, so it needs the closed height on top.
 set site [find_site $kit_site]
 set row_pair [expr {2 * [$site getHeight]}]
-set band_need [expr {$demand / ($band_track_share * $tracks_per_um)}]
-set band_least [expr {max($band_need, [um [$memory getWidth]] + 2 * $memory_halo)}]
-set band_height [snap [dbu $band_least] $row_pair 0 up]
-puts [format "floorplan: %.1f derated tracks per um, band needs %.2f um, set to %s um" \
-  $tracks_per_um $band_need [um $band_height]]
+set tracks_needed [expr {$demand / $band_track_share}]
+set band_need [expr {$tracks_needed / $tracks_per_um}]
+set closed [expr {[um [$memory getHeight]] + 2 * $memory_halo}]
+set memory_need [expr {$closed + ($tracks_needed - $closed * $open_per_um) / $tracks_per_um}]
+puts [format "floorplan: open cut %.0f / %.1f = %.2f um" $tracks_needed $tracks_per_um $band_need]
+puts [format "floorplan: memory cut %.2f closed + (%.0f - %.2f x %.1f) / %.1f = %.2f um" \
+  $closed $tracks_needed $closed $open_per_um $tracks_per_um $memory_need]
+set band_height [snap [dbu [expr {max($band_need, $memory_need)}]] $row_pair 0 up]
+puts [format "floorplan: %.1f derated tracks per um, band set to %s um" $tracks_per_um [um $band_height]]
 
 # Size the die from the banks, the band, the channel and the edge margins
 set margin [snap [dbu $edge_margin] [$site getHeight] 0 up]
@@ -89,26 +98,22 @@ dict for {name quadrant} $bank_quadrants {
   place_macro -macro_name $name -location [list [um $x] [um $y]] -orientation $orientation
 }
 
-# Place the CUSUM memories side by side across the middle of the band,
-# turned so that each blocks only its width of the band's height for
-# horizontal wires, with the pins on its lower edge. The row stands above
-# the band's centre line, because the headers and the south banks' ports
-# crowd the lower half.
-set memory_width [$memory getHeight]
-set memory_height [$memory getWidth]
+# Place the CUSUM memories upright and back to back across the die's centre
+set memory_width [$memory getWidth]
+set memory_height [$memory getHeight]
 set middle [expr {$die_width / 2}]
 set memory_y [expr {$band_bottom + round($memory_rise * ($band_top - $band_bottom)) - $memory_height / 2}]
 set memory_x [expr {$middle - [dbu $memory_gap] / 2 - $memory_width}]
-foreach name $memories {
-  place_macro -macro_name $name -orientation $memory_orientation \
+set memory_orientation [dict create]
+foreach name $memories orientation $memory_orientations {
+  dict set memory_orientation $name $orientation
+  place_macro -macro_name $name -orientation $orientation \
     -location [list [um $memory_x] [um $memory_y]]
   set memory_x [expr {$memory_x + $memory_width + [dbu $memory_gap]}]
 }
 
-# Move each turned memory by a few nm so that its pins sit on the tracks:
-# across on an M4 track, along on an M5 track, so that the router can reach
-# every pin from above. place_macro aligns a turned macro's corner but not
-# its pins, which the router then could not reach at all.
+# Move each memory by a few nm so that its pins sit on M4 tracks and their
+# ends on M5 tracks. place_macro aligns the corner but not the pins.
 proc nearest {grid value} {
   set best [lindex $grid 0]
   foreach line $grid {
@@ -133,9 +138,33 @@ foreach inst [find_instances $memory_master] {
   set shift_y [expr {[nearest $across $y] - $y}]
   lassign [$inst getLocation] left bottom
   $inst setPlacementStatus PLACED
-  place_macro -macro_name [$inst getName] -orientation $memory_orientation \
+  place_macro -macro_name [$inst getName] -orientation [dict get $memory_orientation [$inst getName]] \
     -location [list [um [expr {$left + $shift_x}]] [um [expr {$bottom + $shift_y}]]]
   puts "floorplan: [$inst getName] moved by [um $shift_x], [um $shift_y] um to put its pins on the tracks"
+}
+
+# Keep vias off each memory's pin column. A via pad on a pin comes within
+# the wide-metal spacing of the M4 supply pin beside it, so each pin is
+# reached along M4 and left by a via one track further out.
+foreach inst [find_instances $memory_master] {
+  set column {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {![llength $column]} {
+      set column [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign $column x1 y1 x2 y2
+    set column [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+                     [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+  }
+  foreach layer $memory_via_blocks {
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}$column
+  }
+  puts "floorplan: [$inst getName] pin column [um [lindex $column 0]] to [um [lindex $column 2]] um,\
+    [join $memory_via_blocks { and }] blocked over it"
 }
 
 # Fix the macros and show where they landed
@@ -197,8 +226,6 @@ set_io_pin_constraint -pin_names [dict get $sides north] -region top:*
 # Keep the pass-through pins within the band, clear of the banks
 set pin_bottom [expr {[um $band_bottom] + $pin_band_keepout}]
 set pin_top [expr {[um $band_top] - $pin_band_keepout}]
-set_io_pin_constraint -pin_names [dict get $sides west] -region left:$pin_bottom-$pin_top
-set_io_pin_constraint -pin_names [dict get $sides east] -region right:$pin_bottom-$pin_top
 
 # Keep the side pins off the band's M6 straps, which the grid runs out to
 # the die's edge. Wide metal asks 72 nm to any pin beside it, and pins placed
@@ -213,6 +240,67 @@ for {set y $grid_m6_offset} {$y < [um $die_height]} {set y [expr {$y + $grid_m6_
   }
 }
 puts "floorplan: [expr {[llength $excludes] / 4}] M6 straps kept clear of the side pins"
+
+# Place the pass-through bits in order up the band, each pt_out bit on the
+# east edge at the height and on the layer of its pt_in bit on the west edge
+proc on_strap_keepout {y} {
+  set position [expr {fmod($y - $::grid_m6_offset, $::grid_m6_pitch / 2)}]
+  if {$position < 0} {
+    set position [expr {$position + $::grid_m6_pitch / 2}]
+  }
+  return [expr {$position < $::strap_keepout || $position > $::grid_m6_pitch / 2 - $::strap_keepout}]
+}
+set through_bits 0
+foreach {west east width} $pin_through_pairs {
+  incr through_bits $width
+}
+
+# Find each bit's height and layer for a given step up the band, or nothing
+# if the bits do not fit below the band's top pin
+proc through_slots {step} {
+  set block [ord::get_db_block]
+  set layers [lmap name $::pin_through_layers {[ord::get_db_tech] findLayer $name}]
+  set tracks [lmap layer $layers {lmap track [[$block findTrackGrid $layer] getGridY] {um $track}}]
+  set cursor $::pin_bottom
+  set slots {}
+  for {set bit 0} {$bit < $::through_bits} {incr bit} {
+    set which [expr {$bit % [llength $layers]}]
+    set name [[lindex $layers $which] getName]
+    set y ""
+    foreach track [lindex $tracks $which] {
+      if {$track >= $cursor && !($name eq "M6" && [on_strap_keepout $track])} {
+        set y $track
+        break
+      }
+    }
+    if {$y eq "" || $y > $::pin_top} {
+      return {}
+    }
+    lappend slots $y $name
+    set cursor [expr {$y + $step}]
+  }
+  return $slots
+}
+
+# Shrink the step from an even spread until every bit fits
+set pin_step [expr {($pin_top - $pin_bottom) / $through_bits}]
+while {![llength [set slots [through_slots $pin_step]]]} {
+  set pin_step [expr {$pin_step * 0.98}]
+}
+set bit 0
+foreach {west east width} $pin_through_pairs {
+  for {set index 0} {$index < $width} {incr index} {
+    lassign [lrange $slots [expr {2 * $bit}] [expr {2 * $bit + 1}]] y name
+    set size [list 0.084 [um [[$tech findLayer $name] getWidth]]]
+    place_pin -pin_name "$west\[$index\]" -layer $name -location [list 0 $y] -pin_size $size \
+      -force_to_die_boundary
+    place_pin -pin_name "$east\[$index\]" -layer $name -location [list [um $die_width] $y] \
+      -pin_size $size -force_to_die_boundary
+    incr bit
+  }
+}
+puts [format "floorplan: %d pass-through bits paired from %.3f to %.3f um, step %.3f um" \
+  $bit [lindex $slots 0] [lindex $slots end-1] $pin_step]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance $edge_margin \
   {*}$excludes
 

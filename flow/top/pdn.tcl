@@ -61,16 +61,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name bank -voltage_domains CORE -macro -cells [list $bank_master] -halo 0
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
 
-# Cross each turned memory's M4 supply pins, which now run north, with M6
-# straps of its own, and join those to the M7 straps. The grid's halo is
-# narrower than the rows' so that the rails next to the memory keep their
-# vias to the M5 straps.
+# Join each memory's M4 supply pins to the band's M5 straps that cross it.
+# The grid's halo is narrower than the rows' so that the rails next to the
+# memory keep their vias to the M5 straps.
 define_pdn_grid -name memory -voltage_domains CORE -macro -cells [list $memory_master] \
   -halo $grid_memory_halo
-add_pdn_stripe -grid memory -layer M6 -width $grid_m6_width -spacing $grid_memory_m6_spacing \
-  -pitch $grid_memory_m6_pitch -offset $grid_memory_m6_offset
-add_pdn_connect -grid memory -layers {M4 M6}
-add_pdn_connect -grid memory -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid memory -layers {M4 M5}
 
 pdngen
 

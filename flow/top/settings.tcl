@@ -25,13 +25,17 @@ set band_local_share   0.25
 set band_track_share   0.5
 set band_derating {M2 0.50 M4 0.90 M6 0.90}
 
-# CUSUM memories side by side across the middle of the band, turned so that
-# the pins lie on the lower edge, their row's centre at a share of the band
-set memory_master      fakeregfile_128x64
-set memory_orientation R90
-set memory_gap         4.0
-set memory_halo        2.0
-set memory_rise        0.65
+# CUSUM memories upright and back to back over the channel, west then east,
+# each pin edge facing the band's logic on its own side. Upright, a memory
+# closes M2 and M4 over its height and halo, and the band is sized so that
+# the cut through a memory still meets the band's track share on M6 above it.
+set memory_master       fakeregfile_128x64
+set memory_orientations {R0 MY}
+set memory_gap          4.0
+set memory_halo         2.0
+set memory_rise         0.55
+set memory_open_layers  {M6}
+set memory_via_blocks   {V3 V4}
 
 # Taps and rows
 set tap_distance  25.0
@@ -50,6 +54,14 @@ set pin_layers_vertical   {M7}
 set pin_layers_horizontal {M4 M6}
 set pin_band_keepout 1.0
 
+# Pass-through bits in order from the band's foot, bit i of pt_in and pt_out
+# at one height and on one layer, the layers taking turns
+set pin_through_pairs {
+  pt_in_data  pt_out_data  512
+  pt_in_side  pt_out_side  64
+}
+set pin_through_layers {M4 M6}
+
 # Power grid
 set grid_rail_width   0.018
 set grid_m5_width     0.12
@@ -59,9 +71,6 @@ set grid_m5_offset    0.3
 set grid_m6_width     0.288
 set grid_m6_pitch     10.8
 set grid_m6_offset    1.0
-set grid_memory_m6_spacing 0.096
-set grid_memory_m6_pitch   2.16
-set grid_memory_m6_offset  1.0
 set grid_memory_halo       1.0
 set grid_m7_width     0.544
 set grid_m7_pitch     10.8
