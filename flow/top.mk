@@ -87,17 +87,22 @@ top-check: $(TOP_OUT)/6_place.odb
 	  status=$$?; grep -E '^(pass|FAIL|check:|[0-9]+ passed)' $(TOP_OUT)/check/$${stage%%:*}.log; \
 	  test $$status -eq 0 || exit 1; \
 	done
+	@$(PYTHON) scripts/through_pins.py $(TOP_OUT)/6_place.def > $(TOP_OUT)/check/through_pins.log 2>&1; \
+	  status=$$?; cat $(TOP_OUT)/check/through_pins.log; exit $$status
 
-# The check must fail on a placed top with a turned bank, a widened channel
+# The checks must fail on a placed top with a turned bank, a widened channel
 # and a pass-through pin moved to the south edge
 top-check-bad: $(TOP_OUT)/6_place.odb
 	@mkdir -p $(TOP_OUT)/check
 	sed -e '/^    - u_bank1 fis_bank /s/ FN ;/ N ;/' \
 	  -e '/^    - u_bank0 fis_bank /s/FIXED ( [0-9]* /FIXED ( 0 /' \
-	  -e '/^    - pt_in_data\[0\] + NET/,/PLACED/s/PLACED ( [0-9]* [0-9]* )/PLACED ( 50000 12 )/' \
+	  -e '/^    - pt_in_data\[0\] + NET/,/PLACED\|FIXED/s/\(PLACED\|FIXED\) ( [0-9]* [0-9]* )/PLACED ( 50000 12 )/' \
 	  $(TOP_OUT)/6_place.def > $(TOP_OUT)/check/bad.def
 	@if $(call top_check,placed,$(TOP_OUT)/check/bad.def) > $(TOP_OUT)/check/bad.log 2>&1; then \
 	  echo "the check passed a bad layout"; exit 1; fi
 	@grep -E '^(FAIL|[0-9]+ passed)' $(TOP_OUT)/check/bad.log
+	@if $(PYTHON) scripts/through_pins.py $(TOP_OUT)/check/bad.def > $(TOP_OUT)/check/bad_through.log 2>&1; then \
+	  echo "the pass-through check passed a pin off its pair"; exit 1; fi
+	@grep -E '^FAIL' $(TOP_OUT)/check/bad_through.log
 
 .PHONY: top-floorplan top-pdn top-scan top-gpl top-place top-picture top-ir top-congestion top-check top-check-bad
