@@ -126,13 +126,13 @@ router left shorts the extractor refuses the wires, and the stage extracts
 again with the layout tool's hook ``extract_fallback`` (see
 ``tools/README.rst``), so that the timing of the routed wires is still read.
 
-Note that the turned CUSUM memories cannot be reached cleanly. Their M4
-supply pins, 96 nm wide, start 48 nm from the signal pin edge, and wide
-metal asks 72 nm. Turned R90, the signal pins lie side by side along the
-bottom edge with the supply pins beside them, and the M4 pad of any via on
-a pin breaks that spacing. Upright, as in the bank, the router leaves each
-pin along M4 and away from the macro instead. The run record gives the
-count.
+The CUSUM memories stand upright, and their pins are reached along M4 from
+the side, as in the bank. The floorplan puts obstructions on V3 and V4 over
+each memory's pin column, because the M4 pad of a via on a pin comes within
+the 72 nm that wide metal asks of the memory's M4 supply pins, 48 nm away.
+Turned R90, the memories had their signal pins side by side with the supply
+pins along one edge, and the router left 550 markers there. The run record
+*Top route with upright CUSUM memories* gives the figures.
 
 Final database
 --------------

@@ -58,8 +58,14 @@ total                                                1,535
 
 M2, M4 and M6 give 27.8, 20.8 and 15.6 tracks per um. M2 is derated to 50%
 for the cells' pins and rails, and M4 and M6 to 90%, which gives 46.7
-tracks per um of band height. The band must be 2 x 1,535 / 46.7 = 65.74 um
-high, which the row pair rounds to 65.88 um (244 rows).
+tracks per um of band height. A cut clear of the memories must then be
+2 x 1,535 / 46.7 = 65.74 um high.
+
+The cut through an upright CUSUM memory is the worst one. The memory closes
+M1 to M4 over its 33.6 um height, and with its 2 um halos 37.6 um of the
+band has no M2 or M4. Only M6 crosses there, at 14.1 derated tracks per um,
+so the band needs 37.6 + (3,070 - 37.6 x 14.1) / 46.7 = 92.01 um, which the
+row pair rounds to 92.34 um (342 rows).
 
 The specification counts 15% for local nets, which gives 60.75 um. A trial
 global route of the placed top at that height (``make top-congestion``)
@@ -74,7 +80,7 @@ Axis       Sum                                                  Size
 =========  ===================================================  ===========
 width      2.16 + 88.248 (bank) + 10.8 (channel) + 88.248       191.646 um
            + 2.16, rounded to the site
-height     2.16 + 115.56 (bank) + 65.88 (band) + 115.56 + 2.16  301.32 um
+height     2.16 + 115.56 (bank) + 92.34 (band) + 115.56 + 2.16  327.78 um
 =========  ===================================================  ===========
 
 The banks are smaller than the plan's 116 x 116 um, so the die is narrower
@@ -93,11 +99,11 @@ Instance       Quadrant    Orientation  Lower left (um)       Port edge
 =============  ==========  ===========  ====================  ==============
 ``u_bank0``    south-west  R0           2.160, 2.160          north
 ``u_bank1``    south-east  MY           101.232, 2.160        north
-``u_bank2``    north-west  MX           2.160, 183.600        south
-``u_bank3``    north-east  R180         101.232, 183.600      south
+``u_bank2``    north-west  MX           2.160, 210.060        south
+``u_bank3``    north-east  R180         101.232, 210.060      south
 =============  ==========  ===========  ====================  ==============
 
-The band runs from 117.72 to 183.60 um. Rows exist in the band alone, so
+The band runs from 117.72 to 210.06 um. Rows exist in the band alone, so
 the channels stay plain and no top cell can be placed over a bank. Rows are
 cut 2 um around the CUSUM macros, pieces shorter than 14 um are dropped, and
 taps stand every 25 um.
@@ -105,25 +111,25 @@ taps stand every 25 um.
 CUSUM macros
 ------------
 
-A register-file macro blocks M1 to M4. Standing upright it would close
-33.6 um of the band's M2 and M4 to horizontal wires, and with its halo
-37.6 um of 65.88. Both macros are therefore turned R90, which puts their
-pins on the lower edge, and stand side by side across the die's centre,
-4 um apart. Each then closes 12.4 um of the band over 33.6 um of its
-length. The row of macros stands with its centre at 65% of the band's
-height, because the headers and the south banks' ports crowd the lower
-half.
+A register-file macro is 8.36 x 33.6 um and has its 210 signal pins on
+M4 along its west edge, every 0.144 um. Both macros stand upright, back to
+back across the die's centre and 4 um apart. ``u_copy`` is placed R0 with
+its pins facing west and ``u_count`` MY with its pins facing east, each
+toward the band's logic on its own side. Their centre stands at 55% of the
+band's height.
 
-``place_macro`` puts a turned macro's corner on the grid but not its pins,
-which then lay between M4 tracks where the router could not reach them.
-The floorplan therefore moves each macro by a few nm, so that its pins sit
-on M4 tracks across and on M5 tracks along the edge.
+The floorplan moves each macro by a few nm, so that its pins sit on M4
+tracks and their ends on M5 tracks. It also puts obstructions on V3 and V4
+over each pin column, as the bank does. The macro's M4 supply pins, 96 nm
+wide, start 48 nm from the signal pins, and wide metal asks 72 nm, so the
+M4 pad of a via on a pin is too close. The router therefore reaches each
+pin along M4 and leaves it by a via one track further out.
 
 ============================  ==============  ======================
 Instance                      Orientation     Lower left (um)
 ============================  ==============  ======================
-``u_cusum.u_copy.u_macro``    R90             60.216, 156.384
-``u_cusum.u_count.u_macro``   R90             97.800, 156.384
+``u_cusum.u_copy.u_macro``    R0              85.440, 151.728
+``u_cusum.u_count.u_macro``   MY              97.840, 151.728
 ============================  ==============  ======================
 
 Pass-through
@@ -155,9 +161,16 @@ Ports                              Edge     Layers        Pins
 header, APB, scan, clocks, resets  south    M7            441
 =================================  =======  ============  ===========
 
-The pass-through pins stay within the band, 1 um clear of the banks, and
-about 0.25 um clear of each M6 strap of the band, because the grid runs the
-straps out to the die's edge and wide metal asks 72 nm of spacing.
+The pass-through pins stay within the band, 1 um clear of the banks. They
+rise up the band in bit order, ``pt_in_data`` then ``pt_in_side``, with the
+layer alternating between M4 and M6 (288 pins each), and each ``pt_out``
+bit stands on the east edge at the height and on the layer of the same
+``pt_in`` bit, so that slices side by side join in straight wires. The
+floorplan puts each bit on the first free track of its layer at least one
+step above the bit before, and shrinks the step until all 576 fit (0.123 um
+in a 92.34 um band). M6 pins stay about 0.25 um clear of each M6 strap of
+the band, because the grid runs the straps out to the die's edge and wide
+metal asks 72 nm of spacing.
 ``core_clk`` enters under the south channel (90.4 to 101.2 um), so that
 the clock runs north between the banks to the band. The other pins are
 placed along their edge for the shortest wires.
@@ -171,17 +184,17 @@ Layer             Width     Pitch               Use
 M1, M2            0.018     row height          rails in the band
 M5                0.12      5.4 (pair, 0.072)   band straps, joined to M2 and M6
 M6                0.288     10.8                band straps
-M6                0.288     2.16                over each CUSUM macro
 M7                0.544     10.8                over the whole die
 M8                1.6       10                  mesh, power only
 M9                1.6       10                  mesh, power only, bump layer
 ================  ========  ==================  =================================
 
 The M7 straps cross every bank and join its M6 supply pins (208 to 216
-vias a net and bank). Turned R90, a CUSUM macro's M4 supply pins run north, so
-the macro's own M6 straps cross them and join the M7 straps. That grid's
-halo (1 um) is narrower than the rows' (2 um), so that the rails beside the
-macros keep their vias. Vias from M6 to M8 have a cut pitch of 0.078 um
+vias a net and bank). An upright CUSUM macro's M4 supply pins run east and
+west, and the band's M5 straps that cross the macro join them. The nearest
+strap stands at least 1.2 um from a pin column, so that the router's exits
+along M4 stay free. The macro grid's halo (1 um) is narrower than the rows' (2 um),
+so that the rails beside the macros keep their vias. Vias from M6 to M8 have a cut pitch of 0.078 um
 and from M8 to M9 0.114 um, because the generator's default arrays break
 the rule deck's cut spacing.
 
@@ -189,7 +202,7 @@ VDD and VSS bumps stand each on a 50 um grid, the VSS grid offset by 25 um
 in both directions, and the lattice is centred on the die at least 5 um
 inside its edge. The M9 straps alternate every 5 um, which divides the
 25 um offset an odd number of times, so every bump lands on a strap of its
-own net. The pdn stage checks each bump and writes the 24 VDD and 24 VSS
+own net. The pdn stage checks each bump and writes the 28 VDD and 24 VSS
 points to ``build/fis_slice/3_pdn.bumps.toml`` as a ``[power]`` table that
 a sign-off configuration can include for its sources. Both supplies pass
 ``check_power_grid``.
@@ -288,6 +301,11 @@ top_chains      chains 32 to 47 traced from ``scan_in`` to ``scan_out``,
                 synchronizer's first stage, covering every scan flop
 ==============  ==========================================================
 
+``make top-check`` then runs ``scripts/through_pins.py`` on the placed DEF.
+It fails unless every ``pt_in`` bit has its ``pt_out`` bit at the same
+height and on the same layer, the bits rise in order, and M4 and M6 carry
+equal shares.
+
 ``make top-check-bad`` turns one bank, widens a channel and moves a
-pass-through pin to the south edge, and passes only if the check fails on
-all three.
+pass-through pin to the south edge, and passes only if the floorplan check
+fails on all three and the pass-through check fails as well.
