@@ -3,6 +3,11 @@
 source $::env(ROOT)/flow/common/kit.tcl
 
 read_kit_lef
+
+# Read the bank's abstract where the layout holds banks
+if {[info exists ::env(BANK_LEF)]} {
+  read_lef $::env(BANK_LEF)
+}
 read_def $::env(DEF)
 
 # Drop the supply wiring in this session only, because the display settings
