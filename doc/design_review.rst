@@ -5,7 +5,7 @@ The architecture of the slice has been reviewed twice against its
 requirements, the first time before any design work by reviewers who had no
 part in it. Each fault below was shown with a concrete failing case. Rows 1
 to 10 come from the first review and rows 11 to 13 from the second. Rows 14
-and 15 are changes that the layout made to the architecture, each shown by
+to 16 are changes that the layout made to the architecture, each shown by
 the run named in it. The design has been changed for each of them, and the
 results of the runs that cover them stand in the run records under
 ``runs/``.
@@ -50,7 +50,8 @@ not exist yet.
        ORed before the run to the merge. The band is sized so that the worst
        cut uses at most half of the derated tracks (60.5 um), the CUSUM
        macros sit at its centre, and the pass-through pins use M4 and M6.
-       Row 14 later raised the band and turned the macros.
+       Rows 14 and 16 later raised the band and stood the macros back to
+       back.
      - as for row 14
    * - 3
      - A CUSUM word with separate SYN and FIN/RST counts holds 20 bits
@@ -167,13 +168,15 @@ not exist yet.
        closes 37.6 um of the band's M2 and M4. With the macros turned,
        6,550 edges still overflowed in the lower middle of the band.
      - serious
-     - Both CUSUM macros are turned R90 and stand side by side, their row
-       at 65% of the band's height, where each closes 12.4 um. Local nets
-       count 25%, which makes the band 65.88 um high. The pass-through
-       stages are held at the band's ends.
-     - ``make top-congestion`` (26,651 down to 832 edges, run record *Top
-       placement, first netlist*), ``make top-check`` (band, band_cells),
-       and planned: the routed top with no overflow.
+     - Local nets count 25%. The band is sized for the cut through an
+       upright CUSUM macro, where only M6 crosses, which needs
+       37.6 + (3,070 - 37.6 x 14.1) / 46.7 = 92.01 um, rounded to 92.34 um.
+       The macros stand upright and back to back across the die's centre,
+       4 um apart, at 55% of the band's height. The pass-through stages are
+       held at the band's ends.
+     - ``make top-check`` (band, band_cells), and the routed top with no
+       global-route overflow and 0 router markers after detailed routing
+       (run record *Top route with upright CUSUM memories*).
    * - 15
      - The synthesized bank has 10,535 cells, not 24,000. In the planned
        116 x 116 um outline it would start at 38% utilization, against
@@ -182,6 +185,22 @@ not exist yet.
      - The core is sized from the netlist at 52% and its height from the
        macro stack, which gives a bank of 88.248 x 115.56 um (51.96%). The
        top takes the bank's size from its abstract, and the die is
-       191.646 x 301.32 um.
+       191.646 x 327.78 um.
      - ``make bank-check`` (utilization 52% +/- 1) and ``make top-check``
        (banks, channels).
+   * - 16
+     - Turned R90, a CUSUM macro has its 210 M4 signal pins along one long
+       edge, each beside an M4 supply pin 96 nm wide that starts 48 nm
+       away. Wide metal asks 72 nm, so the M4 pad of any via on a signal
+       pin is too close. The router stopped with 550 markers at that edge,
+       32 of them shorts, and sign-off's routing, LVS and DRC checks failed
+       there.
+     - serious
+     - Both macros stand upright with their pins facing the band's logic,
+       ``u_copy`` R0 and ``u_count`` MY. The floorplan blocks V3 and V4
+       over each pin column, so that the router reaches every pin along M4,
+       and the band is sized for the cut through a macro (row 14).
+     - The routed top with 0 router markers, against 862 with the same
+       floorplan and no V3 and V4 blockage (run record *Top route with
+       upright CUSUM memories*), and planned: the top's sign-off of routing,
+       LVS and DRC on this layout.

@@ -362,8 +362,8 @@ of the die (``u_bank0`` with ``u_bank2`` in the west, ``u_bank1`` with
 merge at the band's centre. The request word is common to both banks of a
 half.
 
-The figures below are those of the placed top and bank. The layout's own
-documents, :doc:`top_layout` and :doc:`bank_layout`, give the scripts that
+The figures below are those of the top and bank as laid out. The layout's
+own documents, :doc:`top_layout` and :doc:`bank_layout`, give the scripts that
 derive them and the checks that hold the layout to them.
 
 Band height
@@ -390,34 +390,45 @@ total                                                1,535
 The horizontal layers give 1/0.036 = 27.8 tracks per um on M2, 1/0.048 =
 20.8 on M4 and 1/0.064 = 15.6 on M6. M2 is derated to 50% for cell pins
 and rails, M4 and M6 to 90%, which gives 13.9 + 18.8 + 14.1 = 46.7 derated
-tracks per um of band height. The band must therefore be at least
-2 x 1,535 / 46.7 = 65.74 um high, which the 0.27 um rows round up to
-65.88 um (244 rows).
+tracks per um of band height. A cut clear of the CUSUM macros must
+therefore be at least 2 x 1,535 / 46.7 = 65.74 um high.
 
 The plan counted 15% for local nets, which gave a band of about 60 um, but a
 trial global route at that height still left 6,550 overflowing edges with
 the CUSUM macros turned, so the share was raised to 25% (run record *Top
 placement, first netlist*). A taller band, with 30% or 35%, gave more
-overflow, not less. The trial route of the final placement leaves 832
-overflowing edges with a worst gcell at 105%, which the router has yet to
-clear.
+overflow, not less.
 
-A CUSUM macro blocks M1 to M4. The plan stood both upright at the band's
-centre, but an upright macro closes 37.6 um of the band's M2 and M4 (33.6 um
-and its 2 um halo on each side), and the first trial route overflowed on
-26,651 edges around the macros. Both are therefore turned R90 and stand side
-by side across the die's centre, 4 um apart, where each closes only
-8.36 + 2 x 2 = 12.4 um of the band over 33.6 um of its length. Their row
-stands with its centre at 65% of the band's height, because the headers and
-the south banks' ports crowd the lower half, and this gave the lowest
-overflow of the trials (402 edges). The macros are placed as follows
+The worst cut crosses a CUSUM macro. A macro blocks M1 to M4, and standing
+upright it closes the band's M2 and M4 over its 33.6 um height and a 2 um
+halo on each side, 37.6 um in all. Only M6 crosses there, at 14.1 derated
+tracks per um, and the rest of the 2 x 1,535 = 3,070 tracks must fit above
+and below the macro. The band must therefore be at least
+37.6 + (3,070 - 37.6 x 14.1) / 46.7 = 92.01 um high (with the unrounded
+track densities), which the 0.27 um rows round up to 92.34 um (342 rows).
+
+The macros were first turned R90 because, upright in a band of about
+60 um, they made the first trial route overflow on 26,651 edges (run record
+*Top placement, first netlist*), and they stand upright again because,
+turned, every via on a signal pin came within the wide-metal spacing of an
+M4 supply pin and the router left 550 markers (run records *Top clock tree,
+routing and GDS* and *Top route with upright CUSUM memories*).
+
+Both macros stand back to back across the die's centre, 4 um apart, each
+with its pins facing the band's logic on its own side. ``u_copy`` is placed
+R0 with its pins to the west, and ``u_count`` MY with its pins to the
+east. Their centre stands at 55% of the band's height. The floorplan blocks
+V3 and V4 over each pin column, so that the router reaches every pin along
+M4 and leaves it by a via one track further out, and the band's M5 straps
+join the macros' M4 supply pins. The routed top has no global-route
+overflow and no router markers. The macros are placed as follows
 (:doc:`top_layout`, section CUSUM macros).
 
 =============================  ===========  ====================
 Instance                       Orientation  Lower left (um)
 =============================  ===========  ====================
-``u_cusum.u_copy.u_macro``     R90          60.223, 156.362
-``u_cusum.u_count.u_macro``    R90          97.823, 156.362
+``u_cusum.u_copy.u_macro``     R0           85.440, 151.728
+``u_cusum.u_count.u_macro``    MY           97.840, 151.728
 =============================  ===========  ====================
 
 Bank outline
@@ -466,23 +477,24 @@ Axis       Sum                                               Size
 width      2.16 (margin) + 88.248 (bank) + 10.824            191.646 um
            (channel) + 88.248 (bank) + 2.166 (margin, to
            the site grid)
-height     2.16 (margin) + 115.56 (bank) + 65.88 (band)      301.32 um
+height     2.16 (margin) + 115.56 (bank) + 92.34 (band)      327.78 um
            + 115.56 (bank) + 2.16 (margin)
 =========  ================================================  ===========
 
-The die is 191.646 x 301.32 um (0.058 mm2), from the placed top's floorplan
+The die is 191.646 x 327.78 um (0.063 mm2), from the routed top's floorplan
 (:doc:`top_layout`, sections Die and Banks). The plan's first estimate was
 250 x 299 um, with 116 um banks, a 12 um channel and 3 um margins. The
-banks came out narrower, and the band grew by 5.1 um for its local nets.
-The 2.16 um margin (8 rows) keeps the banks off the die edge. The band runs
-from 117.72 to 183.60 um.
+banks came out narrower, and the band grew by 31.6 um, 5.1 um for its local
+nets and 26.5 um for the cut through an upright CUSUM macro. The 2.16 um
+margin (8 rows) keeps the banks off the die edge. The band runs from
+117.72 to 210.06 um.
 
-The band's rows hold the placed top's 29,780 instances (taps included,
-5,208.7 um2 of cells) at 48.0% utilization (run record *Top placement,
-first netlist*). The band is sized by its wires, not by its cells. On M7
-the 452 verdict and export wires in the north half, and the 258 header
-wires in the south half, use at most 452 / 2,690 = 17% of the M7 tracks
-across the die (191.6 / 0.064 = 2,994, derated to 90%).
+The band's rows hold the routed top's 41,183 cells (fill aside) at 38.9%
+utilization (run record *Top route with upright CUSUM memories*). The band
+is sized by its wires, not by its cells. On M7 the 452 verdict and export
+wires in the north half, and the 258 header wires in the south half, use at
+most 452 / 2,690 = 17% of the M7 tracks across the die (191.6 / 0.064 =
+2,994, derated to 90%).
 
 Clock tree
 ----------
