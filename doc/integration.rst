@@ -2,7 +2,7 @@ Integration
 ===========
 
 ``fis_slice`` is delivered as one hard block, placed once per port, four
-times on the chip. Its outline as placed is 191.646 x 301.32 um (see
+times on the chip. Its outline as placed is 191.646 x 327.78 um (see
 :doc:`specification`, section Floorplan). It contains its four ``fis_bank``
 partitions, so you integrate ``fis_slice`` alone. Its behaviour at the ports
 is given in :doc:`interface`.
@@ -54,19 +54,30 @@ Edge        Pins                                                 Layers
 ==========  ===================================================  ==========
 south       header, APB, test, clocks and resets                 M7
 north       verdict and export                                   M7
-west        ``pt_in_data`` then ``pt_in_side``, in bit order,    M4 and M6
-            within the band's 60.75 um
+west        ``pt_in_data`` then ``pt_in_side``, in bit order     M4 and M6
+            up the band, alternating M4 and M6
 east        ``pt_out_data`` then ``pt_out_side``, each bit at    M4 and M6
-            the height of the same bit on the west edge
+            the height and on the layer of the same bit on the
+            west edge
 ==========  ===================================================  ==========
 
 The south and north pins are on M7, because the banks own M1 to M6 behind
 those edges. The pass-through pins of the two edges line up, so that slices
-placed side by side join bus to bus in straight wires. The exact
+placed side by side join bus to bus in straight wires. As built, they rise
+from 118.76 to 208.78 um above the block's lower edge, within the band
+(117.72 to 210.06 um), and 288 bits are on M4 and 288 on M6.
+``make top-check`` fails unless every ``pt_out`` bit stands at the height
+and on the layer of its ``pt_in`` bit. The exact
 coordinates of every pin are in the block's LEF and its pin-order file (see
 Hand-off views). At two pitches per pin, the 441 south pins need 56 um and
 the 452 north pins 58 um of the 191.6 um edges, and the 576 west pins (288
 on M4, 288 on M6) need 28 um and 37 um of the band's height.
+
+The block is 26.46 um taller than its earlier layout with the CUSUM macros
+turned, because its band is sized for the cut through an upright macro.
+The north banks (``u_bank2``, ``u_bank3``) and every pin on the north edge
+therefore stand 26.46 um higher. Check that a LEF or pin-order file you
+use gives the die as 191.646 x 327.78 um.
 
 Clocks and resets
 -----------------
@@ -208,8 +219,6 @@ record under ``runs/`` gives its latest figure.
 - The bank's port budgets, which follow from the top's placement.
 - The pin coordinates and the outline, which are estimates until the top
   is placed.
-- The pass-through pins, which the pin placer put in no bit order. On the
-  routed top the west edge has 342 pins on M4 and 234 on M6, 270 of the 576
-  bits have their west and east pins on different layers, and 45 lie more
-  than 0.15 um apart in height (at most 1.35 um). Slices side by side
-  therefore do not yet join in straight wires.
+- The hand-off views and the insertion delays above, which were written
+  from the layout with the CUSUM macros turned and must be written again
+  from the upright one.
