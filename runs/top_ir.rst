@@ -81,14 +81,19 @@ Grid, banks and memories only                VDD         VSS
 1.6 um every 5 um (current)                  4.52%       5.10%
 2.0 um every 3.572 um                        2.06%       2.25%
 same, with the top's share added             2.3%        2.6%
+same, with a second M7 strap a net and pitch
+over each bank                               2.12%       2.04%
 ===========================================  ==========  ==========
+
+The extra M7 straps over the banks lowered VSS but raised VDD slightly,
+which was not traced.
 
 Open
 ----
 
 The finer mesh is not yet clearly under 2.5% on VSS with the top's share
 added, and it was not routed, so the router markers, overflow and timing
-with it are unknown. It is still power only on M8 and M9. The next cheaper
-step is more M7 over the banks, which is worth up to 0.9 points on VSS at
-the current mesh. The estimate rests on sign-off's workload power and on
+with it are unknown. It is still power only on M8 and M9. M7 over the banks is
+worth up to 0.9 points on VSS at the current mesh, but on the finer mesh a
+second strap gained only 0.2 points. The estimate rests on sign-off's workload power and on
 33.8 mW a bank.
