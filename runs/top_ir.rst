@@ -81,7 +81,7 @@ Grid, banks and memories only                VDD         VSS
 1.6 um every 5 um (current)                  4.52%       5.10%
 2.0 um every 3.572 um                        2.06%       2.25%
 same, with the top's share added             2.3%        2.6%
-same, with twice the M7 straps over banks     2.12%       2.04%
+same, with twice the M7 straps over banks    2.12%       2.04%
 ===========================================  ==========  ==========
 
 The extra M7 straps over the banks lowered VSS but raised VDD slightly,
