@@ -45,8 +45,10 @@ set core_outputs [get_ports [concat hdr_ready vrd_valid vrd_data* exp_valid exp_
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 # The core reset pin is asynchronous in shift as well, and only the two-stage
-# synchronizer samples it, so it has no edge to hold against. Its setup side
-# keeps the shift budget above.
+# synchronizer samples it, so it has no edge to hold against. Bound its path
+# to one shift period and leave hold unchecked, as in functional mode.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n]
+# Leave the asynchronous core reset's hold unchecked
 set_false_path -hold -from [get_ports core_rst_n]
 
 # apb_clk
