@@ -1,0 +1,29 @@
+Runs
+====
+
+One row per run that decided something. Slack in ps, setup at SS and hold
+at FF unless the record says otherwise; overflow in global-route tracks or
+edges; DRC is the router's marker count, or sign-off's where it ran. Each
+record holds the report lines behind its figures.
+
+===========================  =========  ===================  ======  =====  ======  ========  =======  ============
+Record                       Level      Stage reached        WNS     TNS    Hold    Overflow  DRC      Cell area
+===========================  =========  ===================  ======  =====  ======  ========  =======  ============
+``synthesis.rst``            bank       synthesis            -16     n/a    n/a     n/a       n/a      10,547 cells
+``synthesis.rst``            top        synthesis            -69     n/a    n/a     n/a       n/a      21,437 cells
+``bank_placement.rst``       bank       detailed placement   +52     0      n/a     0         n/a      1,900 um2
+``bank_route.rst``           bank       GDS and views        +25     0      +9      0         0        2,038 um2
+``bank_signoff.rst``         bank       sign-off (PASS)      +33.7   0      +11.4   0         0        2,038 um2
+``top_placement.rst``        top        detailed placement   +75     0      n/a     832       n/a      48.0% of band
+``top_route.rst``            top        GDS                  +46     0      +8      0         548      56.0% of band
+``top_signoff.rst``, first   top        sign-off (FAIL)      +63.5   0      -16.3   0         548/10   38,858 cells
+``top_route_upright.rst``    top        GDS                  +81     0      +4      0         0        38.9% of band
+``top_signoff.rst``, second  top        sign-off (FAIL, ir)  +88.3   0      +3.2    0         0        39,166 cells
+``flat_timing.rst``          both       flat timing          +25.5   0      +4.1    n/a       n/a      n/a
+``top_ir.rst``               top        drop analysis        n/a     n/a    n/a     n/a       n/a      5.42% drop
+===========================  =========  ===================  ======  =====  ======  ========  =======  ============
+
+Synthesis slack is the synthesis tool's own estimate with ideal clocks and
+fan-out wires; placement slack uses ideal clocks. The main figures of the
+last whole sign-off of each level are in ``signoff.csv``, written by
+``signoff run --record``.
