@@ -181,9 +181,9 @@ are in ``build/fis_slice/views/reports/views_CORNER.figures``.
 ========  ===========================  ===================
 Corner    Mean register clock arrival  Register spread
 ========  ===========================  ===================
-SS        308 ps                       298 to 318 ps
-TT        223 ps                       215 to 231 ps
-FF        175 ps                       167 to 181 ps
+SS        329 ps                       321 to 338 ps
+TT        241 ps                       235 to 249 ps
+FF        190 ps                       184 to 197 ps
 ========  ===========================  ===================
 
 ``make handoff`` checks each level's folder and prints a table with the
@@ -211,14 +211,11 @@ run.
 Status
 ------
 
-The design is not signed off. The items below are open, and each run
-record under ``runs/`` gives its latest figure.
+The design is not signed off. ``fis_bank`` passes its whole sign-off.
+``fis_slice`` passes every check but its static IR drop, which reads 5.42%
+on VSS against its 2.5% (``runs/top_signoff.rst``, ``runs/top_ir.rst``).
+The items below are open, and each run record under ``runs/`` gives its
+latest figure.
 
-- Sign-off of ``fis_bank`` and ``fis_slice`` at every check.
-- Flat timing across both levels at SS and FF in both modes.
+- The top's static drop, from the M8 and M9 mesh.
 - The bank's port budgets, which follow from the top's placement.
-- The pin coordinates and the outline, which are estimates until the top
-  is placed.
-- The hand-off views and the insertion delays above, which were written
-  from the layout with the CUSUM macros turned and must be written again
-  from the upright one.
