@@ -88,7 +88,9 @@ The memories' pin edge is clean now: no router marker, short or DRC
 violation is left. The shift constraints had cut the reset pin's hold
 without bounding the pin as asynchronous; they now give it a
 ``set_max_delay`` of one shift period, as the functional constraints do.
-The static drop is the open fault (see ``runs/top_ir.rst``).
+A run of ``--only constrained,sdc,exceptions,slack`` on the same layout
+with that change passed all four (19 of 19 constrained items). The static
+drop is the open fault (see ``runs/top_ir.rst``).
 
 ========================================  ================  ==================
 Figure                                    First run         Second run
