@@ -79,7 +79,7 @@ set grid_pin_layer    M6
 
 # Placement
 set place_density  0.60
-set tie_separation 2.0
+set mask_group     8
 set setup_margin   0.0
 
 # Routing
