@@ -107,6 +107,68 @@ puts "flat: paths in $report"
 if {$setup_ps < 0} { lappend failures "setup slack $setup_ps ps" }
 if {$hold_ps < 0} { lappend failures "hold slack $hold_ps ps" }
 
+# Measure the boundary of each bank against its own port budgets: the earliest
+# arrival at each input and the latest hold requirement at each output, both
+# from the mean clock arrival at the bank's registers, as the bank's
+# constraints count them
+progress "boundary"
+set register_clock_pins [all_registers -edge_triggered -clock_pins]
+proc register_clock_mean {bank edge} {
+  set total 0.0
+  set count 0
+  foreach pin $::register_clock_pins {
+    if {![string match $bank/* [get_full_name $pin]]} continue
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_memory]} continue
+    set total [expr {$total + [get_property $pin arrival_${edge}_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [expr {$total / $count}]
+}
+set boundary [open [file rootname $report].boundary w]
+puts $boundary "# bank port min_input_ps min_output_ps (from the mean register clock arrival)"
+foreach bank $banks {
+  set late_mean [register_clock_mean $bank max]
+  set early_mean [register_clock_mean $bank min]
+  if {$late_mean eq "" || $early_mean eq ""} {
+    lappend failures "$bank has no register clock arrivals"
+    continue
+  }
+  foreach pin [get_pins $bank/*] {
+    set port [get_full_name $pin]
+    set name [string range $port [string length $bank/] end]
+    if {$name in {core_clk VDD VSS}} continue
+    set direction [get_property $pin direction]
+    set values {}
+    foreach leaf [get_pins -quiet -of_objects [get_nets -quiet $port]] {
+      if {[get_property $leaf is_hierarchical] || [get_property $leaf direction] ne $direction} continue
+      if {![string match $bank/* [get_full_name $leaf]]} continue
+      foreach edge {rise fall} {
+        set arrival [get_property $leaf arrival_min_$edge]
+        set slack [get_property $leaf slack_min_$edge]
+        if {$arrival eq "" || $slack eq "" || abs($slack) > 1e20 || abs($arrival) > 1e20} continue
+        if {$direction eq "input"} {
+          lappend values [expr {$arrival - $late_mean}]
+        } else {
+          lappend values [expr {$early_mean - ($arrival - $slack)}]
+        }
+      }
+    }
+    if {![llength $values]} continue
+    set value [tcl::mathfunc::min {*}$values]
+    if {$direction eq "input"} {
+      puts $boundary [format "%s %s %.1f -" $bank $name $value]
+    } else {
+      puts $boundary [format "%s %s - %.1f" $bank $name $value]
+    }
+  }
+}
+close $boundary
+puts "flat: boundary figures in [file rootname $report].boundary"
+
 # Check clock-path slew where the constraints set a limit on it
 if {$env(CLOCK_SLEW_LIMIT)} {
   set slews [captured report_check_types -max_slew -violators]
