@@ -14,10 +14,18 @@ set_layers
 set layer_adjustment 0.20
 set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
 
-# Route the whole design and count the gcells left over capacity. On any
-# overflow keep the database and the congestion map for reading, and stop.
+# M2 keeps less. With the shared write-mask ties and fewer hold buffers, one
+# M2 gcell among the pin-dense gates of u_compare stayed a track over in both
+# routes, while M2 as a whole is under a fifth full.
+set m2_adjustment 0.15
+set_global_routing_layer_adjustment M2 $m2_adjustment
+
+# Route the whole design and count the gcells left over capacity. The first
+# route only serves repair, which moves cells and is followed by a full route
+# again. On overflow after that, keep the database and the congestion map for
+# reading, and stop.
 set congestion [file join $reports 8_grt.congestion.rpt]
-proc route_globally {} {
+proc route_globally {final} {
   file delete $::congestion
   set failed [catch {global_route -congestion_report_file $::congestion -verbose} message]
   set overflow 0
@@ -26,16 +34,17 @@ proc route_globally {} {
     set overflow [regexp -all -line {^violation type:} [read $file]]
     close $file
   }
-  if {$failed || $overflow > 0} {
+  puts "grt: $overflow gcells over capacity"
+  if {$failed || ($final && $overflow > 0)} {
     write_db [file join $::out 8_grt.overflow.odb]
     write_def [file join $::out 8_grt.overflow.def]
     error "global route leaves $overflow gcells over capacity ($message): see $::congestion"
   }
   return $overflow
 }
-route_globally
+set first_overflow [route_globally 0]
 estimate_parasitics -global_routing
-report_stage 8_grt_routed $corners
+report_stage 8_grt_routed $corners [list overflow_gcells $first_overflow]
 
 # Repair on the global routes, place what moved and route all again, since
 # an incremental route may leave a gcell over capacity
@@ -46,7 +55,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
-set overflow [route_globally]
+set overflow [route_globally 1]
 
 # ASAP7 has no antenna rules, so this reports nothing unless the kit gains some
 set antennas [check_antennas -report_file [file join $reports 8_grt.antenna.rpt]]
