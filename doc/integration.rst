@@ -199,8 +199,8 @@ The block is fed from the package bumps directly above it, VDD and VSS each
 on a 50 um grid, which land on the block's M9 straps. M8 and M9 carry power
 only, and a mesh on them feeds M7 straps down to the banks' M6 straps. You
 must not route chip signals over the block on any layer. The static drop
-from the bumps to any cell is at most 3% of the supply per rail, 2.5% in
-the top and 0.5% in a bank, so the drop in the package and the bumps comes
+from the bumps to any cell is at most 3% of the supply per rail, 2.7% in
+the top and 0.3% in a bank, so the drop in the package and the bumps comes
 on top of it.
 
 The power estimate of the macros is about 113 mW (see

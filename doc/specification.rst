@@ -531,11 +531,14 @@ fed from the package bumps, VDD and VSS each on a 50 um grid, which
 sign-off takes as its power sources.
 
 Because the drops of the two levels add, the specification's 3% static
-drop per rail is split into 0.5% inside a bank and 2.5% in the top. At the
-typical corner's 0.7 V this is 21 mV in all, 3.5 mV in a bank and 17.5 mV
+drop per rail is split into 0.3% inside a bank and 2.7% in the top. At the
+typical corner's 0.7 V this is 21 mV in all, 2.1 mV in a bank and 18.9 mV
 from the bumps to the bank pins. The bank takes the small share because its
 grid spans only 88 x 116 um and is fed over its whole M6 strap area, while
-the top carries the current of the whole die from the bumps.
+the top carries the current of the whole die from the bumps. The first
+split was 0.5% and 2.5%. The bank signed off at 0.18%, so 0.2 points moved
+to the top, whose drop builds up in the M8 and M9 mesh between the bumps and
+the banks' supply pins.
 
 The first static drop estimates are below. Both rest on the macro clock
 energy of the typical-only SRAM view and on assumed activity, so they are
