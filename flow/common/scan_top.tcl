@@ -140,3 +140,199 @@ proc scan_stitch_ports {chains in_port out_port first buffer inverter report} {
   }
   return $lengths
 }
+
+# Driver of a scan input, traced back through buffers and inverters: the
+# previous flop, or the port where the chain starts
+proc scan_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [list port [[lindex [$net getBTerms] 0] getName]]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return [list flop $inst]
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "scan: [[$iterm getInst] getName] has no traceable scan source"
+}
+
+# Chains as they are stitched in the database, one list of flops per port
+proc scan_chains_in_place {flops in_port first last} {
+  set next [dict create]
+  foreach inst $flops {
+    lassign [scan_source [$inst findITerm SI]] kind source
+    if {$kind eq "port"} {
+      dict set next $source $inst
+    } else {
+      dict set next [$source getName] $inst
+    }
+  }
+  set chains {}
+  for {set port $first} {$port <= $last} {incr port} {
+    set chain {}
+    set key "$in_port\[$port\]"
+    while {[dict exists $next $key]} {
+      set inst [dict get $next $key]
+      lappend chain $inst
+      set key [$inst getName]
+    }
+    lappend chains $chain
+  }
+  set count [tcl::mathop::+ {*}[lmap chain $chains {llength $chain}]]
+  if {$count != [llength $flops]} {
+    error "scan: chains $first to $last hold $count of [llength $flops] flops"
+  }
+  return $chains
+}
+
+# Order a domain's flops leaf by leaf of the clock tree, so that neighbours
+# in a chain share a leaf and need no hold delay between them. Leaves follow
+# the mean position of their flops in the placement-based chains, and flops
+# keep that order within a leaf. The chains keep their count and lengths.
+proc scan_order_by_leaf {chains sync_pattern} {
+  set position 0
+  set leaves [dict create]
+  foreach chain $chains {
+    foreach inst $chain {
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      dict lappend leaves $leaf [list $position $inst]
+      incr position
+    }
+  }
+  set ranked {}
+  dict for {leaf members} $leaves {
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $members {lindex $item 0}]] / double([llength $members])}]
+    lappend ranked [list $mean $leaf]
+  }
+  set ordered {}
+  foreach item [lsort -real -index 0 $ranked] {
+    foreach member [dict get $leaves [lindex $item 1]] {
+      lappend ordered [lindex $member 1]
+    }
+  }
+
+  set result {}
+  set start 0
+  foreach chain $chains {
+    set end [expr {$start + [llength $chain] - 1}]
+    set chain_flops [lrange $ordered $start $end]
+    set start [expr {$end + 1}]
+
+    # Move the last flop that is no synchronizer first stage to the end
+    if {[regexp -- $sync_pattern [[lindex $chain_flops end] getName]]} {
+      for {set index [expr {[llength $chain_flops] - 1}]} {$index >= 0} {incr index -1} {
+        if {![regexp -- $sync_pattern [[lindex $chain_flops $index] getName]]} {
+          break
+        }
+      }
+      if {$index < 0} {
+        error "scan: a chain holds synchronizer first stages only"
+      }
+      set moved [lindex $chain_flops $index]
+      set chain_flops [linsert [lreplace $chain_flops $index $index] end $moved]
+    }
+    lappend result $chain_flops
+  }
+  return $result
+}
+
+# Count the neighbours in a chain that hang on different leaves
+proc scan_leaf_changes {chains} {
+  set changes 0
+  foreach chain $chains {
+    set previous ""
+    foreach inst $chain {
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      if {$previous ne "" && $leaf ne $previous} {
+        incr changes
+      }
+      set previous $leaf
+    }
+  }
+  return $changes
+}
+
+# Stitch chains again in a new order: each chain keeps the net that feeds its
+# first flop and its end cell, whose input moves to the new last flop.
+# Buffers left without loads on the old scan paths are removed.
+proc scan_restitch {old_chains new_chains first report} {
+  set block [ord::get_db_block]
+  set heads {}
+  foreach chain $old_chains {
+    lappend heads [[[lindex $chain 0] findITerm SI] getNet]
+  }
+  set freed {}
+  foreach chain $new_chains {
+    foreach inst $chain {
+      set iterm [$inst findITerm SI]
+      lappend freed [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+
+  set port $first
+  foreach chain $new_chains head $heads {
+    set net $head
+    foreach inst $chain {
+      [$inst findITerm SI] connect $net
+      set net [output_net $inst QN]
+    }
+    set end [$block findInst "scan_end_$port"]
+    if {$end eq "NULL"} {
+      error "scan: no end cell scan_end_$port"
+    }
+    set input [$end findITerm A]
+    lappend freed [$input getNet]
+    $input disconnect
+    $input connect $net
+    $end setOrigin {*}[[lindex $chain end] getOrigin]
+    $end setPlacementStatus PLACED
+
+    puts $report "chain $port length [llength $chain] in scan_in\[$port\] out scan_out\[$port\] end [[$end getMaster] getName]"
+    foreach inst $chain {
+      puts $report "  [$inst getName]"
+    }
+    incr port
+  }
+
+  # Remove buffers and inverters that now drive nothing
+  set pending [lsort -unique [lmap net $freed {$net getName}]]
+  set removed 0
+  while {[llength $pending]} {
+    set net [$block findNet [lindex $pending end]]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} {
+      continue
+    }
+    set loads 0
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$loads || $driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    if {$input ne "NULL"} {
+      lappend pending [$input getName]
+    }
+    incr removed
+  }
+  return $removed
+}

@@ -1,6 +1,8 @@
 # Top clock tree
 
 source $::env(ROOT)/flow/top/backend.tcl
+source $::env(ROOT)/flow/common/scan.tcl
+source $::env(ROOT)/flow/common/scan_top.tcl
 
 set_thread_count $::env(THREADS)
 set corners {slow fast}
@@ -233,6 +235,21 @@ foreach pin [master_clock_pins $bank_master] {
   puts [format "cts: %s delayed by %d buffers, bank registers %s ps from the top's mean" $name $count \
     [join [lmap corner $corners {format "%+.1f at %s" [bank_offset $corner $pin [dict get $means $corner]] $corner}] ", "]]
 }
+
+# Stitch each domain's chains again leaf by leaf of the tree. Chains stitched
+# by placement alone joined neighbours on different leaves, and their hold
+# buffers were a quarter of the top's cells.
+set domains [scan_domain_flops [dict keys $scan_domains]]
+set report [open [file join $out scan_chains.txt] w]
+dict for {clock ports} $scan_domains {
+  lassign $ports first last
+  set chains [scan_chains_in_place [dict get $domains $clock] scan_in $first $last]
+  set leaf_chains [scan_order_by_leaf $chains $scan_sync_first]
+  set removed [scan_restitch $chains $leaf_chains $first $report]
+  puts "cts: $clock chains $first to $last, neighbours on different leaves\
+    [scan_leaf_changes $chains] before and [scan_leaf_changes $leaf_chains] after, $removed buffers removed"
+}
+close $report
 
 detailed_placement
 estimate_parasitics -placement

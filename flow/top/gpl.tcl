@@ -41,9 +41,10 @@ join_port_cells
 # Place for timing and for room at the memory pins
 global_placement -timing_driven -routability_driven -density $place_density
 
-# Stitch each clock domain's flops into its own chains by placement
+# Stitch each clock domain's flops into its own chains by placement. The
+# clock tree stage orders them again by leaf and writes scan_chains.txt.
 set domains [scan_domain_flops [dict keys $scan_domains]]
-set report [open $::env(OUT)/scan_chains.txt w]
+set report [open $::env(OUT)/5_gpl.scan_chains.txt w]
 dict for {clock ports} $scan_domains {
   lassign $ports first last
   set flops [dict get $domains $clock]
