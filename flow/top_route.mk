@@ -39,8 +39,11 @@ $(TOP_OUT)/8_grt.odb: $(TOP_OUT)/7_cts.odb.sha256 flow/top/grt.tcl $(TOP_ROUTE_S
 $(TOP_OUT)/9_route.odb: $(TOP_OUT)/8_grt.odb.sha256 flow/top/route.tcl $(TOP_ROUTE_SCRIPTS)
 	$(call top_route_stage,route,8,9_route)
 
+$(TOP_OUT)/9_eco.odb: $(TOP_OUT)/9_route.odb.sha256 flow/top/eco.tcl $(TOP_ROUTE_SCRIPTS)
+	$(call top_route_stage,eco,8,9_eco)
+
 $(TOP_OUT)/10_final.odb $(TOP_OUT)/10_final.def $(TOP_OUT)/10_final.v $(TOP_OUT)/10_final.spef &: \
-    $(TOP_OUT)/9_route.odb.sha256 flow/top/final.tcl $(TOP_ROUTE_SCRIPTS)
+    $(TOP_OUT)/9_eco.odb.sha256 flow/top/final.tcl $(TOP_ROUTE_SCRIPTS)
 	$(call top_route_stage,final,4,10_final)
 
 # Stream with the kit's layer map, each bank from its own stream. The
@@ -63,8 +66,9 @@ $(TOP_OUT)/10_final.png: $(TOP_OUT)/10_final.def.sha256 flow/top/picture.tcl
 top-cts: $(TOP_OUT)/7_cts.odb
 top-grt: $(TOP_OUT)/8_grt.odb
 top-route: $(TOP_OUT)/9_route.odb
+top-eco: $(TOP_OUT)/9_eco.odb
 top-final: $(TOP_OUT)/10_final.odb
 top-gds: $(TOP_OUT)/10_final.gds
 top-picture-final: $(TOP_OUT)/10_final.png
 
-.PHONY: top-cts top-grt top-route top-final top-gds top-picture-final
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds top-picture-final

@@ -5,13 +5,13 @@ source $::env(ROOT)/flow/top/backend.tcl
 set_thread_count $::env(THREADS)
 set corners {slow typical fast}
 set clock_tree_built 1
-load_stage 9_route $corners
+load_stage 9_eco $corners
 
 # Read the routed parasitics into every corner. The wires are those of the
-# route stage, and extracting again here would drop the router's patches.
+# ECO stage, and extracting again here would drop the router's patches.
 # The copy is dated now, since make judges this stage by its outputs' dates.
 set spef [file join $out 10_final.spef]
-file copy -force [file join $out 9_route.spef] $spef
+file copy -force [file join $out 9_eco.spef] $spef
 file mtime $spef [clock seconds]
 foreach corner $corners {
   read_spef -corner $corner $spef
