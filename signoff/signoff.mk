@@ -109,6 +109,11 @@ top-vt-all:
 measures:
 	$(PYTHON) scripts/measures.py --root $(ROOT) --build $(BUILD) --openroad "$(OPENROAD)"
 
+# Cells that the layout added to each level after synthesis, by cause
+added-cells:
+	$(PYTHON) scripts/added_cells.py --synth $(BUILD)/fis_bank/1_synth.v --final $(BANK_FINAL).v
+	$(PYTHON) scripts/added_cells.py --synth $(TOP_DIR)/1_synth.v --final $(TOP_DIR)/10_final.v --block fis_bank
+
 # Every level from a clean checkout to GDS, then sign-off and the checks above.
 # A level counts as passed only on SIGNOFF PASS, because OPEN exits 0 too.
 SIGNOFF_STEPS := bank-final bank-gds bank-views top-final top-gds signoff-bank signoff-top \
@@ -141,4 +146,4 @@ signoff:
 	echo "signoff: every step passed"
 
 .PHONY: bank-scan-sim top-scan-sim bank-scan-sim-bad xcheck xcheck-bad xcheck-slice-only flat-timing \
-  bank-vt-all top-vt-all measures signoff signoff-bank signoff-top
+  bank-vt-all top-vt-all measures added-cells signoff signoff-bank signoff-top
