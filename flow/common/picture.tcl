@@ -10,13 +10,17 @@ if {[info exists ::env(BANK_LEF)]} {
 }
 read_def $::env(DEF)
 
-# Drop the supply wiring in this session only, because the display settings
-# that would hide it need the GUI and the grid covers the cells otherwise
+# Drop all wiring in this session only, because the display settings that
+# would hide it need the GUI. The supply grid and the M7 buses that cross the
+# die would otherwise cover the banks, the band and the memories.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial]} {
     foreach wire [$net getSWires] {
       odb::dbSWire_destroy $wire
     }
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 
