@@ -33,8 +33,9 @@ set_input_delay {*}$core -max 4000 $inputs
 set outputs [get_ports {rsp_valid rsp_verdict* rsp_exp_valid rsp_exp_data* init_done scan_out*}]
 set_output_delay {*}$core -max 4000 $outputs
 
-# Minimum delays as in functional mode, from flat timing at FF
-set_input_delay {*}$core -min 25 [get_ports {core_rst_n req_valid req_data* cfg_window*}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in*}]
+# Minimum delays. Shift mode times no path from a functional input, so those
+# keep 0. The results keep the hold need of the top's merge registers, from
+# flat timing at FF.
+set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -min -37 [get_ports {rsp_valid rsp_verdict* rsp_exp_valid rsp_exp_data* init_done}]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

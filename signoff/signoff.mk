@@ -119,11 +119,14 @@ added-cells:
 SIGNOFF_STEPS := bank-final bank-gds bank-views top-final top-gds signoff-bank signoff-top \
                  bank-scan-sim top-scan-sim xcheck flat-timing bank-vt-all top-vt-all measures
 
+# make signoff records each level's figures in runs/signoff.csv
+SIGNOFF_RECORD ?=
+
 signoff-bank:
-	$(SIGNOFF) run signoff/fis_bank.toml
+	$(SIGNOFF) run signoff/fis_bank.toml $(SIGNOFF_RECORD)
 
 signoff-top:
-	$(SIGNOFF) run signoff/fis_slice.toml
+	$(SIGNOFF) run signoff/fis_slice.toml $(SIGNOFF_RECORD)
 
 signoff:
 	@mkdir -p $(OWN_OUT)/signoff
@@ -131,7 +134,7 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 	  log=$(OWN_OUT)/signoff/$$step.log; \
 	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$step > $$log 2>&1 < /dev/null; status=$$?; \
+	  $(MAKE) --no-print-directory $$step SIGNOFF_RECORD=--record > $$log 2>&1 < /dev/null; status=$$?; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  verdict=""; \
 	  case $$step in signoff-*) \
