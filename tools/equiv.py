@@ -52,6 +52,7 @@ def main():
     parser.add_argument("--clocks", required=True, help="every clock input, one word")
     parser.add_argument("--constant", action="append", default=[], help="NAME=VALUE held in both designs")
     parser.add_argument("--remove-port", action="append", default=[], help="output that only the netlist drives, such as scan outputs")
+    parser.add_argument("--blackbox", action="append", default=[], help="module kept as a box in both designs, such as a hardened block")
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=1800, help="wall-clock seconds")
@@ -79,6 +80,8 @@ def main():
         command += ["-G", param]
     for port in arguments.remove_port:
         command += ["--remove-port", port]
+    for module in arguments.blackbox:
+        command += ["--blackbox", module]
     command += [str(Path(file).resolve()) for file in arguments.rtl.split()]
     if run(command, work / "ref.log") != 0:
         tail(work / "ref.log", 20)
