@@ -98,12 +98,16 @@ flat-timing:
 	done; \
 	test $$failed -eq 0
 
-# Flavours of each level's netlist, DEF and GDS
+# Flavours of each level's netlist, DEF and GDS, reported into its hand-off
+# folder. The top's count stops at the banks, and its GDS must define no
+# SLVT cell at any depth.
 bank-vt-all:
-	$(PYTHON) scripts/vt_report.py $(BANK_FINAL).v $(BANK_FINAL).def $(BANK_FINAL).gds
+	$(PYTHON) scripts/vt_report.py --report $(HANDOFF)/fis_bank/fis_bank.vt.txt \
+	  $(BANK_OUT)/10_final.v $(BANK_OUT)/10_final.def $(BANK_OUT)/10_final.gds
 
 top-vt-all:
-	$(PYTHON) scripts/vt_report.py --stop fis_bank $(TOP_DIR)/10_final.v $(TOP_DIR)/10_final.def $(TOP_DIR)/10_final.gds
+	$(PYTHON) scripts/vt_report.py --report $(HANDOFF)/fis_slice/fis_slice.vt.txt --stop fis_bank \
+	  $(TOP_OUT)/10_final.v $(TOP_OUT)/10_final.def $(TOP_OUT)/10_final.gds
 
 # Utilization, channels, clock tree and areas against the specification
 measures:
