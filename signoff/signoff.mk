@@ -154,3 +154,8 @@ signoff:
 
 .PHONY: bank-scan-sim top-scan-sim bank-scan-sim-bad xcheck xcheck-bad xcheck-slice-only flat-timing \
   bank-vt-all top-vt-all measures added-cells signoff signoff-bank signoff-top
+
+# Proofs of sign-off's surviving mutants, and the proof seen to fail on a caught one
+signoff-mutant-proofs: mutant-proofs mutant-proof-bad
+
+.PHONY: signoff-mutant-proofs

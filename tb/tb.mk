@@ -77,3 +77,89 @@ sim-long: $(TB_DIR)/files.f
 	$(call tb_runs,long:%test=long,%long_intervals=3,$(SIM_RUN) $(TB_TOP) -f $(TB_DIR)/files.f)
 
 .PHONY: sim sim-misses sim-verilator sim-misses-verilator sim-ways sim-random-start sim-long
+
+# Sign-off's surviving mutants, each kept in tb/mutants as a patch of the RTL
+# A mutant of a register file's clock gate is proved against the register file unit that holds
+# it, with the macro's model inside, for any inputs. The bank and the top then cannot see it
+# either. Mutant 104, which the bench catches, must fail its proof.
+MUTANT_WORK     := $(BUILD)/tbwork/mutants
+MUTANTS_PROVED  := 1 9 20 91 98 105 107
+MUTANTS_OPEN    := 5 101
+MUTANT_BAD      := 104
+MUTANT_LIB_DIR  := $(MUTANT_WORK)/libs
+MUTANT_CELLS    := asap7sc7p5t_SEQ_RVT_SS_nldm_220123 asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120 \
+                   asap7sc7p5t_INVBUF_RVT_SS_nldm_220122
+
+# Unit, clock and candidate parameters of each proof
+mutant_unit  = $(if $(filter 5,$(1)),fis_bank,fis_sram_128x64)
+mutant_clock = $(if $(filter 5,$(1)),core_clk,clk)
+mutant_param = $(patsubst %,-G %,$(MUTANT_PARAM_$(1)))
+MUTANT_PARAM_1   := WRITE_MUTANT=1
+MUTANT_PARAM_9   := READ_MUTANT=1
+MUTANT_PARAM_20  := READ_MUTANT=1
+MUTANT_PARAM_91  := WRITE_MUTANT=1
+MUTANT_PARAM_98  := READ_MUTANT=2
+MUTANT_PARAM_105 := READ_MUTANT=2
+MUTANT_PARAM_107 := READ_MUTANT=2
+MUTANT_PARAM_104 := READ_MUTANT=3
+MUTANT_PARAM_5   := WAYS=2
+
+$(MUTANT_LIB_DIR)/%.lib:
+	@mkdir -p $(@D)
+	@src=$$(ls $(KIT)/lib/NLDM/$*.lib $(KIT)/lib/NLDM/$*.lib.gz 2>/dev/null | head -n 1); \
+	  test -n "$$src" || { echo "mutants: no Liberty $*"; exit 1; }; \
+	  case $$src in *.gz) zcat $$src > $@;; *) cp $$src $@;; esac
+
+# Copy the RTL with the register file's model and apply one patch
+$(MUTANT_WORK)/%/rtl/applied: tb/mutants/%.patch $(wildcard rtl/*.sv) sim/fakeregfile_128x64.sv
+	@rm -rf $(MUTANT_WORK)/$*/rtl && mkdir -p $(MUTANT_WORK)/$*/rtl
+	@cp rtl/*.sv sim/fakeregfile_128x64.sv $(MUTANT_WORK)/$*/rtl/
+	patch -s -d $(MUTANT_WORK)/$* -p1 < $<
+	@touch $@
+
+# Netlist of the mutated unit from the open synthesis, in the kit's cells
+$(MUTANT_WORK)/%/netlist.v: $(MUTANT_WORK)/%/rtl/applied $(foreach c,$(MUTANT_CELLS),$(MUTANT_LIB_DIR)/$(c).lib)
+	@echo "mutant $*: netlist of $(call mutant_unit,$*) $(MUTANT_PARAM_$*)"
+	@cd $(MUTANT_WORK)/$*/rtl && TMPDIR=/tmp yosys -q -l ../netlist.log -p "\
+	  read_liberty -lib $(abspath $(MUTANT_LIB_DIR))/$(word 1,$(MUTANT_CELLS)).lib; \
+	  read_slang --top $(call mutant_unit,$*) $(call mutant_param,$*) \
+	    $$($(PYTHON) $(ROOT)/scripts/rtl_files.py . $(call mutant_unit,$*) | xargs -n 1 basename | awk '!seen[$$0]++' | tr '\n' ' '); \
+	  hierarchy -top $(call mutant_unit,$*); synth -flatten -top $(call mutant_unit,$*); \
+	  dfflibmap -liberty $(abspath $(MUTANT_LIB_DIR))/$(word 1,$(MUTANT_CELLS)).lib; \
+	  abc $(foreach c,$(wordlist 2,3,$(MUTANT_CELLS)),-liberty $(abspath $(MUTANT_LIB_DIR))/$(c).lib); \
+	  setundef -zero; opt_clean -purge; write_verilog -noattr -noexpr ../netlist.v" > /dev/null
+	@sed -i '/^\s*wire \[7:0\] scan_out;/d' $@
+
+# Prove the mutated unit equal to the unit of the RTL; only exit 0 passes
+mutant-proof-%: $(MUTANT_WORK)/%/netlist.v
+	@mkdir -p $(MUTANT_WORK)/$*/stages
+	@echo "mutant $*: proof of $(call mutant_unit,$*) against the RTL"
+	@start=$$(date +%s); \
+	  $(EQUIV_RUN) --budget 1500 --top $(call mutant_unit,$*) \
+	    --rtl "$(shell $(PYTHON) scripts/rtl_files.py rtl $(call mutant_unit,$*)) sim/fakeregfile_128x64.sv" \
+	    $(if $(filter 5,$*),--param WAYS=2 --constant scan_en=0 --constant test_mode=0 --remove-port scan_out) \
+	    --netlist $< --stages $(MUTANT_WORK)/$*/stages --libs "$(KIT_LIBS_SS)" --clocks $(call mutant_clock,$*) \
+	    --work $(MUTANT_WORK)/$*/equiv > $(MUTANT_WORK)/$*/proof.log 2>&1; status=$$?; \
+	  grep -E '^equiv: (PASS|FAIL)|Verdict' $(MUTANT_WORK)/$*/proof.log; \
+	  echo "mutant $*: proof exit $$status after $$(( $$(date +%s) - start )) s"; test $$status -eq 0
+
+mutant-proofs: $(addprefix mutant-proof-,$(MUTANTS_PROVED))
+
+# The proof must fail on a mutant that the bench catches
+mutant-proof-bad:
+	@if $(MAKE) --no-print-directory mutant-proof-$(MUTANT_BAD); then \
+	  echo "mutants: the proof passed mutant $(MUTANT_BAD), which changes the ports"; exit 1; fi
+	@echo "mutants: the proof fails on mutant $(MUTANT_BAD), as it must"
+
+# Every bench run on a mutated copy of the RTL; fails when some run catches the mutant
+mutant-sim-%: $(MUTANT_WORK)/%/rtl/applied
+	@printf '%s\n' $(MUTANT_WORK)/$*/rtl/fis_pkg.sv $(filter-out %/fis_pkg.sv,$(sort $(wildcard $(MUTANT_WORK)/$*/rtl/fis_*.sv))) \
+	  $(sort $(wildcard sim/*.sv)) tb/fis_tb_model.sv tb/fis_tb_traffic.sv tb/fis_slice_tb.sv > $(MUTANT_WORK)/$*/files.f
+	$(MAKE) --no-print-directory TB_DIR=$(MUTANT_WORK)/$*/bench tb-runs-on \
+	  TB_ON_FILES=$(MUTANT_WORK)/$*/files.f TB_ON_RUNS="$(TB_RUNS)"
+
+tb-runs-on:
+	$(call tb_runs,$(foreach t,$(TB_ON_RUNS),$(t):%test=$(t),%seed=$(TB_SEED)),$(SIM_RUN) $(TB_TOP) -f $(TB_ON_FILES))
+
+.PRECIOUS: $(MUTANT_WORK)/%/rtl/applied $(MUTANT_WORK)/%/netlist.v
+.PHONY: mutant-proofs mutant-proof-bad tb-runs-on
