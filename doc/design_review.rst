@@ -88,15 +88,21 @@ not exist yet.
        one edge before the logic is reset. A header in flight at reset is
        dropped without a verdict, as the interface specification states.
      - ``test=reset_core``, ``test=reset_apb`` and ``test=reset_both``, at
-       each phase of a transfer, the edge of assertion included.
+       each phase of a transfer, the edge of assertion included, and
+       ``test=reset_core_phase`` and ``test=reset_both_phase``, which step
+       resets of the minimum length one core cycle at a time across both
+       register copies, with a header and an APB access offered at the
+       first chance after each release.
    * - 7
      - A register behind a closed clock gate misses the synchronous reset.
        From a random start state the alarm map keeps random bits until the
        first sweep.
      - moderate
      - ``fis_clock_gate`` opens while its domain's reset is asserted.
-     - ``make sim-random-start`` (``reset_core`` and ``reset_both`` from
-       three random start states), and planned: the four-state simulation
+     - ``make sim-random-start`` (``reset_core``, ``reset_both``,
+       ``reset_start``, ``reset_core_phase`` and ``reset_both_phase`` from
+       three random start states, ``reset_start`` with both first resets
+       at their minimum length), and planned: the four-state simulation
        in which no control output is unknown after reset.
    * - 8
      - A hardened bank's clock tree adds about 200 ps at SS and 110 ps at
@@ -141,7 +147,8 @@ not exist yet.
      - The reset synchronizer synchronizes assertion as well as release.
        The handshake outputs are gated from its output and fall at an edge,
        one edge before the logic is reset.
-     - ``test=reset_core``, ``test=reset_apb`` and ``test=reset_both``
+     - ``test=reset_core``, ``test=reset_apb``, ``test=reset_both``,
+       ``test=reset_core_phase`` and ``test=reset_both_phase``
    * - 12
      - Intervals timed by the headers' coarse time end only when a later
        header arrives. With drift 100 and threshold 1,000, 1,150 SYNs to one
@@ -204,3 +211,16 @@ not exist yet.
        floorplan and no V3 and V4 blockage (run record *Top route with
        upright CUSUM memories*), and planned: the top's sign-off of routing,
        LVS and DRC on this layout.
+   * - 17
+     - An APB read set up in the first APB cycle after ``apb_presetn``
+       rises waits for ``apb_pready`` and completes at the first edge with
+       ``apb_pready`` high. The APB domain's copy of the status (STATUS,
+       ALARM0 to ALARM3, HEADERS, EXPORTS and INTERVAL) is still at its
+       reset value of zero at that edge, so STATUS reads 0 (INIT_DONE low)
+       while the core domain is up. The specification asks for a value at
+       most 10 APB cycles old. The next edge brings the core's values.
+     - moderate
+     - Open. The RTL is frozen, so the design is not changed.
+     - ``test=reset_apb_phase``, a listed miss (``make sim-misses``) that
+       fails at each of its eight STATUS reads set up in the first APB
+       cycle after the release, the first at 3,729.37 ns with seed 1.
