@@ -1,8 +1,9 @@
 # Top hand-off views and the collected hand-off of both levels
 
-TOP_VIEWS      := $(TOP_OUT)/views
+TOP_VIEWS      ?= $(TOP_OUT)/views
 TOP_SHIFT_SDC  ?= constraints/fis_slice.shift.sdc
-HANDOFF        := $(BUILD)/handoff
+HANDOFF        ?= $(BUILD)/handoff
+HANDOFF_WORK   ?= $(BUILD)/handoff_work
 HANDOFF_LEVELS := fis_slice fis_bank
 
 # Copy constraints without set_driving_cell, joining continued lines first.
@@ -43,6 +44,155 @@ TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,fis_slice.lef fis_slice.v fis_slice.
 
 top-views: $(TOP_VIEW_FILES)
 
+# Each check of a hand-off view runs on the view where it is made. Its log
+# becomes the level's report in checks/ only when it passes, and every copy
+# into the hand-off folder waits for the checks of its view.
+handoff_check = @mkdir -p $(@D) $(dir $(HANDOFF_WORK)/$(2)) && rm -f $@ && \
+  ( $(1) ) > $(HANDOFF_WORK)/$(2).log 2>&1; status=$$?; \
+  grep -E '$(3)' $(HANDOFF_WORK)/$(2).log | cut -c1-160; \
+  test $$status -eq 0 && cp $(HANDOFF_WORK)/$(2).log $@
+
+# A bad-input run passes only when its check fails
+handoff_bad = @mkdir -p $(HANDOFF_WORK)/bad && \
+  if ( $(1) ) > $(HANDOFF_WORK)/bad/$(2).log 2>&1; then \
+    echo "FAIL $(2): the check passed a bad input"; exit 1; fi; \
+  grep -E '$(3)' $(HANDOFF_WORK)/bad/$(2).log | head -6 | cut -c1-160; \
+  echo "pass $(2): the check failed as it must"
+
+# Equivalence of each level's netlist with its RTL, scan held off. The top
+# is proved with its banks as boxes, the bank on its own.
+BANK_STAGES       ?= $(BANK_OUT)/1_synth/stages
+TOP_STAGES        ?= $(TOP_OUT)/1_synth/stages
+BANK_EQUIV_BUDGET ?= 1800
+TOP_EQUIV_BUDGET  ?= 3600
+EQUIV_SHOWN       := ^equiv: (PASS|FAIL|reference findings|eqcheck exit)|\[eqcheck\] (Verdict|Found difference)
+
+bank_equiv = $(EQUIV_RUN) --top fis_bank --rtl "$(BANK_RTL)" --param WAYS=2 --netlist $(1) --stages $(BANK_STAGES) \
+  --libs "$(KIT_LIBS_SS) $(KIT_SRAM_LIB)" --clocks core_clk --constant scan_en=0 --constant test_mode=0 \
+  --remove-port scan_out --budget $(BANK_EQUIV_BUDGET) --work $(2)
+
+top_equiv = $(EQUIV_RUN) --top fis_slice --rtl "$(TOP_RTL)" --blackbox fis_bank --netlist $(1) --stages $(TOP_STAGES) \
+  --libs "$(KIT_LIBS_SS) $(KIT_SRAM_LIB)" --clocks "core_clk apb_pclk" --constant scan_en=0 --constant test_mode=0 \
+  --remove-port scan_out --budget $(TOP_EQUIV_BUDGET) --work $(2)
+
+$(HANDOFF)/fis_bank/checks/equiv.rpt: $(BANK_VIEWS)/fis_bank.v $(BANK_RTL) $(BANK_OUT)/1_synth.v tools/equiv.py
+	$(call handoff_check,$(call bank_equiv,$<,$(HANDOFF_WORK)/fis_bank/equiv),fis_bank/equiv,$(EQUIV_SHOWN))
+
+$(HANDOFF)/fis_slice/checks/equiv.rpt: $(TOP_VIEWS)/fis_slice.v $(TOP_RTL) $(TOP_OUT)/1_synth.v tools/equiv.py
+	$(call handoff_check,$(call top_equiv,$<,$(HANDOFF_WORK)/fis_slice/equiv),fis_slice/equiv,$(EQUIV_SHOWN))
+
+# Each level's netlist with its first AND2x2 turned into an OR2x2
+handoff-equiv-bad:
+	@mkdir -p $(HANDOFF_WORK)/bad
+	sed '0,/AND2x2_ASAP7_75t_R /s//OR2x2_ASAP7_75t_R /' $(BANK_VIEWS)/fis_bank.v > $(HANDOFF_WORK)/bad/fis_bank.v
+	sed '0,/AND2x2_ASAP7_75t_R /s//OR2x2_ASAP7_75t_R /' $(TOP_VIEWS)/fis_slice.v > $(HANDOFF_WORK)/bad/fis_slice.v
+	@! cmp -s $(BANK_VIEWS)/fis_bank.v $(HANDOFF_WORK)/bad/fis_bank.v && ! cmp -s $(TOP_VIEWS)/fis_slice.v $(HANDOFF_WORK)/bad/fis_slice.v
+	$(call handoff_bad,$(call bank_equiv,$(HANDOFF_WORK)/bad/fis_bank.v,$(HANDOFF_WORK)/bad/equiv_bank),bank-equiv-bad,$(EQUIV_SHOWN))
+	$(call handoff_bad,$(call top_equiv,$(HANDOFF_WORK)/bad/fis_slice.v,$(HANDOFF_WORK)/bad/equiv_top),top-equiv-bad,$(EQUIV_SHOWN))
+
+# Abstract against the routed layout: every pin by name, layer and place, and
+# the whole outline blocked on each routed layer. The top's M8 and M9 carry
+# its supply straps.
+lef_def = $(PYTHON) scripts/lef_def_pins.py --lef $(1) --def $(2) $(3)
+BANK_LEF_LAYERS := --top-layer 6
+TOP_LEF_LAYERS  := --top-layer 7 --supply-layer 8 --supply-layer 9
+LEF_DEF_SHOWN   := ^(FAIL|lef_def: )
+
+$(HANDOFF)/fis_bank/checks/lef_def.rpt: $(BANK_VIEWS)/fis_bank.lef $(BANK_OUT)/10_final.def scripts/lef_def_pins.py
+	$(call handoff_check,$(call lef_def,$<,$(BANK_OUT)/10_final.def,$(BANK_LEF_LAYERS)),fis_bank/lef_def,$(LEF_DEF_SHOWN))
+
+$(HANDOFF)/fis_slice/checks/lef_def.rpt: $(TOP_VIEWS)/fis_slice.lef $(TOP_OUT)/10_final.def scripts/lef_def_pins.py
+	$(call handoff_check,$(call lef_def,$<,$(TOP_OUT)/10_final.def,$(TOP_LEF_LAYERS)),fis_slice/lef_def,$(LEF_DEF_SHOWN))
+
+# A bank LEF with one pin moved by a track, one without its M6 obstruction,
+# and a top LEF with one pin taken down from M7 to M6
+handoff-lef-bad:
+	@mkdir -p $(HANDOFF_WORK)/bad
+	awk '/^  PIN req_valid$$/ {pin = 1} pin && /^ *RECT / && !done {$$2 += 0.144; $$4 += 0.144; $$0 = "        " $$0; done = 1} {print}' \
+	  $(BANK_VIEWS)/fis_bank.lef > $(HANDOFF_WORK)/bad/moved_pin.lef
+	awk '/^    LAYER M6 ;$$/ && obs {skip = 2} /^  OBS/ {obs = 1} skip-- > 0 {next} {print}' \
+	  $(BANK_VIEWS)/fis_bank.lef > $(HANDOFF_WORK)/bad/open_m6.lef
+	awk '/^  PIN hdr_valid$$/ {pin = 1} pin && /LAYER M7/ && !done {sub(/M7/, "M6"); done = 1} {print}' \
+	  $(TOP_VIEWS)/fis_slice.lef > $(HANDOFF_WORK)/bad/low_pin.lef
+	@for copy in moved_pin open_m6; do ! cmp -s $(BANK_VIEWS)/fis_bank.lef $(HANDOFF_WORK)/bad/$$copy.lef || exit 1; done
+	@! cmp -s $(TOP_VIEWS)/fis_slice.lef $(HANDOFF_WORK)/bad/low_pin.lef
+	$(call handoff_bad,$(call lef_def,$(HANDOFF_WORK)/bad/moved_pin.lef,$(BANK_OUT)/10_final.def,$(BANK_LEF_LAYERS)),bank-lef-moved-pin,^FAIL)
+	$(call handoff_bad,$(call lef_def,$(HANDOFF_WORK)/bad/open_m6.lef,$(BANK_OUT)/10_final.def,$(BANK_LEF_LAYERS)),bank-lef-open-m6,^FAIL)
+	$(call handoff_bad,$(call lef_def,$(HANDOFF_WORK)/bad/low_pin.lef,$(TOP_OUT)/10_final.def,$(TOP_LEF_LAYERS)),top-lef-low-pin,^FAIL)
+
+# Liberty views against flat timing of the routed top with its banks, at SS
+# and FF. Each corner has three sessions: flat, the top with each bank as its
+# view, and the top's own view in a frame of its ports.
+LIBERTY_OPTIMISTIC_PS  ?= 10
+LIBERTY_PESSIMISTIC_PS ?= 20
+LIBERTY_SHOWN        := ^(FAIL|liberty_flat: fis|  )
+
+liberty_session = CORNER=$(1) SESSION=$(2) LIBS="$(KIT_LIBS_$(1)) $(KIT_SRAM_LIB)" \
+  TOP_NETLIST=$(TOP_OUT)/10_final.v BANK_NETLIST=$(BANK_OUT)/10_final.v \
+  TOP_SPEF=$(TOP_OUT)/10_final.spef BANK_SPEF=$(BANK_OUT)/10_final.spef \
+  BANK_LIB=$(3) TOP_LIB=$(4) SDC=$(TOP_SDC) OUT=$(5) \
+  sta -no_init -no_splash -threads 2 -exit scripts/liberty_vs_flat.tcl > $(basename $(5)).log 2>&1 \
+  || (grep -E '^(FAIL|Error)' $(basename $(5)).log; exit 1); grep '^liberty_flat: [0-9]* boundary' $(basename $(5)).log
+
+LIBERTY_INPUTS = $(TOP_OUT)/10_final.v $(BANK_OUT)/10_final.v $(TOP_OUT)/10_final.spef $(BANK_OUT)/10_final.spef \
+                 $(TOP_SDC) scripts/liberty_vs_flat.tcl
+
+$(HANDOFF_WORK)/liberty/%_flat.tsv: $(LIBERTY_INPUTS)
+	@mkdir -p $(@D)
+	@$(call liberty_session,$*,flat,,,$@)
+
+$(HANDOFF_WORK)/liberty/%_bank.tsv: $(BANK_VIEWS)/fis_bank_%.lib $(LIBERTY_INPUTS)
+	@mkdir -p $(@D)
+	@$(call liberty_session,$*,bank,$<,,$@)
+
+$(HANDOFF_WORK)/liberty/%_top.tsv: $(TOP_VIEWS)/fis_slice_%.lib $(LIBERTY_INPUTS)
+	@mkdir -p $(@D)
+	@$(call liberty_session,$*,top,,$<,$@)
+
+liberty_compare = $(PYTHON) scripts/liberty_vs_flat.py --flat $(1) --view $(2) --level $(3) --corner $(4) \
+  --optimistic $(LIBERTY_OPTIMISTIC_PS) --pessimistic $(LIBERTY_PESSIMISTIC_PS)
+
+$(HANDOFF)/fis_bank/checks/liberty_%.rpt: $(HANDOFF_WORK)/liberty/%_flat.tsv $(HANDOFF_WORK)/liberty/%_bank.tsv \
+    scripts/liberty_vs_flat.py
+	$(call handoff_check,$(call liberty_compare,$<,$(word 2,$^),fis_bank,$*),fis_bank/liberty_$*,$(LIBERTY_SHOWN))
+
+$(HANDOFF)/fis_slice/checks/liberty_%.rpt: $(HANDOFF_WORK)/liberty/%_flat.tsv $(HANDOFF_WORK)/liberty/%_top.tsv \
+    scripts/liberty_vs_flat.py
+	$(call handoff_check,$(call liberty_compare,$<,$(word 2,$^),fis_slice,$*),fis_slice/liberty_$*,$(LIBERTY_SHOWN))
+
+.PRECIOUS: $(HANDOFF_WORK)/liberty/%_flat.tsv $(HANDOFF_WORK)/liberty/%_bank.tsv $(HANDOFF_WORK)/liberty/%_top.tsv
+
+# Top views at SS whose clock-to-output is 60 ps short on every output
+handoff-liberty-bad: $(HANDOFF_WORK)/liberty/SS_flat.tsv
+	@mkdir -p $(HANDOFF_WORK)/bad
+	perl -pe '$$table = 1 if /cell_(rise|fall)\(/; $$table = 0 if /^\s*}/; \
+	  s/(-?\d+(\.\d+)?)/sprintf("%.2f", $$1 - 60)/ge if $$table && /^\s*(values\()?"/' \
+	  $(TOP_VIEWS)/fis_slice_SS.lib > $(HANDOFF_WORK)/bad/fis_slice_SS.lib
+	@! cmp -s $(TOP_VIEWS)/fis_slice_SS.lib $(HANDOFF_WORK)/bad/fis_slice_SS.lib
+	@$(call liberty_session,SS,top,,$(HANDOFF_WORK)/bad/fis_slice_SS.lib,$(HANDOFF_WORK)/bad/SS_top.tsv)
+	$(call handoff_bad,$(call liberty_compare,$<,$(HANDOFF_WORK)/bad/SS_top.tsv,fis_slice,SS),top-liberty-bad,^(FAIL|  ))
+
+# Bank copies with one SLVT inverter in the netlist and the DEF, a GDS whose
+# INVx1 cell is renamed SLVT, and a DEF whose RVT logic cells are all LVT
+VT_SHOWN := ^vt_report: .*(FAIL|SLVT instances|standard cells)
+
+handoff-vt-bad:
+	@mkdir -p $(HANDOFF_WORK)/bad
+	sed '0,/ INVx1_ASAP7_75t_R /s// INVx1_ASAP7_75t_SL /' $(BANK_OUT)/10_final.v > $(HANDOFF_WORK)/bad/slvt.v
+	sed '0,/ INVx1_ASAP7_75t_R /s// INVx1_ASAP7_75t_SL /' $(BANK_OUT)/10_final.def > $(HANDOFF_WORK)/bad/slvt.def
+	perl -0777 -pe 's/INVx1_ASAP7_75t_R\x00/INVx1_ASAP7_75t_SL/g' $(BANK_OUT)/10_final.gds > $(HANDOFF_WORK)/bad/slvt.gds
+	sed -E '/^COMPONENTS/,/^END COMPONENTS/{/TAPCELL|FILLER|DECAP/!s/(_ASAP7_75t_)R /\1L /}' \
+	  $(BANK_OUT)/10_final.def > $(HANDOFF_WORK)/bad/lvt.def
+	$(call handoff_bad,$(PYTHON) scripts/vt_report.py $(HANDOFF_WORK)/bad/slvt.v,vt-slvt-netlist,$(VT_SHOWN))
+	$(call handoff_bad,$(PYTHON) scripts/vt_report.py $(HANDOFF_WORK)/bad/slvt.def,vt-slvt-def,$(VT_SHOWN))
+	$(call handoff_bad,$(PYTHON) scripts/vt_report.py $(HANDOFF_WORK)/bad/slvt.gds,vt-slvt-gds,$(VT_SHOWN))
+	$(call handoff_bad,$(PYTHON) scripts/vt_report.py $(HANDOFF_WORK)/bad/lvt.def,vt-rvt-share,$(VT_SHOWN))
+
+handoff-checks: $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/checks/, \
+                  equiv.rpt lef_def.rpt liberty_SS.rpt liberty_FF.rpt))
+
+handoff-bad: handoff-equiv-bad handoff-lef-bad handoff-liberty-bad handoff-vt-bad
+
 # Sources of each level's hand-off: layout, abstract, netlist and parasitics
 handoff_sources = \
   $(HANDOFF)/$(1)/$(1).gds:$(2)/10_final.gds \
@@ -59,9 +209,25 @@ HANDOFF_COPIES := $(call handoff_sources,fis_slice,$(TOP_OUT),$(TOP_VIEWS)) \
 define handoff_copy
 $(firstword $(subst :, ,$(1))): $(lastword $(subst :, ,$(1)))
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	cp $(lastword $(subst :, ,$(1))) $$@
 endef
 $(foreach pair,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(pair))))
+
+# Checks that each copy waits for
+$(HANDOFF)/fis_bank/fis_bank.vt.txt: $(BANK_OUT)/10_final.v $(BANK_OUT)/10_final.def $(BANK_OUT)/10_final.gds \
+    scripts/vt_report.py
+	@$(MAKE) --no-print-directory bank-vt-all
+
+$(HANDOFF)/fis_slice/fis_slice.vt.txt: $(TOP_OUT)/10_final.v $(TOP_OUT)/10_final.def $(TOP_OUT)/10_final.gds \
+    scripts/vt_report.py
+	@$(MAKE) --no-print-directory top-vt-all
+
+$(foreach level,$(HANDOFF_LEVELS), \
+  $(eval $(HANDOFF)/$(level)/$(level).v: $(HANDOFF)/$(level)/checks/equiv.rpt $(HANDOFF)/$(level)/$(level).vt.txt) \
+  $(eval $(HANDOFF)/$(level)/$(level).gds: $(HANDOFF)/$(level)/$(level).vt.txt) \
+  $(eval $(HANDOFF)/$(level)/$(level).lef: $(HANDOFF)/$(level)/checks/lef_def.rpt) \
+  $(eval $(HANDOFF)/$(level)/$(level).pins.txt: $(HANDOFF)/$(level)/checks/lef_def.rpt) \
+  $(foreach corner,SS FF,$(eval $(HANDOFF)/$(level)/$(level)_$(corner).lib: $(HANDOFF)/$(level)/checks/liberty_$(corner).rpt)))
 
 # The bank's views hold no shift constraints, so its copy is written here
 $(HANDOFF)/fis_bank/fis_bank.shift.sdc: $(BANK_SHIFT_SDC)
@@ -78,7 +244,7 @@ $(HANDOFF)/fis_bank/fis_bank.pins.txt: $(BANK_OUT)/10_final.def scripts/handoff.
 
 HANDOFF_FILES := $(foreach pair,$(HANDOFF_COPIES),$(firstword $(subst :, ,$(pair)))) \
                  $(HANDOFF)/fis_bank/fis_bank.shift.sdc \
-                 $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).pins.txt)
+                 $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).pins.txt $(HANDOFF)/$(level)/$(level).vt.txt)
 
 # Check every level's folder and print what it holds
 handoff: $(HANDOFF_FILES)
@@ -86,4 +252,5 @@ handoff: $(HANDOFF_FILES)
 	  $(PYTHON) scripts/handoff.py check --level $$level --dir $(HANDOFF)/$$level || status=1; \
 	done; exit $$status
 
-.PHONY: top-views handoff
+.PHONY: top-views handoff handoff-checks handoff-bad handoff-equiv-bad handoff-lef-bad handoff-liberty-bad \
+  handoff-vt-bad

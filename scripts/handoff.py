@@ -12,6 +12,8 @@ EDGES = ("south", "north", "west", "east")
 CORNERS = ("SS", "TT", "FF")
 INSTANCE = re.compile(r"^ \S+ \S+\s+\(", re.M)
 CLOCK = re.compile(r"^create_clock -name (\S+)", re.M)
+RVT_SHARE = re.compile(r"RVT \d+ \(([\d.]+%)\)")
+SLVT_COUNT = re.compile(r"SLVT instances: (\d+)")
 
 # DEF orientation of a placed pin as a map of its shape's corners
 ORIENTATIONS = {
@@ -226,6 +228,15 @@ class Check:
             listed = {line.split()[0] for line in pins.splitlines() if line and line[0] != "#"}
             if listed != set(lef_signal_pins(lef)):
                 self.faults.append(f"the pin order and the LEF differ in {len(listed ^ set(lef_signal_pins(lef)))} pins")
+
+        # Reports of the checks made on the views
+        self.text(f"{level}.vt.txt", r"^vt_report: 3 passed, 0 failed$",
+                  lambda text: f"RVT {', '.join(RVT_SHARE.findall(text))} in netlist, DEF and GDS, "
+                               f"SLVT {sum(int(count) for count in SLVT_COUNT.findall(text))}")
+        for check, passed in (("equiv", r"^equiv: PASS"), ("lef_def", r"^lef_def: PASS"),
+                              ("liberty_SS", rf"^liberty_flat: {level} SS: PASS"),
+                              ("liberty_FF", rf"^liberty_flat: {level} FF: PASS")):
+            self.text(f"checks/{check}.rpt", passed, lambda text: "passed")
 
         print(f"{level}: {self.folder}")
         for name, size, content in self.rows:
