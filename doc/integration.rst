@@ -119,45 +119,119 @@ Hand-off views
 --------------
 
 ``make signoff`` rebuilds both levels from the repository to GDS.
-``make handoff`` then collects the views of each level from ``build/`` into
-``build/handoff/fis_slice/`` and ``build/handoff/fis_bank/``, and rebuilds
-any view that is out of date first. The top's own abstract, netlist,
-constraints and Liberty are written by ``make top-views`` to
-``build/fis_slice/views/``.
+``make handoff`` then checks the views of each level and collects them from
+``build/`` into ``build/handoff/fis_slice/`` and ``build/handoff/fis_bank/``.
+It rebuilds any view that is out of date first, and copies a view only once
+every check of that view has passed. The log of each passed check is kept in
+the level's ``checks/`` folder. ``fis_slice.gds`` already contains the bank,
+so you need the bank's views only to time the block flat or to look inside
+it.
 
-=================  ==============================  =======================================  =========================
-View               File in ``fis_slice/``          Copied from ``build/fis_slice/``         Notes
-=================  ==============================  =======================================  =========================
-layout             ``fis_slice.gds``               ``10_final.gds``                         banks merged in
-abstract           ``fis_slice.lef``               ``views/fis_slice.lef``                  M1 to M9 blocked, supply
-                                                                                            pins on the M9 straps
-timing             ``fis_slice_SS.lib``,           ``views/fis_slice_SS.lib``,              one corner a session
-                   ``fis_slice_TT.lib``,           ``_TT.lib``, ``_FF.lib``
-                   ``fis_slice_FF.lib``
-netlist            ``fis_slice.v``                 ``views/fis_slice.v``                    routed, without fill and
-                                                                                            taps
-parasitics         ``fis_slice.spef``              ``10_final.spef``                        serves every corner
-constraints        ``fis_slice.func.sdc``,         ``views/fis_slice.sdc``,                 without
-                   ``fis_slice.shift.sdc``         ``views/fis_slice.shift.sdc``            ``set_driving_cell``
-pin order          ``fis_slice.pins.txt``          written from ``10_final.def``            signal pins
-=================  ==============================  =======================================  =========================
+The table names the files of ``fis_slice/``. ``fis_bank/`` holds the same
+files named ``fis_bank``, made from ``build/fis_bank/``. The bank's views
+hold the functional SDC alone, so ``make handoff`` writes
+``fis_bank.shift.sdc`` from ``constraints/fis_bank.shift.sdc``.
 
-``build/handoff/fis_bank/`` holds the same files named ``fis_bank``, copied
-from ``build/fis_bank/`` and its ``views/`` folder. You need them only for
-flat timing, because ``fis_slice.gds`` already contains the bank. The bank's
-abstract blocks M1 to M6. Its views hold the functional SDC alone, so
-``make handoff`` writes ``fis_bank.shift.sdc`` itself from
-``constraints/fis_bank.shift.sdc``.
+=======================  ==================================  ==================================================
+File                     Made from                           Checked
+=======================  ==================================  ==================================================
+``fis_slice.gds``        ``10_final.gds``, the routed DEF    No SLVT cell is placed or defined at any depth,
+                         streamed with the kit's cells and   and RVT is at least 30% of the level's standard
+                         the banks merged in                 cells (``fis_slice.vt.txt``).
+``fis_slice.lef``        ``views/fis_slice.lef``, written    Every pin, ``VDD`` and ``VSS`` included, has
+                         from ``10_final.odb``               exactly the shapes of the routed DEF, by name,
+                                                             layer and rectangle. The obstructions cover the
+                                                             whole outline on M1 to M7 (the bank's on M1 to
+                                                             M6, with nothing above M6), and the top's also
+                                                             on M8 and M9 (``checks/lef_def.rpt``).
+``fis_slice_SS.lib``,    ``views/``, each corner written in  Boundary slacks with the view in place of the
+``fis_slice_FF.lib``     a session of its own from the       level's netlist agree with flat timing within the
+                         functional SDC without              limits below (``checks/liberty_SS.rpt``,
+                         ``set_driving_cell``                ``checks/liberty_FF.rpt``).
+``fis_slice_TT.lib``     as above                            Names the level and differs from the other
+                                                             corners. It is not compared with flat timing.
+``fis_slice.v``          ``views/fis_slice.v``, the final    Proved equal to the RTL by the equivalence
+                         netlist without fill and taps       checker with ``scan_en`` and ``test_mode`` at 0
+                                                             and ``scan_out`` left out, the top with
+                                                             ``fis_bank`` as a black box and the bank on its
+                                                             own (``checks/equiv.rpt``). No SLVT instance, RVT
+                                                             share as for the GDS.
+``fis_slice.spef``       ``10_final.spef``, one extraction   Names the level. It is read by the flat sessions
+                         for every corner                    of the Liberty check, but not checked on its own.
+``fis_slice.func.sdc``,  ``views/``, the project's SDC       Sets clocks and no driving cell.
+``fis_slice.shift.sdc``  without ``set_driving_cell``
+``fis_slice.pins.txt``   written from ``10_final.def``       Lists the same signal pins as the LEF, every pin
+                                                             on an edge of the die.
+``fis_slice.vt.txt``     the Vt report of ``10_final.v``,    No SLVT instance, and RVT at least 30% of the
+                         ``10_final.def`` and                standard cells other than taps, fill and decaps,
+                         ``10_final.gds``                    in each of the three files.
+=======================  ==================================  ==================================================
 
-Both levels have one SPEF, because the routed wires are extracted once with
-the kit's extraction rules and read into every corner. Every SDC is the
-project's own without ``set_driving_cell``, so the driver of each input is
-the chip's. Each Liberty view is written in a session with its corner alone,
-from the functional SDC, so that no corner's clock-to-output leaks into
-another and no driver delay is counted twice. The views are written with
-``scan_en`` and ``test_mode`` free, so they also time the scan ports. The
-SRAM macros are black boxes in every view, because the kit has no GDS for
-them.
+Each Liberty view is written in a session with its corner alone, from the
+functional SDC without ``set_driving_cell``, so that no corner's
+clock-to-output leaks into another and the driver of the clock port is not
+counted into every arc. The views are written with ``scan_en`` and
+``test_mode`` free, so they also time the scan ports. The SRAM macros are
+black boxes in every view, because the kit has no GDS for them.
+
+``make handoff-checks`` runs the checks alone, and ``make handoff-bad`` shows
+that each of them fails on a broken copy: a netlist with one ``AND2x2``
+turned into an ``OR2x2``, a LEF with a pin moved by one track, with its M6
+obstruction left out or with a pin on the wrong layer, a top Liberty view
+whose clock-to-output arcs are 60 ps short, and netlist, DEF and GDS copies
+with an SLVT cell or with no RVT cell at all. To check views outside
+``build/``, give ``BANK_OUT``, ``TOP_OUT``, ``BANK_VIEWS``, ``TOP_VIEWS``,
+``HANDOFF`` and ``HANDOFF_WORK`` on make's command line.
+
+The Liberty check times the routed top three times at each corner, with the
+top's functional SDC and propagated clocks: flat, with both levels' netlists
+and SPEF as in ``make flat-timing``, then with each bank as its view, and
+last with the top's own view in a frame of its ports. Every port delay is
+counted from its clock's edge at the port in all three, because the mean
+register arrival that the SDC takes as its reference is not the same once
+the registers are hidden in a view. For each boundary pin (each bank's pins
+in the top, and the top's ports) the session writes the worst setup and hold
+slack of the paths through it. The check then compares the 20 worst paths
+of each kind (input and output, setup and hold) by either session. The scan
+pins are left out, since the views time them with scan free and functional
+mode holds it off.
+
+A view may read at most 10 ps better and at most 20 ps worse than flat
+timing. A view that reads better hides delay from your timing, so that side
+is held to about 1% of the 1,120 ps period, under the 34 ps setup
+uncertainty of the constraints. A view that reads worse only costs you
+margin. Its limit allows for the coarse steps of the view's tables in clock
+transition and output load, and for arcs that each stand for many paths
+behind one pin. The top's views hold delays without the on-chip derate, so
+derate them like any cell. Without the derate, the top's outputs read 34 ps
+better at SS than flat timing does.
+
+The first run of the checks was made on the upright layout of the top
+(``runs/top_route_upright.rst``) and the bank it was built with.
+
+=============  ===========  ================  ================  =================  ================
+View           Corner       Input setup       Input hold        Output setup       Output hold
+=============  ===========  ================  ================  =================  ================
+``fis_slice``  SS           +7.0 ps           -4.6 ps           -9.2 ps            -16.3 ps
+``fis_slice``  FF           +5.0 ps           -5.7 ps           -6.1 ps            -7.1 ps
+``fis_bank``   SS           +20.8 ps          -30.3 ps          -126.1 ps          +88.1 ps
+``fis_bank``   FF           +6.5 ps           -13.1 ps          -45.4 ps           +44.7 ps
+=============  ===========  ================  ================  =================  ================
+
+Each figure is the largest difference among the worst paths of its kind,
+the view's slack less the flat one. The top's views pass. The bank's views
+fail, and ``make handoff`` stops at ``fis_bank/checks/liberty_SS.rpt``. The
+differences come from flat timing: OpenSTA annotates a net that
+crosses a bank's edge with the parasitics of its driver's side only. A bank
+output therefore loses the top's wire (``u_bank2/rsp_exp_data[96]`` drives
+0.3 fF in flat timing, and 11.8 fF in the top's SPEF), and each bank's clock
+input loses the bank's own wire to its first clock buffer (the buffer ahead
+of ``u_bank2`` drives 1.5 fF in flat timing, and the view's clock pin alone
+is 6.75 fF), so that ``u_bank2``'s clock reaches the bank 16 ps earlier at SS
+in flat timing than with its view. The view counts both sides. Until flat
+timing joins the two sides of such nets, its figures at the banks' edges,
+those of ``make flat-timing`` included, read too little load there, and the
+bank's views stay unchecked against it.
 
 Each line of a pin-order file gives one pin: its name, its edge, its layer,
 and the x and y of its centre in um from the block's lower left corner. The
@@ -186,11 +260,12 @@ TT        241 ps                       235 to 249 ps
 FF        190 ps                       184 to 197 ps
 ========  ===========================  ===================
 
-``make handoff`` checks each level's folder and prints a table with the
-size and content of every file. It fails if a file is missing or empty, if
-a file does not name its level, if two corners' Liberty views are the same,
-if an SDC still sets a driving cell, or if the pin-order file and the LEF
-list different signal pins.
+``make handoff`` ends by checking each level's folder and printing a table
+with the size and content of every file and the result of every check. It
+fails if a file or a check's report is missing or empty, if a file does not
+name its level, if two corners' Liberty views are the same, if an SDC still
+sets a driving cell, or if the pin-order file and the LEF list different
+signal pins.
 
 Power
 -----
