@@ -129,7 +129,7 @@ LIBERTY_SHOWN        := ^(FAIL|liberty_flat: fis|  )
 
 liberty_session = CORNER=$(1) SESSION=$(2) LIBS="$(KIT_LIBS_$(1)) $(KIT_SRAM_LIB)" \
   TOP_NETLIST=$(TOP_OUT)/10_final.v BANK_NETLIST=$(BANK_OUT)/10_final.v \
-  TOP_SPEF=$(TOP_OUT)/10_final.spef BANK_SPEF=$(BANK_OUT)/10_final.spef \
+  TOP_SPEF=$(TOP_OUT)/10_final.spef BANK_SPEF=$(BANK_OUT)/10_final.spef BOUNDARY_SPEF=$(HANDOFF_WORK)/liberty/boundary.spef \
   BANK_LIB=$(3) TOP_LIB=$(4) SDC=$(TOP_SDC) OUT=$(5) \
   sta -no_init -no_splash -threads 2 -exit scripts/liberty_vs_flat.tcl > $(basename $(5)).log 2>&1 \
   || (grep -E '^(FAIL|Error)' $(basename $(5)).log; exit 1); grep '^liberty_flat: [0-9]* boundary' $(basename $(5)).log
@@ -137,7 +137,14 @@ liberty_session = CORNER=$(1) SESSION=$(2) LIBS="$(KIT_LIBS_$(1)) $(KIT_SRAM_LIB
 LIBERTY_INPUTS = $(TOP_OUT)/10_final.v $(BANK_OUT)/10_final.v $(TOP_OUT)/10_final.spef $(BANK_OUT)/10_final.spef \
                  $(TOP_SDC) scripts/liberty_vs_flat.tcl
 
-$(HANDOFF_WORK)/liberty/%_flat.tsv: $(LIBERTY_INPUTS)
+# The nets across the banks' edges with both sides of each joined, which
+# flat timing otherwise takes from the top's side alone
+$(HANDOFF_WORK)/liberty/boundary.spef: $(TOP_OUT)/10_final.spef $(BANK_OUT)/10_final.spef scripts/boundary_spef.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/boundary_spef.py --top $(TOP_OUT)/10_final.spef --block $(BANK_OUT)/10_final.spef \
+	  --master fis_bank --out $@
+
+$(HANDOFF_WORK)/liberty/%_flat.tsv: $(LIBERTY_INPUTS) $(HANDOFF_WORK)/liberty/boundary.spef
 	@mkdir -p $(@D)
 	@$(call liberty_session,$*,flat,,,$@)
 

@@ -154,6 +154,14 @@ if {$session ne "top"} {
   need_file $env(TOP_SPEF)
   progress "parasitics of the top"
   read_spef $env(TOP_SPEF)
+
+  # The timer takes a net that crosses a bank's edge from the top's side
+  # alone, so each such net is read once more with both sides joined
+  if {$session eq "flat"} {
+    need_file $env(BOUNDARY_SPEF)
+    progress "parasitics across the banks' edges"
+    read_spef $env(BOUNDARY_SPEF)
+  }
 }
 
 # Constrain with the top's SDC, with every port delay counted from its clock's
