@@ -185,16 +185,26 @@ with an SLVT cell or with no RVT cell at all. To check views outside
 
 The Liberty check times the routed top three times at each corner, with the
 top's functional SDC and propagated clocks: flat, with both levels' netlists
-and SPEF as in ``make flat-timing``, then with each bank as its view, and
-last with the top's own view in a frame of its ports. Every port delay is
-counted from its clock's edge at the port in all three, because the mean
-register arrival that the SDC takes as its reference is not the same once
-the registers are hidden in a view. For each boundary pin (each bank's pins
-in the top, and the top's ports) the session writes the worst setup and hold
-slack of the paths through it. The check then compares the 20 worst paths
-of each kind (input and output, setup and hold) by either session. The scan
-pins are left out, since the views time them with scan free and functional
-mode holds it off.
+and SPEF, then with each bank as its view, and last with the top's own view
+in a frame of its ports. Every port delay is counted from its clock's edge
+at the port in all three, because the mean register arrival that the SDC
+takes as its reference is not the same once the registers are hidden in a
+view. For each boundary pin (each bank's pins in the top, and the top's
+ports) the session writes the worst setup and hold slack of the paths
+through it. The check then compares the 20 worst paths of each kind (input
+and output, setup and hold) by either session. The scan pins are left out,
+since the views time them with scan free and functional mode holds it off.
+
+OpenSTA takes the parasitics of a net that crosses a bank's edge from the
+top's SPEF alone, so a flat session that reads each SPEF on its own loses
+the bank's side of every such net. A bank output then drives only the top's
+wire from the bank's pin (``u_bank2/rsp_exp_data[96]`` drives 0.3 fF in
+place of 12.4 fF), and ``u_bank2``'s clock reaches the bank 16 ps early at
+SS. The check's flat sessions therefore read these nets once more from a
+SPEF that joins the two sides of each of them at the bank's pin (2,566
+nets).
+``make flat-timing`` does not yet do so, and its figures at the banks'
+edges are to be read with this in mind.
 
 A view may read at most 10 ps better and at most 20 ps worse than flat
 timing. A view that reads better hides delay from your timing, so that side
@@ -207,31 +217,24 @@ derate them like any cell. Without the derate, the top's outputs read 34 ps
 better at SS than flat timing does.
 
 The first run of the checks was made on the upright layout of the top
-(``runs/top_route_upright.rst``) and the bank it was built with.
+(``runs/top_route_upright.rst``) and the bank it was built with. Each
+figure is the largest difference among the worst paths of its kind, the
+view's slack less the flat one, and every view passes.
 
 =============  ===========  ================  ================  =================  ================
 View           Corner       Input setup       Input hold        Output setup       Output hold
 =============  ===========  ================  ================  =================  ================
 ``fis_slice``  SS           +7.0 ps           -4.6 ps           -9.2 ps            -16.3 ps
 ``fis_slice``  FF           +5.0 ps           -5.7 ps           -6.1 ps            -7.1 ps
-``fis_bank``   SS           +20.8 ps          -30.3 ps          -126.1 ps          +88.1 ps
-``fis_bank``   FF           +6.5 ps           -13.1 ps          -45.4 ps           +44.7 ps
+``fis_bank``   SS           +1.3 ps           -1.6 ps           -3.0 ps            +1.2 ps
+``fis_bank``   FF           +1.2 ps           -1.5 ps           -2.0 ps            +1.2 ps
 =============  ===========  ================  ================  =================  ================
 
-Each figure is the largest difference among the worst paths of its kind,
-the view's slack less the flat one. The top's views pass. The bank's views
-fail, and ``make handoff`` stops at ``fis_bank/checks/liberty_SS.rpt``. The
-differences come from flat timing: OpenSTA annotates a net that
-crosses a bank's edge with the parasitics of its driver's side only. A bank
-output therefore loses the top's wire (``u_bank2/rsp_exp_data[96]`` drives
-0.3 fF in flat timing, and 11.8 fF in the top's SPEF), and each bank's clock
-input loses the bank's own wire to its first clock buffer (the buffer ahead
-of ``u_bank2`` drives 1.5 fF in flat timing, and the view's clock pin alone
-is 6.75 fF), so that ``u_bank2``'s clock reaches the bank 16 ps earlier at SS
-in flat timing than with its view. The view counts both sides. Until flat
-timing joins the two sides of such nets, its figures at the banks' edges,
-those of ``make flat-timing`` included, read too little load there, and the
-bank's views stay unchecked against it.
+Away from the worst paths the views differ more. The bank's view reads
+hold at ``req_valid`` and ``core_rst_n`` up to 37 ps worse than flat timing
+at SS, and the top's view reads the ``core_rst_n`` path, which the SDC
+bounds by a maximum delay that leaves the clock latency out, 325 ps better.
+Neither is judged by the check.
 
 Each line of a pin-order file gives one pin: its name, its edge, its layer,
 and the x and y of its centre in um from the block's lower left corner. The
