@@ -54,6 +54,12 @@ if {$env(TOP_SPEF) ne ""} {
   need_file $env(TOP_SPEF)
   progress "parasitics of the top"
   read_spef $env(TOP_SPEF)
+
+  # The timer takes a net that crosses a bank's edge from the top's side
+  # alone, so each such net is read once more with both sides joined
+  need_file $env(BOUNDARY_SPEF)
+  progress "parasitics across the banks' edges"
+  read_spef $env(BOUNDARY_SPEF)
 } else {
   lappend failures "the top has no parasitics yet, so its nets are unannotated and these figures are not flat timing"
 }

@@ -80,6 +80,7 @@ CLOCK_SLEW_LIMIT  := $(if $(shell grep -l -e '-clock_path' constraints/*.sdc 2>/
 
 flat_timing = CORNER=$(1) MODE=$(2) LIBS="$(KIT_LIBS_$(1)) $(KIT_SRAM_LIB)" \
   TOP_NETLIST=$(TOP_TIMING_NETLIST) TOP_SPEF=$(TOP_TIMING_SPEF) PROPAGATED=$(if $(TOP_TIMING_SPEF),1,0) \
+  BOUNDARY_SPEF=$(OWN_OUT)/flat/boundary.spef \
   BANK_NETLIST=$(BANK_FINAL).v BANK_SPEF=$(BANK_FINAL).spef SDC=constraints/fis_slice.$(2).sdc \
   REPORT=$(OWN_OUT)/flat/$(1)_$(2).rpt CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
   sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl > $(OWN_OUT)/flat/$(1)_$(2).log 2>&1
@@ -88,6 +89,9 @@ flat-timing:
 	@mkdir -p $(OWN_OUT)/flat
 	@test -n "$(TOP_TIMING_NETLIST)" || (echo "FAIL flat: the top has no netlist"; exit 1)
 	@echo "flat: top $(TOP_TIMING_NETLIST), banks $(BANK_FINAL).v"
+	@if [ -n "$(TOP_TIMING_SPEF)" ]; then \
+	  $(PYTHON) scripts/boundary_spef.py --top $(TOP_TIMING_SPEF) --block $(BANK_FINAL).spef \
+	    --master fis_bank --out $(OWN_OUT)/flat/boundary.spef || exit 1; fi
 	@failed=0; \
 	for mode in func shift; do \
 	  ( $(call flat_timing,SS,$$mode) ) & ( $(call flat_timing,FF,$$mode) ); wait; \
