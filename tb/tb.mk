@@ -140,7 +140,7 @@ mutant-proof-%: $(MUTANT_WORK)/%/netlist.v
 	    $(if $(filter 5,$*),--param WAYS=2 --constant scan_en=0 --constant test_mode=0 --remove-port scan_out) \
 	    --netlist $< --stages $(MUTANT_WORK)/$*/stages --libs "$(KIT_LIBS_SS)" --clocks $(call mutant_clock,$*) \
 	    --work $(MUTANT_WORK)/$*/equiv > $(MUTANT_WORK)/$*/proof.log 2>&1; status=$$?; \
-	  grep -E '^equiv: (PASS|FAIL)|Verdict' $(MUTANT_WORK)/$*/proof.log; \
+	  grep -E '^equiv: (PASS|FAIL)' $(MUTANT_WORK)/$*/proof.log; \
 	  echo "mutant $*: proof exit $$status after $$(( $$(date +%s) - start )) s"; test $$status -eq 0
 
 mutant-proofs: $(addprefix mutant-proof-,$(MUTANTS_PROVED))
