@@ -37,5 +37,5 @@ set_output_delay {*}$core -max 4000 $outputs
 # keep 0. The results keep the hold need of the top's merge registers, from
 # flat timing at FF.
 set_input_delay {*}$core -min 0 $inputs
-set_output_delay {*}$core -min -37 [get_ports {rsp_valid rsp_verdict* rsp_exp_valid rsp_exp_data* init_done}]
+set_output_delay {*}$core -min -20 [get_ports {rsp_valid rsp_verdict* rsp_exp_valid rsp_exp_data* init_done}]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
