@@ -71,13 +71,12 @@ set grid_m5_offset    0.3
 set grid_m6_width     0.288
 set grid_m6_pitch     10.8
 set grid_m6_offset    1.0
-set grid_memory_halo       1.0
+set grid_memory_halo  1.0
 set grid_m7_width     0.544
+set grid_m7_spacing   0.072
 set grid_m7_pitch     10.8
-set grid_m7_offset    2.0
-set grid_mesh_width   1.6
-set grid_mesh_pitch   10.0
-set grid_m8_offset    2.0
+set grid_mesh_width   2.0
+set grid_mesh_pitch   6.25
 set grid_bump_pitch   50.0
 set grid_bump_edge    5.0
 
