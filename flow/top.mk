@@ -50,6 +50,32 @@ $(TOP_OUT)/5_gpl.odb: $(TOP_OUT)/4_scan.odb.sha256 $(TOP_OUT)/inputs/bank_ss.lib
 $(TOP_OUT)/6_place.odb: $(TOP_OUT)/5_gpl.odb.sha256 $(TOP_OUT)/inputs/bank_ss.lib.sha256 $(TOP_SDC) flow/top/place.tcl $(TOP_SCRIPTS)
 	$(call top_stage,place,4,6_place,1)
 
+# Sign-off reads its power sources from a committed copy of the grid stage's
+# bump plan, so the flow stops after the grid when the copy is stale
+TOP_BUMPS := signoff/fis_slice.bumps.toml
+
+top_bump_check = if cmp -s $(1) $(TOP_OUT)/3_pdn.bumps.toml; then \
+    echo "pass bumps: $(1) matches $(TOP_OUT)/3_pdn.bumps.toml"; \
+  else \
+    echo "FAIL bumps: $(1) differs from $(TOP_OUT)/3_pdn.bumps.toml, copy the stage's plan over it"; \
+    diff $(1) $(TOP_OUT)/3_pdn.bumps.toml | cut -c1-100 | head -4; exit 1; \
+  fi
+
+top-bumps: $(TOP_OUT)/3_pdn.odb
+	@$(call top_bump_check,$(TOP_BUMPS))
+
+$(TOP_OUT)/4_scan.odb: | top-bumps
+
+# The check must fail on a copy that lacks its first VSS bump
+top-bumps-bad: $(TOP_OUT)/3_pdn.odb
+	@mkdir -p $(TOP_OUT)/check
+	sed '/^sources.VSS/s/\["M9", [0-9.]*, [0-9.]*\], //' $(TOP_BUMPS) > $(TOP_OUT)/check/bad.bumps.toml
+	@! cmp -s $(TOP_BUMPS) $(TOP_OUT)/check/bad.bumps.toml || (echo "the copy was not changed"; exit 1)
+	@if ($(call top_bump_check,$(TOP_OUT)/check/bad.bumps.toml)); then \
+	  echo "the check passed a stale bump plan"; exit 1; fi
+
+.PHONY: top-bumps top-bumps-bad
+
 # Static drop of the placed top from its bumps, an estimate before the tree
 $(TOP_OUT)/ir/VDD.csv: $(TOP_OUT)/6_place.odb.sha256 $(TOP_OUT)/inputs/bank_tt.lib.sha256 flow/top/ir.tcl $(TOP_SCRIPTS)
 	@mkdir -p $(TOP_OUT)/ir
