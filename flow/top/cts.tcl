@@ -236,6 +236,36 @@ foreach pin [master_clock_pins $bank_master] {
     [join [lmap corner $corners {format "%+.1f at %s" [bank_offset $corner $pin [dict get $means $corner]] $corner}] ", "]]
 }
 
+# The tree builder hangs the clock gates high in the tree, ahead of their
+# gated branches, where a trunk net can reach a gate's clock pin with an edge
+# over the sink limit (95 ps at SS on one layout). Give each such gate a
+# buffer of its own beside it. Its gated registers are then clocked about
+# 40 ps later at SS; hanging the buffer one level higher made them 30 ps
+# early instead, with more skew and more hold buffers.
+set gate_buffer BUFx6f_ASAP7_75t_R
+set sharpened 0
+foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] {
+  set inst [$block findInst [get_full_name $gate]]
+  if {[lsearch -exact $gates $inst] >= 0} {
+    continue
+  }
+  set pin [get_pins [get_full_name $gate]/CLK]
+  if {[get_property $pin slew_max] <= $clock_max_slew} {
+    continue
+  }
+  set clock_iterm [$inst findITerm CLK]
+  set before [pin_arrival slow $clock_iterm]
+  lassign [centre $inst] x y
+  set buffer [get_full_name [insert_buffer -buffer_cell $gate_buffer -load_pins [list $pin] \
+    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+    -buffer_name gate_clkbuf -net_name gate_clk]]
+  estimate_parasitics -placement
+  puts [format "cts: %s for %s, gate clocked %+.1f ps later at SS" $buffer [$inst getName] \
+    [expr {[pin_arrival slow $clock_iterm] - $before}]]
+  incr sharpened
+}
+puts "cts: $sharpened clock gates given a buffer for an edge over $clock_max_slew ps"
+
 # Stitch each domain's chains again leaf by leaf of the tree. Chains stitched
 # by placement alone joined neighbours on different leaves, and their hold
 # buffers were a quarter of the top's cells.
