@@ -153,3 +153,94 @@ the bank's own layout, shares every other cell by name, and puts that cell
 under each of the four instances. The script fails if a cell other than
 ``fakeregfile_128x64`` has no layout, if a block's stream has no cell of
 the block's name, or if a via that the DEF uses is missing.
+
+Power grid
+----------
+
+The grid stage (``make top-pdn``, ``flow/top/pdn.tcl``) builds the whole
+supply network before placement, with its sizes under *Power grid* in
+``flow/top/settings.tcl``. The current of a bank runs from the bumps down
+the M9 and M8 mesh, through the M7 straps and into the bank's M6 supply
+pins. The band's cells take theirs further down through the M6 and M5
+straps to the rails.
+
+=======  ========  =========================  ===========================================
+Layer    Width     Pitch                      Use
+=======  ========  =========================  ===========================================
+M1, M2   0.018     row height                 rails in the band
+M5       0.12      5.4 (pairs, 0.072 apart)   band straps, joined to M2, M6 and the
+                                              memories' M4 supply pins
+M6       0.288     10.8                       band straps
+M7       0.544     11.008 (pairs, 0.072       over the whole die, joined to the banks'
+                   apart)                     M6 supply pins
+M8, M9   2.0       6.25                       mesh, supply only, bumps on M9
+=======  ========  =========================  ===========================================
+
+Widths and pitches are in um, and a pitch holds one strap of each net.
+
+The rule deck limits M8 and M9 to 2.0 um wide and asks 1.0 um beside any
+edge longer than 1 um. It has no density rule on either layer, so the
+densest mesh has 2.0 um straps every 3.0 um. The bump pitch must hold a
+whole number of mesh pitches, so that every bump of a net lands on a strap
+of that net. A 6.0 um mesh does not divide 50 um, so the mesh pitch is
+6.25 um (eight to a bump pitch), with 1.125 um between straps. This covers
+64% of each layer.
+
+Sign-off draws each bank's current from its M6 supply pins at the bank's
+centre line (x = 46.278 um in the west banks, 145.362 um in the east
+banks). An M6 pin 0.288 um wide has 1.3 ohm per um, so the distance from
+that line to the nearest M7 strap of each net counts. The M7 straps
+therefore stand in VDD and VSS pairs, and the stage stretches their pitch
+from the setting's 10.8 um so that a whole number of pitches spans the two
+centre lines (99.072 / 9 = 11.008 um). A pair then stands astride each
+centre line, about 0.3 um either side of it, and every bank gets 7 straps of
+each net across its pins (182 VDD and 189 VSS via arrays).
+
+Bumps
+-----
+
+VDD and VSS bumps each stand on a 50 um grid. The VDD columns stand on the
+die's centre line and 50 um either side (45.823, 95.823 and 145.823 um),
+so they pass within 0.5 um of the banks' centre lines, and the VDD rows are
+centred on the die (13.89 um and every 50 um up). Each VSS bump stands one
+strap east of a VDD bump and seven straps (21.875 um) above it, which puts
+it on a VSS strap of both M8 and M9. This gives 21 VDD and 18 VSS bumps.
+
+Sign-off feeds a net only through the vias inside a small square under each
+bump. The stage therefore places every bump on a crossing of an M8 and an
+M9 strap of its own net, where a V8 array stands, and stops if a bump
+misses either strap. With the VSS bumps off their M8 straps the drop of
+VSS was estimated at 2.35% instead of 1.60% (run record *Top power grid for
+static drop*).
+
+The stage writes the plan to ``3_pdn.bumps.toml`` as a ``[power]`` table.
+Sign-off reads the committed copy ``signoff/fis_slice.bumps.toml``, which
+must match the stage's file exactly. ``make top-bumps`` compares the two,
+and the scan stage waits for it, so the flow stops after the grid when the
+copy is stale. When you change the grid, copy the stage's file over the
+committed one. ``make top-bumps-bad`` drops the first VSS bump from a copy
+and passes only if the comparison fails.
+
+Static drop
+-----------
+
+Sign-off's ``ir`` check of the routed top, at the workload's power, gives
+the figures below (run record *Top power grid for static drop*). The
+top's share of the 3% budget is 2.7%.
+
+=====  =======  ========================================  ================
+Net    Drop     Worst point                               Worst bank pin
+=====  =======  ========================================  ================
+VDD    1.38%    ``u_cusum.u_count.u_macro`` (102.02,      0.54%
+                168.67)
+VSS    1.55%    ``u_cusum.u_count.u_macro`` (102.02,      0.91%
+                168.29)
+=====  =======  ========================================  ================
+
+The worst point is the east CUSUM memory, whose M4 supply pins are fed by
+the band's M5 and M6 straps. The bank pins are worst at the centre line of
+``u_bank3``.
+
+``make top-ir`` estimates the drop of the placed top, but it puts each
+bank's current on one node and reads far too low at the banks, so judge a
+grid by sign-off's check on the routed top.
