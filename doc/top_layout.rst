@@ -184,13 +184,14 @@ Layer             Width     Pitch               Use
 M1, M2            0.018     row height          rails in the band
 M5                0.12      5.4 (pair, 0.072)   band straps, joined to M2 and M6
 M6                0.288     10.8                band straps
-M7                0.544     10.8                over the whole die
-M8                1.6       10                  mesh, power only
-M9                1.6       10                  mesh, power only, bump layer
+M7                0.544     11.008 (pair,       over the whole die, a pair astride
+                            0.072)              each bank's centre line
+M8                2.0       6.25                mesh, power only
+M9                2.0       6.25                mesh, power only, bump layer
 ================  ========  ==================  =================================
 
-The M7 straps cross every bank and join its M6 supply pins (208 to 216
-vias a net and bank). An upright CUSUM macro's M4 supply pins run east and
+The M7 straps cross every bank and join its M6 supply pins (182 VDD and
+189 VSS via arrays a bank). An upright CUSUM macro's M4 supply pins run east and
 west, and the band's M5 straps that cross the macro join them. The nearest
 strap stands at least 1.2 um from a pin column, so that the router's exits
 along M4 stay free. The macro grid's halo (1 um) is narrower than the rows' (2 um),
@@ -198,17 +199,22 @@ so that the rails beside the macros keep their vias. Vias from M6 to M8 have a c
 and from M8 to M9 0.114 um, because the generator's default arrays break
 the rule deck's cut spacing.
 
-VDD and VSS bumps stand each on a 50 um grid, the VSS grid offset by 25 um
-in both directions, and the lattice is centred on the die at least 5 um
-inside its edge. The M9 straps alternate every 5 um, which divides the
-25 um offset an odd number of times, so every bump lands on a strap of its
-own net. The pdn stage checks each bump and writes the 28 VDD and 24 VSS
-points to ``build/fis_slice/3_pdn.bumps.toml`` as a ``[power]`` table that
-a sign-off configuration can include for its sources. Both supplies pass
-``check_power_grid``.
+VDD and VSS bumps stand each on a 50 um grid. The VDD columns stand within
+0.5 um of the banks' centre lines and on the die's centre line, and each
+VSS bump stands on a crossing of its own net's M8 and M9 straps, 3.125 um
+east and 21.875 um north of a VDD bump. The pdn stage checks every bump and
+writes the 21 VDD and 18 VSS points to ``build/fis_slice/3_pdn.bumps.toml``,
+which must equal the committed ``signoff/fis_slice.bumps.toml``
+(``make top-bumps``). Both supplies pass ``check_power_grid``. The
+derivation of the grid is in :doc:`top_backend`, section Power grid.
 
 Static drop
 -----------
+
+Sign-off's static drop on the routed top is 1.38% on VDD and 1.55% on VSS
+against the top's 2.7% (run record *Top power grid for static drop*). The
+figures below are an earlier estimate of the placed top, with the grid of
+1.6 um M8 and M9 straps every 10 um, and serve only for the top's own cells.
 
 ``make top-ir`` estimates the static drop of the placed top at the typical
 corner (0.7 V), fed at the bumps. The bank's timing view carries no power,
@@ -241,8 +247,12 @@ from west to east for chains 32 to 46, and the 365 ``apb_clk`` flops form
 chain 47. Each chain runs down the west half of its strip and back up the
 east half, never ends on a synchronizer's first stage, and ends in an
 inverter or a buffer so that ``scan_out[k]`` repeats ``scan_in[k]``. The
-banks' chains 0 to 31 are wired in the netlist. The order of each chain is
-in ``build/fis_slice/scan_chains.txt``.
+banks' chains 0 to 31 are wired in the netlist. Once the clock tree is
+built, the clock tree stage orders each domain's flops again leaf by leaf
+of the tree and stitches them anew with the same count, lengths and ports,
+so that neighbours in a chain share a leaf (about 580 of 9,300 neighbours
+do not). The first order is in ``build/fis_slice/5_gpl.scan_chains.txt``,
+the final one in ``build/fis_slice/scan_chains.txt``.
 
 ======  ============  =====================
 Chains  Clock         Flops

@@ -21,6 +21,10 @@ Record                       Level      Stage reached        WNS     TNS    Hold
 ``top_signoff.rst``, second  top        sign-off (FAIL, ir)  +88.3   0      +3.2    0         0        39,166 cells
 ``flat_timing.rst``          both       flat timing          +25.5   0      +4.1    n/a       n/a      n/a
 ``top_ir.rst``               top        drop analysis        n/a     n/a    n/a     n/a       n/a      5.42% drop
+``mutants.rst``              both       mutant check         n/a     n/a    n/a     n/a       n/a      n/a
+``top_grid.rst``             top        GDS, drop (g2)       +51     0      +11     0         0        1.55% drop
+``hold_and_ties.rst``        bank       sign-off (record)    +32.3   0      +6.3    0         0        1,971 um2
+``hold_and_ties.rst``        top        GDS (trial)          +55     0      +12     0         0        35,313 cells
 ===========================  =========  ===================  ======  =====  ======  ========  =======  ============
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and

@@ -87,8 +87,8 @@ same, with twice the M7 straps over banks    2.12%       2.04%
 The extra M7 straps over the banks lowered VSS but raised VDD slightly,
 which was not traced.
 
-Open
-----
+Open at the time
+----------------
 
 The finer mesh is not yet clearly under 2.5% on VSS with the top's share
 added, and it was not routed, so the router markers, overflow and timing
@@ -96,3 +96,8 @@ with it are unknown. It is still power only on M8 and M9. M7 over the banks is
 worth up to 0.9 points on VSS at the current mesh, but on the finer mesh a
 second strap gained only 0.2 points. The estimate rests on sign-off's workload power and on
 33.8 mW a bank.
+
+The run record *Top power grid for static drop* (``runs/top_grid.rst``)
+followed this up. It found two more causes, bumps off their own net's M8
+straps and M7 straps up to 4.3 um from the banks' centre lines, and its
+routed grid passes sign-off's drop at 1.38% and 1.55%.
