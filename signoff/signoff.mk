@@ -128,7 +128,8 @@ SIGNOFF_STEPS := bank-final bank-gds bank-views top-final top-gds signoff-bank s
                  sim sim-random-start mutant-proofs bank-scan-sim top-scan-sim xcheck flat-timing \
                  bank-vt-all top-vt-all measures added-cells handoff
 
-# make signoff records each level's figures in runs/signoff.csv
+# make signoff judges each level by the release bars, with nothing open, and
+# records its figures in runs/signoff.csv
 SIGNOFF_RECORD ?=
 
 signoff-bank:
@@ -143,7 +144,7 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 	  log=$(OWN_OUT)/signoff/$$step.log; \
 	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$step SIGNOFF_RECORD=--record > $$log 2>&1 < /dev/null; status=$$?; \
+	  $(MAKE) --no-print-directory $$step SIGNOFF_RECORD="--record --release" > $$log 2>&1 < /dev/null; status=$$?; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  verdict=""; \
 	  case $$step in signoff-*) \
