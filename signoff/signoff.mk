@@ -128,8 +128,9 @@ SIGNOFF_STEPS := bank-final bank-gds bank-views top-final top-gds signoff-bank s
                  sim sim-random-start mutant-proofs bank-scan-sim top-scan-sim xcheck flat-timing \
                  bank-vt-all top-vt-all measures added-cells handoff
 
-# make signoff judges each level by the release bars, with nothing open, and
-# records its figures in runs/signoff.csv
+# make signoff records each level's figures in runs/signoff.csv. A release
+# run compares its figures with that record, so it is a run of its own
+# (make release).
 SIGNOFF_RECORD ?=
 
 signoff-bank:
@@ -138,13 +139,26 @@ signoff-bank:
 signoff-top:
 	$(SIGNOFF) run signoff/fis_slice.toml $(SIGNOFF_RECORD)
 
+# The release bars on the databases of the last make signoff, one level at a time
+release:
+	@mkdir -p $(OWN_OUT)/release
+	@failed=""; \
+	for level in fis_bank fis_slice; do \
+	  $(SIGNOFF) run signoff/$$level.toml --release --out $(OWN_OUT)/release/$$level \
+	    > $(OWN_OUT)/release_$$level.log 2>&1 < /dev/null; \
+	  verdict=$$(grep -E '^SIGNOFF ' $(OWN_OUT)/release_$$level.log | tail -n 1); \
+	  echo "$$level: $$verdict"; \
+	  [ "$$(echo $$verdict | cut -d' ' -f2)" = PASS ] || failed=1; \
+	done; \
+	test -z "$$failed"
+
 signoff:
 	@mkdir -p $(OWN_OUT)/signoff
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  log=$(OWN_OUT)/signoff/$$step.log; \
 	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$step SIGNOFF_RECORD="--record --release" > $$log 2>&1 < /dev/null; status=$$?; \
+	  $(MAKE) --no-print-directory $$step SIGNOFF_RECORD=--record > $$log 2>&1 < /dev/null; status=$$?; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  verdict=""; \
 	  case $$step in signoff-*) \
@@ -159,7 +173,7 @@ signoff:
 	echo "signoff: every step passed"
 
 .PHONY: bank-scan-sim top-scan-sim bank-scan-sim-bad xcheck xcheck-bad xcheck-slice-only flat-timing \
-  bank-vt-all top-vt-all measures added-cells signoff signoff-bank signoff-top
+  bank-vt-all top-vt-all measures added-cells signoff signoff-bank signoff-top release
 
 # Proofs of sign-off's surviving mutants, and the proof seen to fail on a caught one
 signoff-mutant-proofs: mutant-proofs mutant-proof-bad
