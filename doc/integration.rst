@@ -202,9 +202,7 @@ wire from the bank's pin (``u_bank2/rsp_exp_data[96]`` drives 0.3 fF in
 place of 12.4 fF), and ``u_bank2``'s clock reaches the bank 16 ps early at
 SS. The check's flat sessions therefore read these nets once more from a
 SPEF that joins the two sides of each of them at the bank's pin (2,566
-nets).
-``make flat-timing`` does not yet do so, and its figures at the banks'
-edges are to be read with this in mind.
+nets), and ``make flat-timing`` reads the same joined SPEF.
 
 A view may read at most 10 ps better and at most 20 ps worse than flat
 timing. A view that reads better hides delay from your timing, so that side

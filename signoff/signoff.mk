@@ -125,7 +125,8 @@ added-cells:
 # Every level from a clean checkout to GDS, then sign-off and the checks above.
 # A level counts as passed only on SIGNOFF PASS, because OPEN exits 0 too.
 SIGNOFF_STEPS := bank-final bank-gds bank-views top-final top-gds signoff-bank signoff-top \
-                 sim sim-random-start mutant-proofs bank-scan-sim top-scan-sim xcheck flat-timing \
+                 model sim sim-random-start sim-ways sim-long mutant-proofs bank-check top-check \
+                 bank-scan-sim top-scan-sim xcheck flat-timing \
                  bank-vt-all top-vt-all measures added-cells handoff
 
 # make signoff records each level's figures in runs/signoff.csv. A release
