@@ -3,6 +3,7 @@
 include $(ROOT)/tools/sim.mk
 
 TB_TOP   := fis_slice_tb
+comma    := ,
 TB_RUNS  := workload sameset backpressure cusum wrap overflow reset_core reset_apb reset_both apb vectors mixed \
             reset_core_phase reset_both_phase reset_start
 TB_MISSES := reset_apb_phase
@@ -74,7 +75,7 @@ sim-random-start: $(TB_DIR)/files.f
 
 # SYN flood over three of the longest intervals, about 25 million cycles
 sim-long: $(TB_DIR)/files.f
-	$(call tb_runs,long:%test=long,%long_intervals=3,$(SIM_RUN) $(TB_TOP) -f $(TB_DIR)/files.f)
+	$(call tb_runs,long:%test=long$(comma)%long_intervals=3,$(SIM_RUN) $(TB_TOP) -f $(TB_DIR)/files.f)
 
 .PHONY: sim sim-misses sim-verilator sim-misses-verilator sim-ways sim-random-start sim-long
 
