@@ -6,16 +6,18 @@ requirements, the first time before any design work by reviewers who had no
 part in it. Each fault below was shown with a concrete failing case. Rows 1
 to 10 come from the first review and rows 11 to 13 from the second. Rows 14
 to 16 are changes that the layout made to the architecture, each shown by
-the run named in it. The design has been changed for each of them, and the
-results of the runs that cover them stand in the run records under
-``runs/``.
+the run named in it, and row 17 is a fault that a later testbench run
+found. The design has been changed for rows 1 to 16. Row 17 is open. Every
+test and run named in rows 1 to 16 is a step of ``make signoff`` or part of
+its sign-off runs, and passed in the clean-checkout run recorded in
+*Release 1.0* (``runs/release.rst``).
 
 A run named ``test=NAME`` is a run of the top-level testbench
 (``tb/fis_slice_tb.sv``), and ``make sim-ways``, ``make sim-random-start``
 and ``make sim-long`` are its longer runs outside sign-off. A case of
 ``test=vectors`` is a directed case in ``tests/cases``, written by
-``model/gen_cases.py``. A row marked planned names a test or run that does
-not exist yet.
+``model/gen_cases.py``. The sign-off checks named below (``power``, ``ir``,
+``routing``, ``lvs``, ``drc``) are those of ``signoff run``.
 
 .. list-table::
    :header-rows: 1
@@ -102,8 +104,8 @@ not exist yet.
      - ``make sim-random-start`` (``reset_core``, ``reset_both``,
        ``reset_start``, ``reset_core_phase`` and ``reset_both_phase`` from
        three random start states, ``reset_start`` with both first resets
-       at their minimum length), and planned: the four-state simulation
-       in which no control output is unknown after reset.
+       at their minimum length), and the four-state simulation
+       (``make xcheck``) in which no control output is unknown after reset.
    * - 8
      - A hardened bank's clock tree adds about 200 ps at SS and 110 ps at
        FF. Request paths from the top then miss hold at FF by about 70 ps on
@@ -115,7 +117,8 @@ not exist yet.
        arrival difference that remains.
      - the routed bank's timing views with their insertion delays (run
        record *Bank clock tree, routing and views, first runs*), and
-       planned: flat timing across both levels at SS and FF in both modes.
+       flat timing across both levels at SS and FF in both modes
+       (``make flat-timing``).
    * - 9
      - The SRAM's Liberty charges 1.345 pJ per edge on each clock pin,
        4.8 mW per macro if its clocks run freely, and sign-off adds the
@@ -123,9 +126,8 @@ not exist yet.
      - moderate
      - Each SRAM's read and write clocks are gated by their enables. The IR
        limit is judged with both parts.
-     - ``make top-ir`` and the placed bank's drop estimate, both with
-       assumed activity, and planned: power and static IR drop at each
-       level with the activity of ``test=workload``.
+     - Sign-off's ``power`` and ``ir`` checks of both levels, with the
+       activity of ``test=workload``.
    * - 10
      - The verdict leaves 9 cycles after acceptance, not 8, so the margin to
        13 is 4 cycles. The queue depth grows with every added stage.
@@ -209,8 +211,8 @@ not exist yet.
        and the band is sized for the cut through a macro (row 14).
      - The routed top with 0 router markers, against 862 with the same
        floorplan and no V3 and V4 blockage (run record *Top route with
-       upright CUSUM memories*), and planned: the top's sign-off of routing,
-       LVS and DRC on this layout.
+       upright CUSUM memories*), and the top's sign-off checks
+       ``routing``, ``lvs`` and ``drc``.
    * - 17
      - An APB read set up in the first APB cycle after ``apb_presetn``
        rises waits for ``apb_pready`` and completes at the first edge with

@@ -37,10 +37,12 @@ Partition   ``fis_bank``     ``u_bank0`` to ``u_bank3``    one 128-set flow cach
 
 The bank's parameter ``WAYS`` sets the ways per set (1 to 3, shipped as 2).
 At 2 ways the slice holds 4 x 128 x 2 = 1,024 flows in 4 x 12 + 2 = 50 SRAM
-macros. The planned sizes are 24,000 placed instances per bank and 17,000 in
+macros. The first plan gave 24,000 placed instances per bank and 17,000 in
 the top's own logic, 4 x 24,000 + 17,000 = 113,000 in all. The first
 netlists have 10,547 cells in the bank and 21,437 in the top (run record
 *First synthesis of both levels*), and the layout below is sized from them.
+The bank's plan is now its corrected estimate of about 10,500 synthesized
+cells, with a limit of twice that (21,000 cells).
 
 Each level has a sign-off configuration (``signoff/fis_slice.toml`` and
 ``signoff/fis_bank.toml``) that includes the specification's limits in
