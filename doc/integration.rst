@@ -41,6 +41,19 @@ Clocks, resets     ``core_clk``, ``core_rst_n``,               south
                    ``apb_pclk``, ``apb_presetn``
 =================  ==========================================  =====  ============  ==========
 
+The budgets of the block's own ports come from the specification. Inside
+the block, each path from the top's registers into a bank and back is
+split at the bank's pins. One period less setup uncertainty leaves
+1,086 ps, and each side gets its estimated need at SS plus half of what
+remains, which gives the bank's inputs 668 ps of external delay and its
+outputs 608 ps (:doc:`specification`, section Timing budgets). The minimum
+delays at the bank's pins come from flat timing of the routed top at FF:
+requests reach a bank 16.7 ps after its mean register clock at the
+earliest, and the bank counts on 10 ps, while the top's merge registers
+need each result 13.2 ps after that clock, and the bank holds its results
+for at least 20 ps. Flat timing across both levels (``make flat-timing``)
+checks that every boundary path meets hold with these figures.
+
 The pass-through is the neighbour's 576-bit bus. It leaves the block two
 ``core_clk`` edges after it enters, whatever the state of the slice's
 resets, so you connect the west neighbour's bus to ``pt_in_*`` and the east
@@ -98,6 +111,38 @@ a domain must run while its reset is low. After the core reset is released,
 STATUS.INIT_DONE reads 1. What each port does during and after a reset is
 given in :doc:`interface`, section Resets.
 
+Release the core reset only once ``apb_presetn`` is high if your software
+writes the settings before traffic starts, since the core takes the RW
+registers up within 10 APB cycles of the APB domain's release. The block
+needs no order between the resets otherwise. Note the open finding of
+:doc:`design_review` (row 17): an APB read set up in the first APB cycle
+after ``apb_presetn`` rises returns the status registers' reset value (0),
+and the next read returns the core's values. Poll STATUS.INIT_DONE at least
+twice, or start reading one APB cycle after the release.
+
+``core_clk`` reaches the block's registers after the insertion delay of the
+block's own tree, which your chip's tree must allow for. The figures are
+the mean register clock arrival from the pin with no driver, in the session
+that writes the SS and FF Liberty views
+(``build/fis_slice/views/reports/views_CORNER.figures``) and at TT in the
+final stage's report, from the run of ``make signoff`` at commit
+``6982d08``.
+
+========  ===========================  ===================  ============
+Corner    Mean register clock arrival  Register spread      Session
+========  ===========================  ===================  ============
+SS        344 ps                       335 to 375 ps        Liberty view
+TT        280 ps                       269 to 299 ps        final stage
+FF        199 ps                       187 to 212 ps        Liberty view
+========  ===========================  ===================  ============
+
+The top's tree reaches each bank's clock pin early by the bank's own
+insertion delay from its timing view, and the clock tree stage then delays
+each bank pin by one or two small buffers, whichever brings the bank's
+registers nearest the top's mean at SS and FF together. In that run the
+banks' registers are clocked -20.4 to +2.3 ps from the top's mean at SS and
+-10.0 to +4.3 ps at FF.
+
 Scan
 ----
 
@@ -114,6 +159,22 @@ Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. To shift, set
 holds more than 800 flops, so a load takes at most 8 us. Chains never mix
 the two clock domains. In functional mode ``scan_en`` and ``test_mode``
 must be 0.
+
+==================  ==============  ==================================
+Chains              Shift clock     Length
+==================  ==============  ==================================
+0 to 31 (banks)     ``core_clk``    343 or 344
+32 to 46            ``core_clk``    595 or 596
+47                  ``apb_pclk``    366
+==================  ==============  ==================================
+
+Every chain inverts at each flop, because ASAP7's scan flop has an inverted
+output, and ends in an inverter or a buffer so that ``scan_out[i]`` repeats
+what entered ``scan_in[i]``. The top's chains are ordered leaf by leaf of
+the clock tree, so neighbours share a clock leaf. The order of every chain
+is in ``build/fis_slice/scan_chains.txt`` and
+``build/fis_bank/scan_chains.txt``, and ``make top-scan-sim`` flushes all
+48 chain ports of the routed netlist, the banks' chains through the banks.
 
 Hand-off views
 --------------
@@ -214,18 +275,20 @@ behind one pin. The top's views hold delays without the on-chip derate, so
 derate them like any cell. Without the derate, the top's outputs read 34 ps
 better at SS than flat timing does.
 
-The first run of the checks was made on the upright layout of the top
-(``runs/top_route_upright.rst``) and the bank it was built with. Each
-figure is the largest difference among the worst paths of its kind, the
-view's slack less the flat one, and every view passes.
+On the layout of the clean-checkout run at commit ``6982d08`` the checks
+give the figures below. Each figure is the largest difference among the
+worst paths of its kind, the view's slack less the flat one. The top's SS
+view reads the pass-through inputs' setup 10.6 ps better than flat timing
+and fails the check; the other three views pass. The first run of the
+checks, on the earlier upright layout, read +7.0 ps there.
 
 =============  ===========  ================  ================  =================  ================
 View           Corner       Input setup       Input hold        Output setup       Output hold
 =============  ===========  ================  ================  =================  ================
-``fis_slice``  SS           +7.0 ps           -4.6 ps           -9.2 ps            -16.3 ps
-``fis_slice``  FF           +5.0 ps           -5.7 ps           -6.1 ps            -7.1 ps
-``fis_bank``   SS           +1.3 ps           -1.6 ps           -3.0 ps            +1.2 ps
-``fis_bank``   FF           +1.2 ps           -1.5 ps           -2.0 ps            +1.2 ps
+``fis_slice``  SS           +10.6 ps (fails)  -7.7 ps           -13.1 ps           +4.6 ps
+``fis_slice``  FF           +6.5 ps           -7.5 ps           -7.9 ps            +4.2 ps
+``fis_bank``   SS           +0.8 ps           -1.1 ps           -2.2 ps            +1.2 ps
+``fis_bank``   FF           +0.7 ps           -1.1 ps           -1.6 ps            +1.0 ps
 =============  ===========  ================  ================  =================  ================
 
 Away from the worst paths the views differ more. The bank's view reads
@@ -248,19 +311,6 @@ Level          South  North  West   East   Total
 ``fis_bank``   0      673    0      0      673
 =============  =====  =====  =====  =====  =====
 
-Your chip's clock tree must allow for the block's own insertion delay on
-``core_clk``, which is the mean register clock arrival in the session that
-writes each Liberty view, counted from the pin with no driver. The figures
-are in ``build/fis_slice/views/reports/views_CORNER.figures``.
-
-========  ===========================  ===================
-Corner    Mean register clock arrival  Register spread
-========  ===========================  ===================
-SS        329 ps                       321 to 338 ps
-TT        241 ps                       235 to 249 ps
-FF        190 ps                       184 to 197 ps
-========  ===========================  ===================
-
 ``make handoff`` ends by checking each level's folder and printing a table
 with the size and content of every file and the result of every check. It
 fails if a file or a check's report is missing or empty, if a file does not
@@ -271,27 +321,79 @@ signal pins.
 Power
 -----
 
-The block is fed from the package bumps directly above it, VDD and VSS each
-on a 50 um grid, which land on the block's M9 straps. M8 and M9 carry power
-only, and a mesh on them feeds M7 straps down to the banks' M6 straps. You
-must not route chip signals over the block on any layer. The static drop
-from the bumps to any cell is at most 3% of the supply per rail, 2.7% in
-the top and 0.3% in a bank, so the drop in the package and the bumps comes
-on top of it.
+The block is fed from the package bumps directly above it, VDD and VSS
+each on a 50 um grid, which land on the block's M9 straps. M8 and M9 carry
+power only, with 2.0 um straps every 3.125 um, and feed M7 strap pairs down
+to the banks' M6 supply pins. You must not route chip signals over the
+block on any layer.
 
-The power estimate of the macros is about 113 mW (see
-:doc:`specification`, section Power). It rests on the typical-only SRAM
-model and is an estimate. The standard-cell power comes from the workload
-run.
+========  =====  ================================================
+Net       Bumps  Places (um from the block's lower left corner)
+========  =====  ================================================
+VDD       21     x = 45.823, 95.823, 145.823; y = 13.89 + 50 k
+VSS       18     x = 48.948, 98.948, 148.948; y = 35.765 + 50 k
+========  =====  ================================================
+
+The committed plan is ``signoff/fis_slice.bumps.toml``, which the grid
+stage also writes, and the hand-off LEF carries the M9 straps under the
+bumps. The static drop from the bumps to any cell is at most 3% of the
+supply per rail, 2.7% in the top and 0.3% in a bank, so the drop in the
+package and the bumps comes on top of it.
+
+==================================  ==============  ===================================
+Figure                              Value           Source
+==================================  ==============  ===================================
+block, TT, workload activity        156.5 mW        top sign-off, ``power``
+one bank, TT                        33.7 mW         bank sign-off, ``power``
+one bank's 12 register files        25.7 mW         bank sign-off, ``power``
+one register file in a bank         2.14 mW         the line above / 12
+current per bank at 0.7 V           48.1 mA         the bank's power / 0.7 V
+static drop in the top, VDD / VSS   1.38% / 1.55%   top sign-off, ``ir``
+static drop in a bank, VDD / VSS    0.15% / 0.17%   bank sign-off, ``ir``
+==================================  ==============  ===================================
+
+The specification assumes 1.2 mW for each register file. Sign-off adds the
+energy that the register file's typical Liberty charges on its clock pins,
+which gating keeps small, so a register file in a bank draws about
+2.14 mW. Both drops are estimates that rest on this figure.
+
+Threshold voltages
+------------------
+
+No cell of either level is SLVT. The mix of standard cells, taps, fill and
+decaps left out, is the same in the netlist, the DEF and the GDS
+(``make bank-vt-all``, ``make top-vt-all``):
+
+=============  ===============  ===============  ===============
+Level          Standard cells   RVT              LVT
+=============  ===============  ===============  ===============
+``fis_bank``   13,187           12,927 (98.0%)   260 (2.0%)
+``fis_slice``  34,034           31,555 (92.7%)   2,479 (7.3%)
+=============  ===============  ===============  ===============
+
+Estimates
+---------
+
+The register file has a typical Liberty view only. Every path into or out
+of a register file is timed with that view under a 10% derate instead of
+5%, its power is the specification's 1.2 mW plus the view's clock energy,
+and the static drop rests on that power. These figures are estimates until
+the register file has views at SS and FF.
 
 Status
 ------
 
-The design is not signed off. ``fis_bank`` passes its whole sign-off.
-``fis_slice`` passes every check but its static IR drop, which reads 5.42%
-on VSS against its 2.5% (``runs/top_signoff.rst``, ``runs/top_ir.rst``).
-The items below are open, and each run record under ``runs/`` gives its
-latest figure.
+Both levels are signed off: one ``make signoff`` from a clean checkout
+ended in SIGNOFF PASS for ``fis_bank`` and ``fis_slice`` (run record
+*Release 1.0*, ``runs/release.rst``). These items are open:
 
-- The top's static drop, from the M8 and M9 mesh.
-- The bank's port budgets, which follow from the top's placement.
+- The top's SS Liberty view reads the setup of the pass-through inputs
+  10.6 ps better than flat timing, against the hand-off check's limit of
+  10 ps, so ``fis_slice_SS.lib`` fails its check and ``make handoff`` does
+  not copy it. The FF view and both of the bank's views pass. Until this is
+  mended, time the block's inputs at SS from flat timing or with 11 ps of
+  margin.
+- The APB status read in the first APB cycle after ``apb_presetn`` rises
+  (design review row 17).
+- The register file has a typical view only, so every figure that rests on
+  it is an estimate (section Estimates).

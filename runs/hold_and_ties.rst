@@ -97,25 +97,34 @@ stitches them again with the same count, lengths, ports and end cells. No
 chain ends on a synchronizer's first stage. The scan flush of all 48 chain
 ports, 32 of them through the banks, passes on the result.
 
-The figures below are from a trial of the whole top flow with this change
-and the earlier power grid. The final layout's figures are in
-``runs/top_signoff.rst``.
+The figures below compare the layout of the second whole sign-off
+(``runs/top_signoff.rst``) with the final layout, built and signed off by
+the clean-checkout run of commit ``6982d08`` (``runs/release.rst``). The
+top was also synthesized again there against the new bank's views, with
+21,603 cells in place of 21,355.
 
 ========================================  ===========  ===========
-Top                                       Before       Trial
+Top                                       Before       Final
 ========================================  ===========  ===========
-neighbours on different leaves            6,648        581
-hold buffers on scan inputs               5,845        310
-hold buffers on register data inputs      3,597        4,747
-other hold buffers                        177          450
-all hold buffers                          9,619        5,507
-cells in the final netlist                39,172       35,313
-worst hold slack (FF, flow's report)      +3.2 ps      +12 ps
+neighbours on different leaves            6,360        492
+hold buffers on scan inputs               5,845        324
+hold buffers on register data inputs      3,597        3,672
+other hold buffers                        177          370
+all hold buffers                          9,619        4,366
+placed cells (sign-off)                   39,166       34,034
+cell area (sign-off)                      6,132.2 um2  5,679.5 um2
+power at TT (sign-off)                    157.3 mW     156.5 mW
+worst hold slack (sign-off)               +3.2 ps      +12.5 ps
+worst setup slack (sign-off)              +88.3 ps     +78.0 ps
 ========================================  ===========  ===========
 
-The register data inputs that still need hold buffers are those of the
-pass-through (3,622 in the trial) and header (661) registers, which the
-input ports drive directly. The specification's port budgets start at the
+The "before" count of neighbours on different leaves is that of the final
+layout's chains as stitched by placement, before the clock tree stage
+stitches them again.
+
+The register data inputs that still need hold buffers are mostly those of
+the pass-through (2,627) and header (550) registers, which the input ports
+drive directly. The specification's port budgets start at the
 mean register clock with a minimum delay of 0. At FF the data launch there
 on the early clock and are captured on the late one, and the 5% early and
 late derates on about 220 ps of insertion delay open 22 ps between the two,
@@ -123,34 +132,35 @@ to which the 8 ps hold uncertainty and the register's hold time add. Three
 buffers a bit close that. The leaves that clock those registers already
 hang on the tree level nearest the mean, so moving them gains nothing.
 
-Hold after extraction. In the trial, hold at the header registers read
-11 to 14 ps worse after extraction than on the global routes where it was
-repaired, and the routed top missed hold by 14 ps at FF. The flow now has
-an ECO stage on the routed database (``flow/top/eco.tcl``), which repairs
-on the extracted wires, routes the changed nets and extracts again. In the
-trial it added 42 hold buffers and 175 buffers for slew, and left setup at
-+55 ps and hold at +12 ps.
+Hold after extraction. In a trial with the earlier grid, hold at the
+header registers read 11 to 14 ps worse after extraction than on the global
+routes where it was repaired, and the routed top missed hold by 14 ps at
+FF. The flow now has an ECO stage on the routed database
+(``flow/top/eco.tcl``), which repairs on the extracted wires, routes the
+changed nets and extracts again. On the final layout it added 62 hold
+buffers and left setup at +62 ps and hold at +13 ps in the flow's own
+report.
 
 Cells the layout adds at the top
 --------------------------------
 
-From ``make added-cells`` on the trial (before: the layout of
-``runs/top_signoff.rst``, second run):
+From ``make added-cells`` (before: the layout of ``runs/top_signoff.rst``,
+second run; final: the clean-checkout run):
 
 ==================================  ==========  ==========
-Cause                               Before      Trial
+Cause                               Before      Final
 ==================================  ==========  ==========
-hold repair                         9,619       5,507
-setup repair, buffers               3,540       3,552
-setup repair, rebuilt logic         1,047       1,006
-port buffers                        1,840       1,815
-design repair, long wires           1,751       1,720
-design repair, slew and load        269         425
-clock tree                          601         726
-tie cells                           126         128
-scan chain ends                     14          15
-all added cells                     18,807      14,894
-synthesized cells removed           996         942
+hold repair                         9,619       4,366
+setup repair, buffers               3,540       3,483
+setup repair, rebuilt logic         1,047       872
+port buffers                        1,840       1,746
+design repair, long wires           1,751       1,706
+design repair, slew and load        269         361
+clock tree                          601         670
+tie cells                           126         126
+scan chain ends                     14          16
+all added cells                     18,807      13,346
+synthesized cells removed           996         915
 ==================================  ==========  ==========
 
 The long-wire buffers split two-pin nets whose ends lie over 75 um apart,
@@ -158,26 +168,29 @@ most of them on the pass-through and export buses that cross the banks.
 Their routed wires came 3 to 125 ps over the 320 ps slew limit at SS before
 the split (``runs/top_route.rst``).
 
-Flat timing across the levels on the trial, with the new bank:
+Flat timing across the levels on the final layout, with both sides of
+every boundary net (``make flat-timing`` in the clean-checkout run):
 
 ==========  ==========  ===========  ==========
 Corner      Mode        Setup WNS    Hold WNS
 ==========  ==========  ===========  ==========
-SS          func        +25.4 ps     +28.3 ps
-FF          func        +353.7 ps    +11.8 ps
-SS          shift       +1,252.7 ps  +28.3 ps
-FF          shift       +1,616.0 ps  +11.8 ps
+SS          func        +25.8 ps     +28.7 ps
+FF          func        +333.2 ps    +12.7 ps
+SS          shift       +1,262.6 ps  +28.7 ps
+FF          shift       +1,609.1 ps  +12.7 ps
 ==========  ==========  ===========  ==========
 
-In that trial the earliest request reached a bank 23.2 ps after its mean
-register clock at FF (``cfg_window[10]`` of ``u_bank0``), 1.8 ps before the
-25 ps that the bank counts on. Hold across the boundary is still met, by
-11.8 ps, because the bank's timing view carries its real hold need and the
-top repairs against it.
+Hold across the boundary is met at FF in both modes with the 8 ps hold
+uncertainty. On this layout the earliest request reaches a bank 15.7 ps
+after its mean register clock, 5.7 ps more than the bank counts on, but the
+top's merge registers need each result 22.3 ps after it, 2.3 ps more than
+the 20 ps that the bank's constraints ask. The boundary still meets hold,
+because the bank's results leave later than its constraint asks, and the
+bank's timing view carries the real delays. The next bank build should take
+its output minimum from this layout (-25 ps or so).
 
 Not checked here
 ----------------
 
-The power of the trial top was not measured, since sign-off ran only on
-the final layout. The bank's hold buffers on the SRAM write data were not
-reduced.
+The bank's hold buffers on the SRAM write data were not reduced, and the
+top's port registers still take three hold buffers a bit.
