@@ -11,12 +11,18 @@ if {[info exists ::env(BANK_LEF)]} {
 read_def $::env(DEF)
 
 # Drop all wiring in this session only, because the display settings that
-# would hide it need the GUI. The supply grid and the M7 buses that cross the
-# die would otherwise cover the banks, the band and the memories.
+# would hide it need the GUI. The supply grid, whose M9 straps are also the
+# block's supply pins, and the M7 buses that cross the die would otherwise
+# cover the banks, the band and the memories.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial]} {
     foreach wire [$net getSWires] {
       odb::dbSWire_destroy $wire
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
     }
   }
   if {[$net getWire] ne "NULL"} {
