@@ -24,7 +24,10 @@ Record                       Level      Stage reached        WNS     TNS    Hold
 ``mutants.rst``              both       mutant check         n/a     n/a    n/a     n/a       n/a      n/a
 ``top_grid.rst``             top        GDS, drop (g2)       +51     0      +11     0         0        1.55% drop
 ``hold_and_ties.rst``        bank       sign-off (record)    +32.3   0      +6.3    0         0        1,971 um2
-``hold_and_ties.rst``        top        GDS (trial)          +55     0      +12     0         0        35,313 cells
+``hold_and_ties.rst``        top        sign-off (PASS)      +78.0   0      +12.5   0         0        34,034 cells
+``release.rst``              bank       sign-off (PASS)      +32.3   0      +6.3    0         0        13,187 cells
+``release.rst``              top        sign-off (PASS)      +78.0   0      +12.5   0         0        34,034 cells
+``release.rst``              both       flat timing          +25.8   0      +12.7   n/a       n/a      n/a
 ===========================  =========  ===================  ======  =====  ======  ========  =======  ============
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
