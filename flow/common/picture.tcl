@@ -30,6 +30,14 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# Drop the fillers too, which would draw the rows as one dark block and hide
+# the logic cells between them
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match "FILLER*" [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+
 # Draw about 1600 pixels across the die, or PIXELS where given
 set pixels 1600
 if {[info exists ::env(PIXELS)]} {
