@@ -50,9 +50,21 @@ outputs 608 ps (:doc:`specification`, section Timing budgets). The minimum
 delays at the bank's pins come from flat timing of the routed top at FF:
 requests reach a bank 16.7 ps after its mean register clock at the
 earliest, and the bank counts on 10 ps, while the top's merge registers
-need each result 13.2 ps after that clock, and the bank holds its results
-for at least 20 ps. Flat timing across both levels (``make flat-timing``)
-checks that every boundary path meets hold with these figures.
+needed each result 13.2 ps after that clock on the layout these figures
+were taken from, and the bank holds its results for at least 20 ps. Flat
+timing across both levels (``make flat-timing``) checks that every boundary
+path meets hold with these figures.
+
+On the released top (run record *Release 1.0*) the figures moved: requests
+reach a bank 15.7 ps after its mean register clock at the earliest, and
+the merge registers need each result 22.3 ps after it, 2.3 ps more than the
+20 ps that the bank's constraints ask (the constraints' comment still
+quotes the earlier 13.2 ps). The boundary meets hold all the same, by
+12.7 ps in flat timing at FF, because the bank's results leave later than
+its constraint asks and the bank's timing view carries the real delays.
+The bank is not rebuilt in release 1.1, so the shortfall stands. The next
+bank build takes its minimum output delay from the released top's flat
+timing, about -25 ps, and its constraints' comment the new figure.
 
 The pass-through is the neighbour's 576-bit bus. It leaves the block two
 ``core_clk`` edges after it enters, whatever the state of the slice's
