@@ -123,6 +123,10 @@ handoff-lef-bad:
 # Liberty views against flat timing of the routed top with its banks, at SS
 # and FF. Each corner has three sessions: flat, the top with each bank as its
 # view, and the top's own view in a frame of its ports.
+# Every pin that both sessions time is judged, for setup and hold. A view
+# that reads a pin better than flat timing hides misses from the chip, so
+# its limit (10 ps) is half that for reading worse (20 ps), which only costs
+# margin. No pin has a limit of its own.
 LIBERTY_OPTIMISTIC_PS  ?= 10
 LIBERTY_PESSIMISTIC_PS ?= 20
 LIBERTY_SHOWN        := ^(FAIL|liberty_flat: fis|  )
@@ -169,15 +173,26 @@ $(HANDOFF)/fis_slice/checks/liberty_%.rpt: $(HANDOFF_WORK)/liberty/%_flat.tsv $(
 
 .PRECIOUS: $(HANDOFF_WORK)/liberty/%_flat.tsv $(HANDOFF_WORK)/liberty/%_bank.tsv $(HANDOFF_WORK)/liberty/%_top.tsv
 
-# Top views at SS whose clock-to-output is 60 ps short on every output
-handoff-liberty-bad: $(HANDOFF_WORK)/liberty/SS_flat.tsv
+# Two bad views. The top's at SS has every clock-to-output 60 ps short. The
+# bank's at FF has it 15 ps short at one output alone, which passes
+# the limits on every other pin and was missed while only the worst paths
+# were judged.
+LIBERTY_BAD_PIN := rsp_exp_data[7]
+
+liberty_shift = perl -pe '$$pin = $$1 if /^\s*pin\("([^"]+)"\)/; \
+  $$table = 1 if /cell_(rise|fall)\(/ && $(1); $$table = 0 if /^\s*}/; \
+  s/(-?\d+(\.\d+)?)/sprintf("%.2f", $$1 - $(2))/ge if $$table && /^\s*(values\()?"/'
+
+handoff-liberty-bad: $(HANDOFF_WORK)/liberty/SS_flat.tsv $(HANDOFF_WORK)/liberty/FF_flat.tsv
 	@mkdir -p $(HANDOFF_WORK)/bad
-	perl -pe '$$table = 1 if /cell_(rise|fall)\(/; $$table = 0 if /^\s*}/; \
-	  s/(-?\d+(\.\d+)?)/sprintf("%.2f", $$1 - 60)/ge if $$table && /^\s*(values\()?"/' \
-	  $(TOP_VIEWS)/fis_slice_SS.lib > $(HANDOFF_WORK)/bad/fis_slice_SS.lib
+	$(call liberty_shift,1,60) $(TOP_VIEWS)/fis_slice_SS.lib > $(HANDOFF_WORK)/bad/fis_slice_SS.lib
+	$(call liberty_shift,$$pin eq "$(LIBERTY_BAD_PIN)",15) $(BANK_VIEWS)/fis_bank_FF.lib > $(HANDOFF_WORK)/bad/fis_bank_FF.lib
 	@! cmp -s $(TOP_VIEWS)/fis_slice_SS.lib $(HANDOFF_WORK)/bad/fis_slice_SS.lib
+	@! cmp -s $(BANK_VIEWS)/fis_bank_FF.lib $(HANDOFF_WORK)/bad/fis_bank_FF.lib
 	@$(call liberty_session,SS,top,,$(HANDOFF_WORK)/bad/fis_slice_SS.lib,$(HANDOFF_WORK)/bad/SS_top.tsv)
+	@$(call liberty_session,FF,bank,$(HANDOFF_WORK)/bad/fis_bank_FF.lib,,$(HANDOFF_WORK)/bad/FF_bank.tsv)
 	$(call handoff_bad,$(call liberty_compare,$<,$(HANDOFF_WORK)/bad/SS_top.tsv,fis_slice,SS),top-liberty-bad,^(FAIL|  ))
+	$(call handoff_bad,$(call liberty_compare,$(word 2,$^),$(HANDOFF_WORK)/bad/FF_bank.tsv,fis_bank,FF),bank-liberty-one-pin,^FAIL)
 
 # Bank copies with one SLVT inverter in the netlist and the DEF, a GDS whose
 # INVx1 cell is renamed SLVT, and a DEF whose RVT logic cells are all LVT

@@ -40,7 +40,6 @@ def main():
     parser.add_argument("--corner", required=True)
     parser.add_argument("--optimistic", type=float, required=True, help="ps by which the view may read better")
     parser.add_argument("--pessimistic", type=float, required=True, help="ps by which the view may read worse")
-    parser.add_argument("--count", type=int, default=20, help="worst paths of each kind")
     arguments = parser.parse_args()
 
     try:
@@ -77,37 +76,40 @@ def main():
                 continue
             pairs[(direction, check)].append((name, flat_slack, view_slack))
 
-    print(f"liberty_flat: {arguments.level} at {arguments.corner}, the view within {arguments.optimistic:g} ps better "
-          f"and {arguments.pessimistic:g} ps worse than flat, {len(test_pins)} test pins left out")
+    print(f"liberty_flat: {arguments.level} at {arguments.corner}, every port of the view within "
+          f"{arguments.optimistic:g} ps better and {arguments.pessimistic:g} ps worse than flat, "
+          f"{len(test_pins)} test pins left out")
     print("  slacks in ps; a difference is the view's slack less flat, positive where the view reads better")
-    print(f"  {'paths':<14} {'timed':>6} {'worst flat':>11} {'worst view':>11} "
-          f"{'worst diff':>11} {'mean diff':>10} {'all diff':>9}")
-    worst_rows = []
+    print(f"  {'ports':<14} {'timed':>6} {'worst flat':>11} {'worst view':>11} "
+          f"{'least diff':>11} {'mean diff':>10} {'most diff':>10} {'outside':>8}")
+    judged = []
     for (direction, check), found in pairs.items():
         if not found:
             continue
-        by_flat = sorted(found, key=lambda row: row[1])[:arguments.count]
-        by_view = sorted(found, key=lambda row: row[2])[:arguments.count]
-        chosen = {row[0]: row for row in by_flat + by_view}.values()
-        differences = [view_slack - flat_slack for _, flat_slack, view_slack in chosen]
-        every = [view_slack - flat_slack for _, flat_slack, view_slack in found]
-        worst = max(chosen, key=lambda row: abs(row[2] - row[1]))
-        kind = ("input" if direction == "input" else "output") + " " + check
-        print(f"  {kind:<14} {len(found):>6} {by_flat[0][1]:>11.1f} {by_view[0][2]:>11.1f} "
-              f"{worst[2] - worst[1]:>+11.1f} {sum(differences) / len(differences):>+10.1f} "
-              f"{max(every, key=abs):>+9.1f}")
-        for name, flat_slack, view_slack in chosen:
-            worst_rows.append((abs(view_slack - flat_slack), kind, name, flat_slack, view_slack))
-            if not -arguments.pessimistic <= view_slack - flat_slack <= arguments.optimistic:
-                faults.append(f"{kind} through {name}: flat {flat_slack:.1f} ps, view {view_slack:.1f} ps")
-    if not worst_rows:
-        faults.append("no boundary path is timed in both sessions")
+        kind = f"{direction} {check}"
+        differences = [view_slack - flat_slack for _, flat_slack, view_slack in found]
+        outside = 0
+        for name, flat_slack, view_slack in found:
+            difference = view_slack - flat_slack
+            judged.append((abs(difference), kind, name, flat_slack, view_slack))
+            if not -arguments.pessimistic <= difference <= arguments.optimistic:
+                outside += 1
+                faults.append(f"{kind} at {name}: flat {flat_slack:.1f} ps, view {view_slack:.1f} ps, "
+                              f"{difference:+.1f} ps")
+        print(f"  {kind:<14} {len(found):>6} {min(row[1] for row in found):>11.1f} "
+              f"{min(row[2] for row in found):>11.1f} {min(differences):>+11.1f} "
+              f"{sum(differences) / len(differences):>+10.1f} {max(differences):>+10.1f} {outside:>8}")
+    if not judged:
+        faults.append("no boundary pin is timed in both sessions")
 
-    print("  largest differences among the worst paths:")
-    for difference, kind, name, flat_slack, view_slack in sorted(worst_rows, reverse=True)[:5]:
+    print("  largest differences:")
+    for difference, kind, name, flat_slack, view_slack in sorted(judged, reverse=True)[:5]:
         print(f"    {kind:<14} {name:<28} flat {flat_slack:8.1f} ps, view {view_slack:8.1f} ps")
-    for fault in faults:
+    shown = 40
+    for fault in faults[:shown]:
         print(f"FAIL liberty_flat: {arguments.level} {arguments.corner}: {fault}")
+    if len(faults) > shown:
+        print(f"FAIL liberty_flat: {arguments.level} {arguments.corner}: {len(faults) - shown} more faults")
     if faults:
         return 1
     print(f"liberty_flat: {arguments.level} {arguments.corner}: PASS")
