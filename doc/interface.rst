@@ -297,8 +297,9 @@ cycles of the change reaching the core domain.
 APB registers
 -------------
 
-APB3, 32-bit. ``apb_pready`` is high in every access phase (no wait states)
-and low while the APB domain is in reset. ``apb_pslverr`` is 1 for an
+APB3, 32-bit. ``apb_pready`` is high in every access phase (no wait states),
+but for a read of a status register while the status copy is not fresh (see
+Status copy below), and it is low while the APB domain is in reset. ``apb_pslverr`` is 1 for an
 unmapped address and for a write to a read-only register, which then has no
 effect.
 
@@ -340,6 +341,36 @@ handshake refreshes from the core domain. A read returns a value at most 10
 APB cycles old, and the 128-bit alarm map, the counters
 and INTERVAL are all taken in the same core cycle.
 
+Status copy
+-----------
+
+The status registers are STATUS, ALARM0 to ALARM3, HEADERS, EXPORTS and
+INTERVAL. Their copy in the APB domain is in one of three states:
+
+- fresh: the copy has taken at least two words since the APB domain left
+  reset, and a word arrived within the last 20 APB cycles. A read returns
+  the copy at once, a value at most 10 APB cycles old.
+- waiting: fewer than two words have arrived since the APB domain left
+  reset, and a word arrived within the last 20 APB cycles or the count of
+  20 is still running. The first word after an APB reset may have been
+  held by the core domain all through that reset, so it is not returned. A
+  read of a status register holds ``apb_pready`` low until the copy is
+  fresh or down, and then completes with that state's value. Reads and
+  writes of other registers do not wait.
+- down: no word has arrived for 20 APB cycles, so the core domain is in
+  reset or its clock is stopped. A read returns the reset value of each
+  status register (0, so INIT_DONE reads 0) at once.
+
+The copy leaves the down state with the next word. A read therefore waits
+at most 20 APB cycles after the later of the rise of ``apb_pready`` and the
+copy's last word: at most 40 APB cycles after ``apb_pready`` rises at the
+end of an APB reset if the core domain is running, and after the core's
+release from a reset that had taken the copy down, up to 20 APB cycles
+after the first word that follows. With the core domain
+running at 893 MHz and ``apb_pclk`` at 100 MHz, a word arrives about every 7
+APB cycles, so the copy is never down and a read after an APB reset waits
+about 8 APB cycles.
+
 Resets
 ------
 
@@ -369,9 +400,13 @@ Core reset alone:
 - ``hdr_ready`` stays low until the tables are clear (128 cycles to write
   every set, plus the synchronizers and pipeline). It rises at most 160 core
   cycles after the first edge that samples ``core_rst_n`` high;
-- the APB registers keep their values and APB transfers go on. STATUS,
-  ALARM0 to ALARM3, HEADERS, EXPORTS and INTERVAL follow the core domain's
-  reset values within the handshake delay. The core takes the RW registers
+- the APB registers keep their values and APB transfers go on. Reads of
+  STATUS, ALARM0 to ALARM3, HEADERS, EXPORTS and INTERVAL return the last
+  word taken before the core reset for up to 20 APB cycles, and then the
+  reset values, with no wait, for as long as the core domain is held in
+  reset (the copy is down). After the core's release the first word
+  brings the core domain's values; the core's first word is sent 32 core
+  cycles after its logic leaves reset. The core takes the RW registers
   up again within 10 APB cycles of its release, which is before ``hdr_ready``
   rises when ``apb_pclk`` runs at 100 MHz;
 - the pass-through is unaffected.
@@ -381,8 +416,16 @@ APB reset alone:
 - every RW register returns to its reset value and a pending ALARM_CLEAR is
   dropped, and traffic goes on. While the APB domain is in reset the core
   domain keeps the values it has. It takes the reset values up within 10 APB
-  cycles after ``apb_pready`` rises again;
-- ``apb_pready`` is low during the reset and ``apb_prdata`` is zero.
+  cycles after ``apb_pready`` rises again. The copy may start in the first or
+  a later APB cycle after the release, so nothing may rely on an earlier
+  point: the design takes the values about 12 ns after the rise, and a copy
+  that started one APB cycle later would take them about 22 ns after it;
+- ``apb_pready`` is low during the reset and ``apb_prdata`` is zero;
+- after the release, a read of a status register waits until the copy has
+  taken a word that the core domain loaded after the APB reset, about 8 APB
+  cycles with the core domain running (see Status copy). With the core
+  domain held in reset as well, such a read waits until the copy is down,
+  20 APB cycles after ``apb_pready`` rises, and returns the reset values.
 
 Both resets together give the sum of the above.
 
@@ -391,7 +434,11 @@ Ports of ``fis_bank``
 
 The bank sits behind the top. Its ports are registered inside the bank. Result
 outputs are zero while ``rsp_valid`` is low, so that the top can OR the results
-of several banks.
+of several banks. After a core reset the bank's outputs do not depend on what
+its register files read while the reset was asserted: every result comes from
+the read that its own request issued, and ``rsp_valid`` stays low until such
+a result. What a register file reads during the reset is therefore left free,
+and it cannot be seen at the bank's ports or at the top's.
 
 =================  =====  =====  ===============================================
 Port               Dir    Width  Use

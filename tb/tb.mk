@@ -5,11 +5,14 @@ include $(ROOT)/tools/sim.mk
 TB_TOP   := fis_slice_tb
 comma    := ,
 TB_RUNS  := workload sameset backpressure cusum wrap overflow reset_core reset_apb reset_both apb vectors mixed \
-            reset_core_phase reset_both_phase reset_start
-TB_MISSES := reset_apb_phase
+            reset_core_phase reset_both_phase reset_start reset_apb_phase reset_core_held
+TB_MISSES :=
 TB_DIR   := $(BUILD)/bench
-TB_FILES := rtl/fis_pkg.sv $(filter-out rtl/fis_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard sim/*.sv)) \
-            tb/fis_tb_model.sv tb/fis_tb_traffic.sv tb/fis_slice_tb.sv
+# The bench runs on the design as shipped: the released RTL and bench with
+# the release 1.1 ECO's patches applied (eco/eco.mk)
+TB_SRC   := $(BUILD)/eco/src
+TB_FILES := $(addprefix $(TB_SRC)/,rtl/fis_pkg.sv $(filter-out rtl/fis_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+            $(sort $(wildcard sim/*.sv)) tb/fis_tb_model.sv tb/fis_tb_traffic.sv tb/fis_slice_tb.sv)
 TB_SEED  ?= 1
 
 # Run a list of runs; each argument is "name:plusargs", with + written as %
@@ -27,6 +30,8 @@ define tb_runs
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 endef
+
+$(TB_FILES): $(TB_SRC)/applied
 
 $(TB_DIR)/files.f: $(TB_FILES)
 	@mkdir -p $(TB_DIR)
@@ -57,9 +62,9 @@ sim-misses-verilator: $(TB_DIR)/verilator/sim
 # the same ways for the bench's model
 $(TB_DIR)/ways%/files.f: $(TB_FILES)
 	@mkdir -p $(@D)
-	@sed 's/localparam int BANK_WAYS   = 2;/localparam int BANK_WAYS   = $*;/' rtl/fis_pkg.sv > $(@D)/fis_pkg.sv
+	@sed 's/localparam int BANK_WAYS   = 2;/localparam int BANK_WAYS   = $*;/' $(TB_SRC)/rtl/fis_pkg.sv > $(@D)/fis_pkg.sv
 	@grep -q 'BANK_WAYS   = $*;' $(@D)/fis_pkg.sv
-	@printf '%s\n' $(@D)/fis_pkg.sv $(filter-out rtl/fis_pkg.sv,$(TB_FILES)) > $@
+	@printf '%s\n' $(@D)/fis_pkg.sv $(filter-out $(TB_SRC)/rtl/fis_pkg.sv,$(TB_FILES)) > $@
 
 sim-ways: $(TB_DIR)/ways1/files.f $(TB_DIR)/ways3/files.f
 	$(call tb_runs,$(foreach w,1 3,$(foreach t,sameset workload,$(t)-ways$(w):%test=$(t),%ways=$(w))), \
@@ -67,7 +72,8 @@ sim-ways: $(TB_DIR)/ways1/files.f $(TB_DIR)/ways3/files.f
 
 # Resets from a random start state of the design; reset_start holds both resets for their
 # minimum length from the first clock edges
-RANDOM_START_TESTS := reset_both reset_core reset_start reset_core_phase reset_both_phase
+RANDOM_START_TESTS := reset_both reset_core reset_start reset_core_phase reset_both_phase reset_apb_phase \
+                      reset_core_held
 
 sim-random-start: $(TB_DIR)/files.f
 	$(call tb_runs,$(foreach s,1 2 3,$(foreach t,$(RANDOM_START_TESTS),$(t)-start$(s):%test=$(t),%seed=$(s))), \
@@ -163,4 +169,37 @@ tb-runs-on:
 	$(call tb_runs,$(foreach t,$(TB_ON_RUNS),$(t):%test=$(t),%seed=$(TB_SEED)),$(SIM_RUN) $(TB_TOP) -f $(TB_ON_FILES))
 
 .PRECIOUS: $(MUTANT_WORK)/%/rtl/applied $(MUTANT_WORK)/%/netlist.v
-.PHONY: mutant-proofs mutant-proof-bad tb-runs-on
+# Mutants of the release 1.1 status copy, patches of the RTL with the ECO
+# applied, run on the ECO's bench. Some run must catch each, and a mutant
+# that did not run fails the target too.
+MUTANTS_STATUS := $(sort $(basename $(notdir $(wildcard eco/apb_status/mutants/*.patch))))
+
+$(MUTANT_WORK)/status/%/rtl/applied: eco/apb_status/mutants/%.patch $(TB_SRC)/applied
+	@rm -rf $(MUTANT_WORK)/status/$*/rtl && mkdir -p $(MUTANT_WORK)/status/$*/rtl
+	@cp $(TB_SRC)/rtl/*.sv $(MUTANT_WORK)/status/$*/rtl/
+	patch -s -d $(MUTANT_WORK)/status/$* -p1 < $<
+	@touch $@
+
+mutant-sim-status-%: $(MUTANT_WORK)/status/%/rtl/applied
+	@printf '%s\n' $(MUTANT_WORK)/status/$*/rtl/fis_pkg.sv \
+	  $(filter-out %/fis_pkg.sv,$(sort $(wildcard $(MUTANT_WORK)/status/$*/rtl/fis_*.sv))) \
+	  $(sort $(wildcard sim/*.sv)) $(addprefix $(TB_SRC)/tb/,fis_tb_model.sv fis_tb_traffic.sv fis_slice_tb.sv) \
+	  > $(MUTANT_WORK)/status/$*/files.f
+	$(MAKE) --no-print-directory TB_DIR=$(MUTANT_WORK)/status/$*/bench tb-runs-on \
+	  TB_ON_FILES=$(MUTANT_WORK)/status/$*/files.f TB_ON_RUNS="$(TB_RUNS)"
+
+mutant-sims-status:
+	@mkdir -p $(MUTANT_WORK)/status; failed=""; \
+	for m in $(MUTANTS_STATUS); do \
+	  log=$(MUTANT_WORK)/status/$$m.log; \
+	  if $(MAKE) --no-print-directory mutant-sim-status-$$m > $$log 2>&1; then \
+	    echo "mutant status/$$m: survives"; failed="$$failed $$m"; \
+	  elif grep -q '^failed:' $$log; then \
+	    echo "mutant status/$$m: caught by$$(sed -n 's/^failed://p' $$log)"; \
+	  else \
+	    echo "mutant status/$$m: did not run, see $$log"; failed="$$failed $$m"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "mutants of the status copy not caught:$$failed"; exit 1; fi
+
+.PHONY: mutant-proofs mutant-proof-bad tb-runs-on mutant-sims-status
