@@ -319,3 +319,63 @@ equal shares.
 ``make top-check-bad`` turns one bank, widens a channel and moves a
 pass-through pin to the south edge, and passes only if the floorplan check
 fails on all three and the pass-through check fails as well.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 changes the APB unit (``u_apb``) of the released top by a
+functional ECO on its routed database; the banks do not change. The
+released RTL in ``rtl/``, the released bench in ``tb/`` and every layout
+script of the top stay as they were at release 1.0 (commit ``6982d08``), so
+``make top-final`` rebuilds the released top as the base of the ECO: its
+synthesized netlist is the release's byte for byte (SHA-256 ``f51a00f0…``),
+and the layout steps repeat exactly at their pinned thread counts. Release
+1.0 itself is rebuilt by ``make signoff`` at its commit.
+
+The ECO's RTL and bench changes are patches in ``eco/apb_status/``.
+``make eco-src`` applies them to copies of ``rtl/``, ``tb/`` and ``sim/``
+under ``build/eco/src``, and the bench targets (``make sim`` and the
+others) run on that copy. The stages of the ECO are:
+
+==================  ==========================================================
+Target              What it does
+==================  ==========================================================
+``eco-synth``       synthesizes the patched RTL as the released top was
+                    synthesized (``build/eco/fis_slice/1_synth.v``)
+``eco-patch``       ``scripts/eco_patch.py``: the patch of the unit, from the
+                    new synthesis and the released routed netlist
+``eco-stage``       ``flow/top/functional_eco.tcl`` on the released top's
+                    ``10_final.odb``, saved as the ECO top's ``9_eco``
+``eco-final``       the top's own final stage, GDS merge and rules, in
+                    ``build/eco/fis_slice``
+``eco-equiv``       the ECO'd netlist against the patched RTL, banks as boxes
+``eco-equiv-bad``   the same proof on a patch with one connection swapped,
+                    which must fail
+``eco-scan-sim``    scan flush of all 48 chains of the ECO'd top
+``signoff-eco``     sign-off of ``signoff/fis_slice_eco.toml``, with the
+                    released top as its ``[frozen]`` start
+==================  ==========================================================
+
+Gate and net names differ from one synthesis to the next, and the whole top
+is built in one run, so the new synthesis also changes gates of units whose
+RTL did not change. The patch is therefore taken from the changed unit
+alone, by cones: for each register of ``u_apb`` and each APB output port,
+the fan-in cone of the new synthesis, back to registers, ports and macros,
+whose names do not change. A gate of a cone that the routed top already
+holds with the same function and the same inputs is used as it stands.
+Registers that both netlists hold keep their cell, place, clock and scan
+wiring and take the new D input. New registers become scan flops in the
+APB chain (chain 47) ahead of a kept register of the unit, on that
+register's clock leaf and scan enable. An output port takes its new cone at
+the input of the buffer that drives it. Gates that then drive nothing are
+swept, the released unit's gates among them, with the layout's buffers and
+restructured gates that served only them.
+
+The ECO stage removes the fillers, applies the patch, places each new cell
+at the middle of the cells it connects to and legalizes the new cells with
+every other cell locked, destroys the wires of every net whose pins
+changed, routes those nets by the incremental global route and the
+detailed router with the other wires kept, repairs on the extracted wires
+with the routed repair of the top's ECO stage, fills again and extracts.
+The top's final stage then writes the database, DEF, netlist and SPEF, and
+the GDS merge streams it with the banks' GDS.
