@@ -7,10 +7,12 @@ part in it. Each fault below was shown with a concrete failing case. Rows 1
 to 10 come from the first review and rows 11 to 13 from the second. Rows 14
 to 16 are changes that the layout made to the architecture, each shown by
 the run named in it, and row 17 is a fault that a later testbench run
-found. The design has been changed for rows 1 to 16. Row 17 is open. Every
+found. The design has been changed for rows 1 to 16 in release 1.0, and
+for row 17 in release 1.1 by a functional ECO on the released top. Every
 test and run named in rows 1 to 16 is a step of ``make signoff`` or part of
 its sign-off runs, and passed in the clean-checkout run recorded in
-*Release 1.0* (``runs/release.rst``).
+*Release 1.0* (``runs/release.rst``). The runs named in row 17 are recorded
+in *Release 1.1* (``runs/release_1_1.rst``).
 
 A run named ``test=NAME`` is a run of the top-level testbench
 (``tb/fis_slice_tb.sv``), and ``make sim-ways``, ``make sim-random-start``
@@ -222,7 +224,15 @@ and ``make sim-long`` are its longer runs outside sign-off. A case of
        while the core domain is up. The specification asks for a value at
        most 10 APB cycles old. The next edge brings the core's values.
      - moderate
-     - Open. The RTL is frozen, so the design is not changed.
-     - ``test=reset_apb_phase``, a listed miss (``make sim-misses``) that
-       fails at each of its eight STATUS reads set up in the first APB
-       cycle after the release, the first at 3,729.37 ns with seed 1.
+     - Fixed in release 1.1. The status copy in the APB domain counts as
+       fresh only from its second word after an APB reset, and a read of a
+       status register waits (``apb_pready`` low) until then; with no word
+       for 20 APB cycles the copy is down and reads return the reset values
+       at once (:doc:`interface`, section Status copy). The change is
+       ``eco/apb_status/rtl.patch``, applied to the released top as a
+       functional ECO on its routed database.
+     - ``test=reset_apb_phase`` (failed on release 1.0 at each of its
+       eight STATUS reads, the first at 3,729.37 ns with seed 1) and
+       ``test=reset_core_held`` pass in ``make sim`` and in the bench of
+       the ECO'd top's sign-off, ``signoff/fis_slice_eco.toml``; fifteen
+       mutants of the new logic are caught (``make mutant-sims-status``).

@@ -28,6 +28,7 @@ Record                       Level      Stage reached        WNS     TNS    Hold
 ``release.rst``              bank       sign-off (PASS)      +32.3   0      +6.3    0         0        13,187 cells
 ``release.rst``              top        sign-off (PASS)      +78.0   0      +12.5   0         0        34,034 cells
 ``release.rst``              both       flat timing          +25.8   0      +12.7   n/a       n/a      n/a
+``release_1_1.rst``          top        ECO sign-off (PASS)  +77.8   0      +12.5   0         0        34,142 cells
 ===========================  =========  ===================  ======  =====  ======  ========  =======  ============
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
