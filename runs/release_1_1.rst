@@ -103,13 +103,25 @@ Sign-off and checks
   make sim             17 runs pass, no listed miss
   make mutant-sims-status  15 mutants of the status copy, each caught
 
-The release bars of the ECO'd top (``signoff run ... --release``) are in
-the section Release bars below.
-
 Release bars
 ------------
 
-See the end of this record.
+``signoff run signoff/fis_slice_eco.toml --release`` on the same ECO'd
+top, after the recorded run:
+
+::
+
+  SIGNOFF PASS fis_slice_eco: 31 passed; not applicable: antenna, rebuilt, faults
+  record       18 of 18 items within 2% of runs/signoff.csv
+
+The bank's release bars are those of release 1.0; the bank was not run
+again.
+
+CI's top step, as changed for release 1.1 (``make ci-signoff-top``: lock,
+design, bench, coverage and mutants of the ECO'd top's configuration on the
+patched RTL and bench), passed on a fresh clone in 23 minutes with a
+sign-off run beside it: bench 16 of 16, coverage 3 of 3, mutants 2 of 2
+(survivor 101 again). The whole of ``make ci`` was not run.
 
 Not run
 -------
