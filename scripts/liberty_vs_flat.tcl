@@ -180,6 +180,19 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# Clock reconvergence pessimism removal is off in every session. With it on,
+# the timer's slack at a pin upstream of the endpoints missed its own path
+# report by up to 35 ps at the banks' req_valid and core_rst_n inputs in flat
+# timing (the pin read better than every path through it), while a bank view
+# session, whose pin is the endpoint, matched the path. With it off the two
+# agree, and both sessions give up the same credit: the clock path common to
+# a boundary path's launch and capture lies in the top's tree in each.
+set ::sta_crpr_enabled 0
+if {$::sta_crpr_enabled != 0} {
+  puts "FAIL liberty_flat: clock reconvergence pessimism removal could not be turned off"
+  exit 1
+}
+
 # Show how many drivers have no parasitics
 if {$session ne "top"} {
   sta::redirect_string_begin
