@@ -35,9 +35,15 @@ $(TOP_VIEWS)/fis_slice.lef $(TOP_VIEWS)/fis_slice.v &: $(TOP_OUT)/10_final.odb.s
     $(TOP_ROUTE_SCRIPTS)
 	$(call top_view_stage,abstract)
 
+# The view of a corner is the model with propagated clocks, with the pins of
+# the inputs whose bound ignores clock latency taken from the model with
+# ideal clocks of the same session
 $(TOP_VIEWS)/fis_slice_%.lib: $(TOP_OUT)/10_final.odb.sha256 $(TOP_OUT)/10_final.spef.sha256 \
-    $(TOP_OUT)/inputs/bank_views.sha256 $(TOP_VIEWS)/fis_slice.sdc flow/top/views.tcl $(TOP_ROUTE_SCRIPTS)
+    $(TOP_OUT)/inputs/bank_views.sha256 $(TOP_VIEWS)/fis_slice.sdc flow/top/views.tcl $(TOP_ROUTE_SCRIPTS) \
+    scripts/liberty_ports.py
 	$(call top_view_stage,$*)
+	$(PYTHON) scripts/liberty_ports.py --base $(TOP_VIEWS)/fis_slice_$*.propagated.lib \
+	  --source $(TOP_VIEWS)/fis_slice_$*.ideal.lib --ports $(TOP_VIEWS)/fis_slice_$*.ideal_ports.txt --out $@
 
 TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,fis_slice.lef fis_slice.v fis_slice.sdc fis_slice.shift.sdc \
                     fis_slice_SS.lib fis_slice_TT.lib fis_slice_FF.lib)
