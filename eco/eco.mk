@@ -109,3 +109,31 @@ signoff-eco:
 	$(SIGNOFF) run signoff/fis_slice_eco.toml $(SIGNOFF_RECORD)
 
 .PHONY: eco-equiv eco-equiv-bad eco-scan-sim signoff-eco
+
+# The ECO'd top is the top that ships. Its flat timing with the banks, its
+# four-state run on the patched RTL and its hand-off (views, their checks,
+# flavour reports and the collected folder) use the rules of the released
+# top with the ECO's folder and RTL in their place.
+ECO_OWN_OUT := $(BUILD)/own/eco
+eco_rtl      = $$(echo $$($(PYTHON) scripts/rtl_files.py $(ECO_SRC)/rtl fis_slice))
+
+eco-flat-timing: $(ECO_TOP)/10_final.spef
+	$(MAKE) --no-print-directory TOP_DIR=$(ECO_TOP) OWN_OUT=$(ECO_OWN_OUT) flat-timing
+
+eco-xcheck: $(ECO_SRC)/applied
+	rtl="$(eco_rtl)" && test -n "$$rtl" && \
+	$(MAKE) --no-print-directory OWN_OUT=$(ECO_OWN_OUT) xcheck-slice-only \
+	  XCHECK_SLICE_FILES="$$rtl $$(echo $$(ls $(ECO_SRC)/sim/*.sv | sort)) $(ECO_SRC)/tb/xcheck_slice_tb.sv"
+
+# Every view and check is made even where one fails (-k), so that the step
+# shows them all; it still fails then.
+eco-handoff: $(ECO_SRC)/applied $(ECO_TOP)/10_final.gds
+	rtl="$(eco_rtl)" && test -n "$$rtl" && \
+	$(MAKE) -k --no-print-directory TOP_OUT=$(ECO_TOP) TOP_RTL="$$rtl" -o $(ECO_TOP)/9_eco.odb handoff
+
+# The hand-off checks seen failing on bad copies of the shipped views
+eco-handoff-bad: $(ECO_SRC)/applied $(ECO_TOP)/10_final.gds
+	rtl="$(eco_rtl)" && test -n "$$rtl" && \
+	$(MAKE) --no-print-directory TOP_OUT=$(ECO_TOP) TOP_RTL="$$rtl" -o $(ECO_TOP)/9_eco.odb handoff-bad
+
+.PHONY: eco-flat-timing eco-xcheck eco-handoff eco-handoff-bad

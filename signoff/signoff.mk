@@ -123,12 +123,15 @@ added-cells:
 	$(PYTHON) scripts/added_cells.py --synth $(TOP_DIR)/1_synth.v --final $(TOP_DIR)/10_final.v --block fis_bank
 
 # Every level from a clean checkout to GDS, the release 1.1 ECO on the
-# released top included, then sign-off and the checks above.
+# released top included, then sign-off and the checks above. The top that
+# ships is the ECO'd one: its flat timing, four-state run and hand-off (with
+# its flavour report) are the eco- steps; the released top's flat timing,
+# floorplan checks, measures and added cells stay as the base's record.
 # A level counts as passed only on SIGNOFF PASS, because OPEN exits 0 too.
 SIGNOFF_STEPS := bank-final bank-gds bank-views top-final top-gds eco-final signoff-bank signoff-top signoff-eco \
                  model sim sim-random-start sim-ways sim-long mutant-proofs bank-check top-check \
-                 bank-scan-sim top-scan-sim eco-scan-sim eco-equiv eco-equiv-bad xcheck flat-timing \
-                 bank-vt-all top-vt-all measures added-cells handoff
+                 bank-scan-sim top-scan-sim eco-scan-sim eco-equiv eco-equiv-bad xcheck eco-xcheck \
+                 flat-timing eco-flat-timing bank-vt-all measures added-cells eco-handoff eco-handoff-bad
 
 # make signoff records each level's figures in runs/signoff.csv. A release
 # run compares its figures with that record, so it is a run of its own
