@@ -191,9 +191,12 @@ is in ``build/fis_slice/scan_chains.txt`` and
 Hand-off views
 --------------
 
-``make signoff`` rebuilds both levels from the repository to GDS.
-``make handoff`` then checks the views of each level and collects them from
-``build/`` into ``build/handoff/fis_slice/`` and ``build/handoff/fis_bank/``.
+``make signoff`` rebuilds both levels from the repository to GDS, with the
+release 1.1 ECO on the released top. ``make eco-handoff`` then checks the
+views of the ECO'd top (``build/eco/fis_slice/``) and of the bank, and
+collects them into ``build/handoff/fis_slice/`` and
+``build/handoff/fis_bank/``. ``make handoff`` does the same for the released
+top of release 1.0 (``build/fis_slice/``).
 It rebuilds any view that is out of date first, and copies a view only once
 every check of that view has passed. The log of each passed check is kept in
 the level's ``checks/`` folder. ``fis_slice.gds`` already contains the bank,
@@ -201,7 +204,8 @@ so you need the bank's views only to time the block flat or to look inside
 it.
 
 The table names the files of ``fis_slice/``. ``fis_bank/`` holds the same
-files named ``fis_bank``, made from ``build/fis_bank/``. The bank's views
+files named ``fis_bank``, made from ``build/fis_bank/``. Paths in the table
+are relative to the top's build folder. The bank's views
 hold the functional SDC alone, so ``make handoff`` writes
 ``fis_bank.shift.sdc`` from ``constraints/fis_bank.shift.sdc``.
 
@@ -243,7 +247,13 @@ File                     Made from                           Checked
 Each Liberty view is written in a session with its corner alone, from the
 functional SDC without ``set_driving_cell``, so that no corner's
 clock-to-output leaks into another and the driver of the clock port is not
-counted into every arc. The views are written with ``scan_en`` and
+counted into every arc. A setup arc is the data delay less the capture
+clock's latency inside the block, which the SDC's bound on ``core_rst_n``
+(``set_max_delay -ignore_clock_latency``) does not grant. The top's session
+therefore writes a second model with ideal clocks, and ``core_rst_n`` (any
+input that such a bound names) takes its arcs from it. Its setup arc is
+then the data delay and the setup time at the synchronizer, and your
+timing of the reset pin needs the same bound. The views are written with ``scan_en`` and
 ``test_mode`` free, so they also time the scan ports. The SRAM macros are
 black boxes in every view, because the kit has no GDS for them.
 
@@ -264,9 +274,13 @@ at the port in all three, because the mean register arrival that the SDC
 takes as its reference is not the same once the registers are hidden in a
 view. For each boundary pin (each bank's pins in the top, and the top's
 ports) the session writes the worst setup and hold slack of the paths
-through it. The check then compares the 20 worst paths of each kind (input
-and output, setup and hold) by either session. The scan pins are left out,
-since the views time them with scan free and functional mode holds it off.
+through it. The check then compares every pin that both sessions time, for
+setup and hold. The scan pins are left out, since the views time them with
+scan free and functional mode holds it off. All three sessions run without
+clock reconvergence pessimism removal: with it, the flat session's slack at
+a pin upstream of its endpoints read up to 35 ps better than the timer's
+own report of the worst path through that pin (run record "Hand-off Liberty
+views against flat timing").
 
 OpenSTA takes the parasitics of a net that crosses a bank's edge from the
 top's SPEF alone, so a flat session that reads each SPEF on its own loses
@@ -287,27 +301,29 @@ behind one pin. The top's views hold delays without the on-chip derate, so
 derate them like any cell. Without the derate, the top's outputs read 34 ps
 better at SS than flat timing does.
 
-On the layout of the clean-checkout run at commit ``6982d08`` the checks
-give the figures below. Each figure is the largest difference among the
-worst paths of its kind, the view's slack less the flat one. The top's SS
-view reads the pass-through inputs' setup 10.6 ps better than flat timing
-and fails the check; the other three views pass. The first run of the
-checks, on the earlier upright layout, read +7.0 ps there.
+On the ECO'd top of release 1.1 the checks give the figures below, over
+every pin, as the view's slack less the flat one. Three views pass. The
+top's SS view fails by at most 0.7 ps on the core ports, because its clock
+arrives about 10 ps late at every register (run record "Hand-off Liberty
+views against flat timing", section "Clock pin of the top's SS view"). The 22.4 fF of wire between the
+``core_clk`` pin and the tree's root buffer delays the clock about 20 ps in
+flat timing, where the port's driver sees the wire, and about 30 ps in the
+view, which times it from an ideal ramp at a lumped pin. If you time the
+top with its views at SS, allow 11 ps of setup and hold at its core ports.
+At FF the offset is 6.6 ps and within the limit.
 
 =============  ===========  ================  ================  =================  ================
 View           Corner       Input setup       Input hold        Output setup       Output hold
 =============  ===========  ================  ================  =================  ================
-``fis_slice``  SS           +10.6 ps (fails)  -7.7 ps           -13.1 ps           +4.6 ps
-``fis_slice``  FF           +6.5 ps           -7.5 ps           -7.9 ps            +4.2 ps
-``fis_bank``   SS           +0.8 ps           -1.1 ps           -2.2 ps            +1.2 ps
-``fis_bank``   FF           +0.7 ps           -1.1 ps           -1.6 ps            +1.0 ps
+``fis_slice``  SS           +10.7 ps (fails)  -18.0 ps          -15.2 ps           +10.5 ps (fails)
+``fis_slice``  FF           +6.6 ps           -8.3 ps           -10.1 ps           +6.6 ps
+``fis_bank``   SS           +0.9 ps           -9.9 ps           -2.9 ps            +1.9 ps
+``fis_bank``   FF           +0.8 ps           -5.3 ps           -1.8 ps            +1.3 ps
 =============  ===========  ================  ================  =================  ================
 
-Away from the worst paths the views differ more. The bank's view reads
-hold at ``req_valid`` and ``core_rst_n`` up to 37 ps worse than flat timing
-at SS, and the top's view reads the ``core_rst_n`` path, which the SDC
-bounds by a maximum delay that leaves the clock latency out, 325 ps better.
-Neither is judged by the check.
+Each cell gives the most positive difference for input setup and output
+hold, and the most negative one for input hold and output setup, which is
+the side where these views come closest to their limits.
 
 Each line of a pin-order file gives one pin: its name, its edge, its layer,
 and the x and y of its centre in um from the block's lower left corner. The
