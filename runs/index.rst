@@ -29,6 +29,10 @@ Record                       Level      Stage reached        WNS     TNS    Hold
 ``release.rst``              top        sign-off (PASS)      +78.0   0      +12.5   0         0        34,034 cells
 ``release.rst``              both       flat timing          +25.8   0      +12.7   n/a       n/a      n/a
 ``release_1_1.rst``          top        ECO sign-off (PASS)  +77.8   0      +12.5   0         0        34,142 cells
+``release_1_1.rst``, whole   bank       sign-off (PASS)      +32.3   0      +6.3    0         0        13,187 cells
+``release_1_1.rst``, whole   top (ECO)  sign-off (PASS)      +77.8   0      +12.5   0         0        34,142 cells
+``release_1_1.rst``, whole   both       flat timing (ECO)    +25.8   0      +12.7   n/a       n/a      n/a
+``handoff_views.rst``        both       hand-off views       n/a     n/a    n/a     n/a       n/a      top SS +10.7
 ===========================  =========  ===================  ======  =====  ======  ========  =======  ============
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and

@@ -3,12 +3,11 @@ Release 1.1
 
 Release 1.1 is release 1.0 (commit ``6982d08``) with one functional change,
 the APB status copy of design review row 17, made as an ECO on the released
-top's routed database. The banks do not change. This record covers the runs
-made for it at commit ``bf12fca``: the ECO built from a fresh clone, the
-ECO'd top's sign-off with ``--record`` and its release bars, and the
-project's own checks of the ECO. It is not a whole ``make signoff``: that
-run, from a fresh clone with an empty build folder, has not been made for
-release 1.1 (see Not run).
+top's routed database. The banks do not change. The ECO was built and
+signed off at commit ``bf12fca``. Commit ``d22a775`` adds the hand-off of
+the ECO'd top (its views and their checks) to ``make signoff``, and a whole
+``make signoff`` from a fresh clone of ``d22a775`` with an empty build
+folder, followed by ``make release``, is the release run recorded here.
 
 What changed from 1.0
 ---------------------
@@ -20,12 +19,97 @@ What changed from 1.0
 - The RTL change (``fis_apb`` and one connection in ``fis_slice``) and the
   bench change are patches in ``eco/apb_status/``, applied to copies of
   ``rtl/``, ``tb/`` and ``sim/``. The released RTL, bench and layout
-  scripts stay as they were, so the released top is the ECO's base.
+  scripts stay as they were, so the released top is the ECO's base. Only
+  the script that writes the top's timing views changed, which leaves the
+  layout alone.
 - The top is ``signoff/fis_slice_eco.toml``, with the released top's DEF as
   its ``[frozen]`` start.
+- The hand-off is that of the ECO'd top (``make eco-handoff``). The top's
+  timing views give ``core_rst_n`` its arcs from a model with ideal clocks,
+  and the Liberty check judges every pin and times without clock
+  reconvergence pessimism removal.
+- ``make signoff`` also runs flat timing, the four-state run and the
+  hand-off on the ECO'd top.
 
-The ECO built from a fresh clone
---------------------------------
+Whole make signoff
+------------------
+
+``make signoff`` ran on a fresh clone of ``d22a775`` with an empty build
+folder (a link to ``/var/cache/fis-rel11``), in 140 minutes on 15 cores.
+Every step passed but the hand-off:
+
+==================  =======  ======  ===================================================
+Step                Verdict  Time    Result
+==================  =======  ======  ===================================================
+bank-final to       pass     404 s   both levels and the ECO to GDS; the released top's
+eco-final                            netlist (``f51a00f0…``) and DEF (``0b6079fc…``) and
+                                     the ECO'd DEF (``0f9211be…``) as before
+signoff-bank        pass     862 s   SIGNOFF PASS fis_bank, 28 passed
+signoff-top         pass     1494 s  SIGNOFF PASS fis_slice, 29 passed
+signoff-eco         pass     2061 s  SIGNOFF PASS fis_slice_eco, 30 passed
+model               pass     188 s   Murphi models
+sim                 pass     17 s    17 runs on the patched RTL and bench
+sim-random-start,   pass     93 s
+sim-ways, sim-long
+mutant-proofs       pass     592 s   7 mutants proved equal to their unit
+bank-check,         pass     27 s    floorplan checks of both levels
+top-check
+scan sims           pass     7 s     8 bank chains, 48 chains of the released and of
+                                     the ECO'd top
+eco-equiv,          pass     51 s    the ECO'd netlist equals the patched RTL; the proof
+eco-equiv-bad                        fails on a patch with one connection swapped
+xcheck, eco-xcheck  pass     3 s     four-state runs, released and patched RTL
+flat-timing         pass     604 s   released top: SS func +25.8 ps, hold +12.7 ps (FF)
+eco-flat-timing     pass     577 s   ECO'd top: SS func +25.8 ps, hold +12.7 ps (FF),
+                                     shift +1184.5 / +12.7 ps
+bank-vt-all,        pass     46 s
+measures,
+added-cells
+eco-handoff         FAIL     478 s   the top's SS view, see below
+eco-handoff-bad     pass     922 s   every hand-off check fails on its bad copy
+==================  =======  ======  ===================================================
+
+``--record`` wrote the same figures into ``runs/signoff.csv`` as the rows
+already there, so the file did not change.
+
+The hand-off checks pass for the bank's views and the top's FF view, and
+every other check of both levels (equivalence, LEF against DEF, Vt reports,
+pin orders) passes. The top's SS view reads 576 core inputs up to 10.7 ps
+better for setup and 1,006 outputs up to 10.5 ps better for hold than flat
+timing, against a limit of 10 ps, so its copy and ``make handoff``'s final
+check fail:
+
+::
+
+  liberty_flat: fis_slice at SS, every port of the view within 10 ps better and 20 ps worse than flat, 98 test pins left out
+    ports           timed  worst flat  worst view  least diff  mean diff  most diff  outside
+    input setup       874       547.1       553.6       -10.5       +8.3      +10.7      576
+    output hold      1040       194.2       198.8        -9.7      +10.0      +10.5     1006
+  liberty_flat: fis_slice FF: PASS
+  liberty_flat: fis_bank SS: PASS
+  liberty_flat: fis_bank FF: PASS
+
+The cause is the 22.4 fF wire between the ``core_clk`` pin and the tree's
+root buffer, which a Liberty pin carries as a lumped load (run record
+*Hand-off Liberty views against flat timing*). Moving the root buffer to
+the pin is a layout change that release 1.1 does not make.
+
+Release bars
+------------
+
+``make release`` ran on the same build folder after the recorded run:
+
+::
+
+  fis_bank: SIGNOFF PASS fis_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  fis_slice: SIGNOFF PASS fis_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  fis_slice_eco: SIGNOFF PASS fis_slice_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Each level's record check compared its figures with ``runs/signoff.csv``
+and passed (18 of 18 items for the ECO'd top).
+
+The ECO built from a fresh clone at bf12fca
+-------------------------------------------
 
 A fresh clone of ``bf12fca`` with an empty build folder ran ``make
 bank-views eco-final eco-equiv eco-scan-sim`` (10 minutes on 15 cores,
@@ -83,8 +167,8 @@ The synthesized count is that of the new RTL's synthesis, which also
 rebuilds units that did not change; the layout keeps those units as
 released.
 
-Sign-off and checks
--------------------
+Sign-off and checks at bf12fca
+------------------------------
 
 ::
 
@@ -103,19 +187,16 @@ Sign-off and checks
   make sim             17 runs pass, no listed miss
   make mutant-sims-status  15 mutants of the status copy, each caught
 
-Release bars
-------------
+Release bars at bf12fca
+-----------------------
 
-``signoff run signoff/fis_slice_eco.toml --release`` on the same ECO'd
-top, after the recorded run:
+``signoff run signoff/fis_slice_eco.toml --release`` on the ECO'd top of
+the working build, after its recorded run:
 
 ::
 
   SIGNOFF PASS fis_slice_eco: 31 passed; not applicable: antenna, rebuilt, faults
   record       18 of 18 items within 2% of runs/signoff.csv
-
-The bank's release bars are those of release 1.0; the bank was not run
-again.
 
 CI's top step, as changed for release 1.1 (``make ci-signoff-top``: lock,
 design, bench, coverage and mutants of the ECO'd top's configuration on the
@@ -123,19 +204,17 @@ patched RTL and bench), passed on a fresh clone in 23 minutes with a
 sign-off run beside it: bench 16 of 16, coverage 3 of 3, mutants 2 of 2
 (survivor 101 again). The whole of ``make ci`` was not run.
 
-Not run
--------
+Open
+----
 
-- A whole ``make signoff`` from a fresh clone for release 1.1: its steps
-  ran one by one as listed above, and the bank's sign-off, the model, the
-  flat timing, the floorplan checks, the four-state runs, the Vt reports
-  and the hand-off were not run again on the ECO'd top. The bank does not
-  change; its sign-off and release bars of release 1.0 stand.
-- The hand-off of the ECO'd top: ``make handoff`` still writes and checks
-  the views of the released top. Its Liberty check now judges every pin
-  and fails on three of the four views (run record *Hand-off Liberty views
-  against flat timing*), so the hand-off does not pass.
+- The top's SS Liberty view is 0.7 ps outside the hand-off check's 10 ps
+  limit on 1,582 core ports, so ``make eco-handoff`` fails and the top's SS
+  view is not copied into the hand-off. Its cause and the layout change
+  that removes it are in the run record *Hand-off Liberty views against
+  flat timing*.
 - Mutant 5 (the bank's read enable held at 1) was not run again; its proof
-  stays undecided, and the interface specification now says what it leaves
+  stays undecided, and the interface specification says what it leaves
   free there. Mutant 101 survives again, which the interface leaves free
   (section Resets, APB reset alone).
+- The whole of ``make ci`` was not run after the hand-off changes, which
+  CI does not run.
