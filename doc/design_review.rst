@@ -12,7 +12,9 @@ for row 17 in release 1.1 by a functional ECO on the released top. Every
 test and run named in rows 1 to 16 is a step of ``make signoff`` or part of
 its sign-off runs, and passed in the clean-checkout run recorded in
 *Release 1.0* (``runs/release.rst``). The runs named in row 17 are recorded
-in *Release 1.1* (``runs/release_1_1.rst``).
+in *Release 1.1* (``runs/release_1_1.rst``), whose clean-checkout run of
+``make signoff`` passed every test and run of rows 1 to 17 again on the
+ECO'd top.
 
 A run named ``test=NAME`` is a run of the top-level testbench
 (``tb/fis_slice_tb.sv``), and ``make sim-ways``, ``make sim-random-start``
