@@ -202,7 +202,9 @@ CI's top step, as changed for release 1.1 (``make ci-signoff-top``: lock,
 design, bench, coverage and mutants of the ECO'd top's configuration on the
 patched RTL and bench), passed on a fresh clone in 23 minutes with a
 sign-off run beside it: bench 16 of 16, coverage 3 of 3, mutants 2 of 2
-(survivor 101 again). The whole of ``make ci`` was not run.
+(survivor 101 again). The whole of ``.ci/run`` then passed on a fresh
+clone of ``9e53f23`` with an empty ``HOME`` (11 passed, 0 failed, 36
+minutes).
 
 Open
 ----
@@ -216,5 +218,3 @@ Open
   stays undecided, and the interface specification says what it leaves
   free there. Mutant 101 survives again, which the interface leaves free
   (section Resets, APB reset alone).
-- The whole of ``make ci`` was not run after the hand-off changes, which
-  CI does not run.
