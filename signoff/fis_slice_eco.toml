@@ -18,7 +18,10 @@ start = "build/fis_slice/10_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # Besides the APB unit: the layout cells in front of and behind its gates
 # that the patch removed with them (scripts/eco_patch.py sweeps what then
-# drives nothing), and the neighbours that the routed repair resized
+# drives nothing); the clock buffer that the stage adds at the core_clk pin
+# and the root buffer that it now drives; and the neighbours that the routed
+# repair shifted along their rows, by 0.3 um at most (the stage's list of
+# moved cells, reports/9_eco.moved.txt)
 except = [
     "u_apb.*",
     "rebuffer3423", "rebuffer3462", "rebuffer4342", "rebuffer4343", "remap10121", "remap10122",
@@ -27,11 +30,17 @@ except = [
     "remap9311", "remap9312", "remap9313", "remap9314", "remap9315", "remap9317", "remap9319",
     "remap9320", "remap9321", "remap9322", "remap9323", "remap9324", "remap9325", "remap9326",
     "remap9379", "remap9487",
-    "hold14546", "long_split16662", "long_split16664", "u_apb._0425_", "u_settings_receive._200_",
-    "u_settings_receive._201_", "u_settings_receive._203_", "u_settings_send._203_",
-    "u_settings_send._273_",
+    "clkbuf_pin_core_clk", "clkbuf_0_core_clk",
+    "u_settings_receive._203_", "u_settings_receive._204_", "u_settings_send._273_",
+    "u_settings_send.held*14*",
+    "rebuffer2096", "rebuffer2099", "rebuffer2121", "rebuffer2234", "rebuffer2254", "rebuffer2379",
+    "rebuffer2417",
+    "hold11772", "hold11813", "hold11814", "hold11851", "hold11870", "hold12072", "hold12107",
+    "hold12180", "hold12181", "hold12270", "hold12272", "hold12286", "hold12313", "hold12408",
+    "hold12986", "hold12996", "hold12997", "hold12998", "hold14546",
+    "long_split16662", "long_split16664",
 ]
-reason = "the APB unit's gates are replaced and its new registers added by the functional ECO; the named layout cells served only the replaced gates, and the routed repair resized the named neighbours"
+reason = "the APB unit's gates are replaced and its new registers added by the functional ECO; the named layout cells served only the replaced gates; a clock buffer at the core_clk pin now drives the tree's root buffer, so that the top's Liberty view carries the pin's wire; the routed repair shifted the named neighbours along their rows"
 
 [[mode]]
 name = "func"

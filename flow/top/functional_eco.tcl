@@ -1,8 +1,9 @@
 # Functional ECO on the released top's routed database
 #
 # Reads the released top (BASE), applies the patch of scripts/eco_patch.py,
-# places the new cells with every other cell locked, routes the changed nets
-# with the other wires kept, repairs on the extracted wires and fills again.
+# adds a clock buffer at the core_clk pin, places the new cells with every
+# other cell locked, routes the changed nets with the other wires kept,
+# repairs on the extracted wires and fills again.
 # Saved as 9_eco in this stage's folder, so that the final stage follows.
 
 source $::env(ROOT)/flow/top/backend.tcl
@@ -120,6 +121,70 @@ puts "eco: $dropped nets without pins removed"
 # Supplies of the new cells
 global_connect
 
+# A clock buffer at the core_clk pin. In the released top the pin drove
+# 22.4 fF of routed wire to the tree's root buffer in the middle of the die.
+# A Liberty view carries a pin as one lumped capacitance, so a chip's driver
+# sees that wire without its resistance and times the clock about 10 ps later
+# than flat timing does (the hand-off views' record). A buffer of the root's
+# own size beside the pin drives that wire instead, so that the pin sees one
+# buffer input and the wire lies behind it, inside the view's tables. The
+# tree below the root is not touched. The new buffer starts at the core
+# point nearest the pin and is legalized with the new cells; the pin's net
+# and the new net to the root are routed again, with the pin net's rule.
+set pin_buffer_ports {core_clk}
+proc pin_buffer {block port} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "eco: no port $port"
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} {
+    error "eco: $port drives [llength $loads] pins, not one root buffer"
+  }
+  set root_pin [lindex $loads 0]
+  set root [$root_pin getInst]
+  set master [$root getMaster]
+  set buffer [odb::dbInst_create $block $master "clkbuf_pin_$port"]
+  set wire_net [odb::dbNet_create $block "clknet_pin_$port"]
+  if {$buffer eq "NULL" || $wire_net eq "NULL"} {
+    error "eco: no buffer or net could be made at $port"
+  }
+  $wire_net setSigType [$net getSigType]
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $wire_net setNonDefaultRule [$net getNonDefaultRule]
+  }
+  $root_pin disconnect
+  $root_pin connect $wire_net
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $wire_net
+    }
+  }
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  puts [format "eco: %s (%s) at (%.1f, %.1f) um drives %s of root buffer %s" [$buffer getName] [$master getName] \
+    [expr {$x / $dbu}] [expr {$y / $dbu}] [$wire_net getName] [$root getName]]
+  return [list $buffer [$net getName] [$wire_net getName]]
+}
+set pin_buffers {}
+foreach port $pin_buffer_ports {
+  lassign [pin_buffer $block $port] buffer port_net wire_net
+  lappend pin_buffers $buffer
+  dict set touched $port_net 1
+  dict set touched $wire_net 1
+}
+global_connect
+
 # Start each new cell at the middle of the placed cells it connects to,
 # in rounds, since a new cell may see only new cells at first
 proc neighbour_middle {inst} {
@@ -163,10 +228,10 @@ while {[llength $waiting]} {
   set waiting $later
 }
 
-# Legalize the new cells alone
+# Legalize the new cells and the pin buffers alone
 set locked {}
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[lsearch -exact $added $inst] < 0 && [lsearch -exact $pin_buffers $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -234,6 +299,8 @@ set moved_um 0.0
 set resized 0
 set new_cells 0
 set dbu [$block getDbUnitsPerMicron]
+set moves [open [file join $reports 9_eco.moved.txt] w]
+puts $moves "# Cells of the released top that the ECO stage moved: name, master, dx and dy in um"
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match "FILLER*" [[$inst getMaster] getName]]} {
@@ -247,12 +314,14 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] nx ny
   if {$nx != $x || $ny != $y} {
     incr moved
+    puts $moves [format "%s %s %.3f %.3f" $name [[$inst getMaster] getName] [expr {($nx - $x) / double($dbu)}] [expr {($ny - $y) / double($dbu)}]]
     set moved_um [expr {$moved_um + (abs($nx - $x) + abs($ny - $y)) / double($dbu)}]
   }
   if {$master ne [$inst getMaster]} {
     incr resized
   }
 }
+close $moves
 set gone 0
 foreach name [dict keys $before] {
   if {[$block findInst $name] eq "NULL" && ![string match "FILLER*" [[lindex [dict get $before $name] 0] getName]]} {
