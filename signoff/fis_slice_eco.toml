@@ -33,11 +33,9 @@ except = [
     "clkbuf_pin_core_clk", "clkbuf_0_core_clk",
     "u_settings_receive._203_", "u_settings_receive._204_", "u_settings_send._273_",
     "u_settings_send.held*14*",
-    "rebuffer2096", "rebuffer2099", "rebuffer2121", "rebuffer2234", "rebuffer2254", "rebuffer2379",
-    "rebuffer2417",
-    "hold11772", "hold11813", "hold11814", "hold11851", "hold11870", "hold12072", "hold12107",
-    "hold12180", "hold12181", "hold12270", "hold12272", "hold12286", "hold12313", "hold12408",
-    "hold12986", "hold12996", "hold12997", "hold12998", "hold14546",
+    "rebuffer2234", "rebuffer2254", "rebuffer2379",
+    "hold11870", "hold12180", "hold12181", "hold12270", "hold12272", "hold12286", "hold12313",
+    "hold12408", "hold14546",
     "long_split16662", "long_split16664",
 ]
 reason = "the APB unit's gates are replaced and its new registers added by the functional ECO; the named layout cells served only the replaced gates; a clock buffer at the core_clk pin now drives the tree's root buffer, so that the top's Liberty view carries the pin's wire; the routed repair shifted the named neighbours along their rows"

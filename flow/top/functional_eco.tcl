@@ -268,30 +268,41 @@ global_route -end_incremental -congestion_report_file [file join $reports 9_eco_
 detailed_route -output_drc [file join $reports 9_eco_route_drc.rpt] -verbose 0
 puts "eco: $rerouted nets routed again"
 
+# Extract the routed wires and read them at each corner
+set rules $::env(KIT)/rcx_patterns.rules
+proc extract_routed {spef} {
+  if {[catch {extract_parasitics -ext_model_file $::rules} message]} {
+    puts "eco: extraction stopped: $message"
+    set extract_fallback {}
+    hook extract_fallback
+    if {![llength $extract_fallback]} {
+      error "eco: no extraction of the routed wires"
+    }
+    extract_parasitics -ext_model_file $::rules {*}$extract_fallback
+  }
+  write_spef $spef
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# The clock buffer at the pin delays every register's clock, and the port
+# delays count from the registers' mean clock arrival, which the session
+# took when it read the constraints. Extract the new wires and read the
+# constraints again, so that the repair times the ports as sign-off does.
+extract_routed [file join $out 9_eco.routed.spef]
+constrain_built_tree
+
 # Mend timing on the extracted wires with the routed repair of the ECO stage
 set eco_hold_margin 2
 set eco_setup_margin 0
-set rules $::env(KIT)/rcx_patterns.rules
 hook routed_repair
 
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
-if {[catch {extract_parasitics -ext_model_file $rules} message]} {
-  puts "eco: extraction stopped: $message"
-  set extract_fallback {}
-  hook extract_fallback
-  if {![llength $extract_fallback]} {
-    error "eco: no extraction of the routed wires"
-  }
-  extract_parasitics -ext_model_file $rules {*}$extract_fallback
-}
-set eco_spef [file join $out 9_eco.spef]
-write_spef $eco_spef
-foreach corner $corners {
-  read_spef -corner $corner $eco_spef
-}
+extract_routed [file join $out 9_eco.spef]
 
 # Size of the change against the released database
 set moved 0
