@@ -129,11 +129,19 @@ eco-xcheck: $(ECO_SRC)/applied
 # shows them all; it still fails then.
 eco-handoff: $(ECO_SRC)/applied $(ECO_TOP)/10_final.gds
 	rtl="$(eco_rtl)" && test -n "$$rtl" && \
-	$(MAKE) -k --no-print-directory TOP_OUT=$(ECO_TOP) TOP_RTL="$$rtl" -o $(ECO_TOP)/9_eco.odb handoff
+	$(MAKE) -k --no-print-directory TOP_OUT=$(ECO_TOP) TOP_RTL="$$rtl" -o $(ECO_TOP)/9_eco.odb handoff-level
+
+# The hand-off is that of the top that ships, with the bank
+handoff: eco-handoff
+
+# The released top of release 1.0 with the bank, checked and collected by
+# the same rules in folders of their own
+handoff-released:
+	$(MAKE) -k --no-print-directory HANDOFF=$(BUILD)/handoff_1_0 HANDOFF_WORK=$(BUILD)/handoff_work_1_0 handoff-level
 
 # The hand-off checks seen failing on bad copies of the shipped views
 eco-handoff-bad: $(ECO_SRC)/applied $(ECO_TOP)/10_final.gds
 	rtl="$(eco_rtl)" && test -n "$$rtl" && \
 	$(MAKE) --no-print-directory TOP_OUT=$(ECO_TOP) TOP_RTL="$$rtl" -o $(ECO_TOP)/9_eco.odb handoff-bad
 
-.PHONY: eco-flat-timing eco-xcheck eco-handoff eco-handoff-bad
+.PHONY: eco-flat-timing eco-xcheck eco-handoff eco-handoff-bad handoff handoff-released
