@@ -126,11 +126,13 @@ global_connect
 # A Liberty view carries a pin as one lumped capacitance, so a chip's driver
 # sees that wire without its resistance and times the clock about 10 ps later
 # than flat timing does (the hand-off views' record). A buffer of the root's
-# own size beside the pin drives that wire instead, so that the pin sees one
-# buffer input and the wire lies behind it, inside the view's tables. The
-# tree below the root is not touched. The new buffer starts at the core
-# point nearest the pin and is legalized with the new cells; the pin's net
-# and the new net to the root are routed again, with the pin net's rule.
+# own size in the row nearest the pin drives the rest of that wire instead,
+# inside the view's tables. The banks fill the south edge and the channel
+# between them has no rows, so that row is the band's lowest, 122 um above
+# the pin, and the pin still drives 16.5 fF. The tree below the root is not
+# touched. The new buffer starts at the core point nearest the pin and is
+# legalized with the new cells; the pin's net and the new net to the root
+# are routed again, with the pin net's rule.
 set pin_buffer_ports {core_clk}
 proc pin_buffer {block port} {
   set bterm [$block findBTerm $port]
