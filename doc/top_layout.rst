@@ -371,11 +371,43 @@ the input of the buffer that drives it. Gates that then drive nothing are
 swept, the released unit's gates among them, with the layout's buffers and
 restructured gates that served only them.
 
-The ECO stage removes the fillers, applies the patch, places each new cell
-at the middle of the cells it connects to and legalizes the new cells with
-every other cell locked, destroys the wires of every net whose pins
+The ECO stage removes the fillers, applies the patch, adds a clock buffer
+near the ``core_clk`` pin (below), places each new cell at the middle of the
+cells it connects to and legalizes the new cells with every other cell
+locked, destroys the wires of every net whose pins
 changed, routes those nets by the incremental global route and the
 detailed router with the other wires kept, repairs on the extracted wires
 with the routed repair of the top's ECO stage, fills again and extracts.
 The top's final stage then writes the database, DEF, netlist and SPEF, and
 the GDS merge streams it with the banks' GDS.
+
+In the released top the ``core_clk`` pin on the south edge drives 22.4 fF
+of routed wire up to the root buffer of the tree (``clkbuf_0_core_clk``) in
+the middle of the die, 161 um away. A Liberty view carries that pin as one
+lumped load, so a chip's timing cannot see the wire's resistance, and the
+top's SS view read every core port about 10 ps off flat timing (run record
+*Hand-off Liberty views against flat timing*). The ECO stage therefore adds
+``clkbuf_pin_core_clk``, a buffer of the root's own size
+(``BUFx16f_ASAP7_75t_R``), in the row nearest the pin, and lets it drive
+the wire to the root buffer (net ``clknet_pin_core_clk``, with the pin net's
+routing rule). The banks fill the south edge and the channel between them
+has no rows, so the nearest row is the band's lowest, and the buffer stands
+at (90.9, 122.6) um, 122 um above the pin. The pin's net falls from 22.4 to
+16.5 fF, and the 9.1 fF from the buffer to the root lie behind a driver
+inside the view's tables. The
+tree below the root is not touched, so skew and the banks' offsets stay as
+they were, and the insertion delay rises by the new buffer's delay, 18.6 ps
+at SS and 11.4 ps at FF in the stage's report. The port budgets count from
+a register clock pin near the mean arrival, so they move with it; the stage
+extracts the rerouted wires and reads the constraints again before its
+repair, so that the repair takes the reference pin that sign-off takes on
+the new layout. The on-chip derates of 5% early and late widen the gap
+between the early and the late clock by about 1.9 ps over the 18.6 ps of
+added path, so more registers come near their hold margin: the routed
+repair padded 61 endpoints with 27 hold buffers, against 13 endpoints and
+7 buffers in the same stage without the pin buffer, and shifted 19
+neighbours along their rows by 3.2 um in all (0.27 um at most). The stage lists every moved cell in
+``reports/9_eco.moved.txt``, and ``[frozen]`` in
+``signoff/fis_slice_eco.toml`` names them. A buffer at the clock pin,
+placed by the top's own clock tree stage, is listed for the next build of
+the top.
