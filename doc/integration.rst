@@ -126,34 +126,39 @@ given in :doc:`interface`, section Resets.
 Release the core reset only once ``apb_presetn`` is high if your software
 writes the settings before traffic starts, since the core takes the RW
 registers up within 10 APB cycles of the APB domain's release. The block
-needs no order between the resets otherwise. Note the open finding of
-:doc:`design_review` (row 17): an APB read set up in the first APB cycle
-after ``apb_presetn`` rises returns the status registers' reset value (0),
-and the next read returns the core's values. Poll STATUS.INIT_DONE at least
-twice, or start reading one APB cycle after the release.
+needs no order between the resets otherwise. Since release 1.1 a read of a
+status register after an APB reset waits until the APB domain's copy holds
+a fresh word from the core (about 8 APB cycles with both clocks at speed,
+at most 40). With the core domain in reset, it returns the reset values
+once 20 APB cycles have passed without a word (:doc:`interface`, section
+Status copy). In release 1.0 the read
+set up in the first APB cycle after ``apb_presetn`` rose returned 0
+(:doc:`design_review`, row 17).
 
 ``core_clk`` reaches the block's registers after the insertion delay of the
 block's own tree, which your chip's tree must allow for. The figures are
-the mean register clock arrival from the pin with no driver, in the session
-that writes the SS and FF Liberty views
-(``build/fis_slice/views/reports/views_CORNER.figures``) and at TT in the
-final stage's report, from the run of ``make signoff`` at commit
-``6982d08``.
+the mean register clock arrival from the pin with no driver, in the
+session that writes each corner's Liberty view
+(``build/eco/fis_slice/views/reports/views_CORNER.figures``), from the run
+of ``make signoff`` at commit ``eeae1a9``. They include the clock buffer
+that the release 1.1 ECO put near the ``core_clk`` pin (:doc:`top_layout`,
+section Release 1.1 ECO), which added 24.1 ps at SS and 13.3 ps at FF to
+the figures of release 1.0.
 
-========  ===========================  ===================  ============
-Corner    Mean register clock arrival  Register spread      Session
-========  ===========================  ===================  ============
-SS        344 ps                       335 to 375 ps        Liberty view
-TT        280 ps                       269 to 299 ps        final stage
-FF        199 ps                       187 to 212 ps        Liberty view
-========  ===========================  ===================  ============
+========  ===========================  ===================
+Corner    Mean register clock arrival  Register spread
+========  ===========================  ===================
+SS        368 ps                       359 to 399 ps
+TT        269 ps                       258 to 288 ps
+FF        212 ps                       200 to 225 ps
+========  ===========================  ===================
 
 The top's tree reaches each bank's clock pin early by the bank's own
 insertion delay from its timing view, and the clock tree stage then delays
 each bank pin by one or two small buffers, whichever brings the bank's
 registers nearest the top's mean at SS and FF together. In that run the
-banks' registers are clocked -20.4 to +2.3 ps from the top's mean at SS and
--10.0 to +4.3 ps at FF.
+banks' registers are clocked -20.3 to +2.4 ps from the top's mean at SS and
+-10.1 to +4.4 ps at FF.
 
 Scan
 ----
@@ -177,26 +182,28 @@ Chains              Shift clock     Length
 ==================  ==============  ==================================
 0 to 31 (banks)     ``core_clk``    343 or 344
 32 to 46            ``core_clk``    595 or 596
-47                  ``apb_pclk``    366
+47                  ``apb_pclk``    373 (366 in release 1.0)
 ==================  ==============  ==================================
 
 Every chain inverts at each flop, because ASAP7's scan flop has an inverted
 output, and ends in an inverter or a buffer so that ``scan_out[i]`` repeats
 what entered ``scan_in[i]``. The top's chains are ordered leaf by leaf of
 the clock tree, so neighbours share a clock leaf. The order of every chain
-is in ``build/fis_slice/scan_chains.txt`` and
-``build/fis_bank/scan_chains.txt``, and ``make top-scan-sim`` flushes all
-48 chain ports of the routed netlist, the banks' chains through the banks.
+is in ``build/eco/fis_slice/scan_chains.txt`` and
+``build/fis_bank/scan_chains.txt``, and ``make eco-scan-sim`` flushes all
+48 chain ports of the ECO'd top's routed netlist, the banks' chains through
+the banks.
 
 Hand-off views
 --------------
 
 ``make signoff`` rebuilds both levels from the repository to GDS, with the
-release 1.1 ECO on the released top. ``make eco-handoff`` then checks the
-views of the ECO'd top (``build/eco/fis_slice/``) and of the bank, and
-collects them into ``build/handoff/fis_slice/`` and
-``build/handoff/fis_bank/``. ``make handoff`` does the same for the released
-top of release 1.0 (``build/fis_slice/``).
+release 1.1 ECO on the released top. ``make handoff`` (the same as ``make
+eco-handoff``) then checks the views of the ECO'd top
+(``build/eco/fis_slice/``) and of the bank, and collects them into
+``build/handoff/fis_slice/`` and ``build/handoff/fis_bank/``. ``make
+handoff-released`` does the same for the released top of release 1.0
+(``build/fis_slice/``) in ``build/handoff_1_0/``.
 It rebuilds any view that is out of date first, and copies a view only once
 every check of that view has passed. The log of each passed check is kept in
 the level's ``checks/`` folder. ``fis_slice.gds`` already contains the bank,
@@ -302,23 +309,24 @@ derate them like any cell. Without the derate, the top's outputs read 34 ps
 better at SS than flat timing does.
 
 On the ECO'd top of release 1.1 the checks give the figures below, over
-every pin, as the view's slack less the flat one. Three views pass. The
-top's SS view fails by at most 0.7 ps on the core ports, because its clock
-arrives about 10 ps late at every register (run record "Hand-off Liberty
-views against flat timing", section "Clock pin of the top's SS view"). The 22.4 fF of wire between the
-``core_clk`` pin and the tree's root buffer delays the clock about 20 ps in
-flat timing, where the port's driver sees the wire, and about 30 ps in the
-view, which times it from an ideal ramp at a lumped pin. If you time the
-top with its views at SS, allow 11 ps of setup and hold at its core ports.
-At FF the offset is 6.6 ps and within the limit.
+every pin, as the view's slack less the flat one, in the run of ``make
+signoff`` at commit ``eeae1a9``. All four views pass. Before the ECO put a
+clock buffer near the ``core_clk`` pin, the top's SS view read its core
+ports up to 10.7 ps better than flat timing and failed: a Liberty pin
+carries the 22.4 fF of wire that the pin then drove as a lumped load, so
+the view timed the clock about 10 ps later than flat timing (run record
+"Hand-off Liberty views against flat timing", section "Clock pin of the
+top's SS view"). With a buffer in the row nearest the pin (the band's lowest,
+122 um up, since the banks fill the south edge) the pin drives 16.5 fF, and
+the top's views read at most 5.7 ps better.
 
 =============  ===========  ================  ================  =================  ================
 View           Corner       Input setup       Input hold        Output setup       Output hold
 =============  ===========  ================  ================  =================  ================
-``fis_slice``  SS           +10.7 ps (fails)  -18.0 ps          -15.2 ps           +10.5 ps (fails)
-``fis_slice``  FF           +6.6 ps           -8.3 ps           -10.1 ps           +6.6 ps
+``fis_slice``  SS           +5.7 ps           -18.1 ps          -15.5 ps           +5.5 ps
+``fis_slice``  FF           +4.5 ps           -7.7 ps           -10.3 ps           +4.6 ps
 ``fis_bank``   SS           +0.9 ps           -9.9 ps           -2.9 ps            +1.9 ps
-``fis_bank``   FF           +0.8 ps           -5.3 ps           -1.8 ps            +1.3 ps
+``fis_bank``   FF           +0.8 ps           -5.4 ps           -1.8 ps            +1.3 ps
 =============  ===========  ================  ================  =================  ================
 
 Each cell gives the most positive difference for input setup and output
@@ -366,17 +374,18 @@ The committed plan is ``signoff/fis_slice.bumps.toml``, which the grid
 stage also writes, and the hand-off LEF carries the M9 straps under the
 bumps. The static drop from the bumps to any cell is at most 3% of the
 supply per rail, 2.7% in the top and 0.3% in a bank, so the drop in the
-package and the bumps comes on top of it.
+package and the bumps comes on top of it. The figures below come from the
+sign-off runs of ``make signoff`` at commit ``eeae1a9``.
 
 ==================================  ==============  ===================================
 Figure                              Value           Source
 ==================================  ==============  ===================================
-block, TT, workload activity        156.5 mW        top sign-off, ``power``
+block, TT, workload activity        156.6 mW        ECO'd top sign-off, ``power``
 one bank, TT                        33.7 mW         bank sign-off, ``power``
 one bank's 12 register files        25.7 mW         bank sign-off, ``power``
 one register file in a bank         2.14 mW         the line above / 12
 current per bank at 0.7 V           48.1 mA         the bank's power / 0.7 V
-static drop in the top, VDD / VSS   1.38% / 1.55%   top sign-off, ``ir``
+static drop in the top, VDD / VSS   1.38% / 1.55%   ECO'd top sign-off, ``ir``
 static drop in a bank, VDD / VSS    0.15% / 0.17%   bank sign-off, ``ir``
 ==================================  ==============  ===================================
 
@@ -389,14 +398,15 @@ Threshold voltages
 ------------------
 
 No cell of either level is SLVT. The mix of standard cells, taps, fill and
-decaps left out, is the same in the netlist, the DEF and the GDS
-(``make bank-vt-all``, ``make top-vt-all``):
+decaps left out, is the same in the netlist, the DEF and the GDS (``make
+bank-vt-all``, and for the ECO'd top the hand-off's ``fis_slice.vt.txt``;
+run at commit ``eeae1a9``):
 
 =============  ===============  ===============  ===============
 Level          Standard cells   RVT              LVT
 =============  ===============  ===============  ===============
 ``fis_bank``   13,187           12,927 (98.0%)   260 (2.0%)
-``fis_slice``  34,034           31,555 (92.7%)   2,479 (7.3%)
+``fis_slice``  34,164           31,677 (92.7%)   2,487 (7.3%)
 =============  ===============  ===============  ===============
 
 Estimates
@@ -411,17 +421,15 @@ the register file has views at SS and FF.
 Status
 ------
 
-Both levels are signed off: one ``make signoff`` from a clean checkout
-ended in SIGNOFF PASS for ``fis_bank`` and ``fis_slice`` (run record
-*Release 1.0*, ``runs/release.rst``). These items are open:
+Release 1.1 is signed off: one ``make signoff`` from a clean checkout of
+``eeae1a9`` ended in SIGNOFF PASS for ``fis_bank``, ``fis_slice`` (the
+released base) and ``fis_slice_eco`` (the ECO'd top that ships), and every
+own step passed, the hand-off with all four of its Liberty views included
+(run record *Release 1.1*). These items are open:
 
-- The top's SS Liberty view reads the setup of the pass-through inputs
-  10.6 ps better than flat timing, against the hand-off check's limit of
-  10 ps, so ``fis_slice_SS.lib`` fails its check and ``make handoff`` does
-  not copy it. The FF view and both of the bank's views pass. Until this is
-  mended, time the block's inputs at SS from flat timing or with 11 ps of
-  margin.
-- The APB status read in the first APB cycle after ``apb_presetn`` rises
-  (design review row 17).
+- The bank's results leave 20 ps after its mean clock by its constraints,
+  while the top's merge registers need 22.3 ps (section Ports). Flat
+  timing covers it by 12.7 ps at FF; the next bank build takes the larger
+  figure.
 - The register file has a typical view only, so every figure that rests on
   it is an estimate (section Estimates).

@@ -29,13 +29,20 @@ Record                       Level      Stage reached        WNS     TNS    Hold
 ``release.rst``              top        sign-off (PASS)      +78.0   0      +12.5   0         0        34,034 cells
 ``release.rst``              both       flat timing          +25.8   0      +12.7   n/a       n/a      n/a
 ``release_1_1.rst``          top        ECO sign-off (PASS)  +77.8   0      +12.5   0         0        34,142 cells
+``release_1_1.rst``, first   top (ECO)  sign-off, hand-off   +77.8   0      +12.5   0         0        34,142 cells
 ``release_1_1.rst``, whole   bank       sign-off (PASS)      +32.3   0      +6.3    0         0        13,187 cells
-``release_1_1.rst``, whole   top (ECO)  sign-off (PASS)      +77.8   0      +12.5   0         0        34,142 cells
+``release_1_1.rst``, whole   top (ECO)  sign-off (PASS)      +78.0   0      +12.5   0         0        34,164 cells
 ``release_1_1.rst``, whole   both       flat timing (ECO)    +25.8   0      +12.7   n/a       n/a      n/a
-``handoff_views.rst``        both       hand-off views       n/a     n/a    n/a     n/a       n/a      top SS +10.7
+``handoff_views.rst``        both       hand-off views       n/a     n/a    n/a     n/a       n/a      top SS +5.7
 ===========================  =========  ===================  ======  =====  ======  ========  =======  ============
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
 fan-out wires; placement slack uses ideal clocks. The main figures of the
 last whole sign-off of each level are in ``signoff.csv``, written by
 ``signoff run --record``.
+
+The ``release_1_1.rst`` rows marked whole are the clean-checkout run at
+``eeae1a9``, with the clock buffer near the ``core_clk`` pin; the row marked
+first is the earlier clean-checkout run at ``d22a775``, whose hand-off
+failed on the top's SS view. The last column of the hand-off row is the
+most that any pin of the top's SS view reads better than flat timing.

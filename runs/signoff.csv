@@ -33,7 +33,7 @@ fis_slice,wire_length_um,634619
 fis_slice_eco,bench_cycles,20517
 fis_slice_eco,bench_header_rate_permille,1000
 fis_slice_eco,bench_verdict_latency,9
-fis_slice_eco,cell_area_um2,5686.17
+fis_slice_eco,cell_area_um2,5688.56
 fis_slice_eco,core_area_um2,16868.7
 fis_slice_eco,die_area_um2,62817.7
 fis_slice_eco,excepted_endpoints,1136
@@ -41,8 +41,8 @@ fis_slice_eco,exceptions,16
 fis_slice_eco,hold_slack_ns,0.012475
 fis_slice_eco,max_delays_ns,11.12
 fis_slice_eco,period_ns,1.12
-fis_slice_eco,power_mw,156.538
-fis_slice_eco,setup_slack_ns,0.077809
+fis_slice_eco,power_mw,156.557
+fis_slice_eco,setup_slack_ns,0.077974
 fis_slice_eco,synth_cells,21405
 fis_slice_eco,timed_endpoints,41890
-fis_slice_eco,wire_length_um,638381
+fis_slice_eco,wire_length_um,638405
