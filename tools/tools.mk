@@ -21,3 +21,6 @@ SYNTH_RUN = $(SYNTH) $(ROOT)/tools/synth.tcl threads $(SYNTH_THREADS)
 
 # Equivalence of a netlist with its RTL
 EQUIV_RUN = $(PYTHON) $(ROOT)/tools/equiv.py --threads $(TOOL_THREADS)
+# Lines of an equivalence log that a make rule shows: the wrapper's verdict
+# and the checker's own verdict or first difference
+EQUIV_SHOWN = ^equiv: (PASS|FAIL|reference findings|eqcheck exit)|\[eqcheck\] (Verdict|Found difference)
