@@ -71,7 +71,6 @@ BANK_STAGES       ?= $(BANK_OUT)/1_synth/stages
 TOP_STAGES        ?= $(TOP_OUT)/1_synth/stages
 BANK_EQUIV_BUDGET ?= 1800
 TOP_EQUIV_BUDGET  ?= 3600
-EQUIV_SHOWN       := ^equiv: (PASS|FAIL|reference findings|eqcheck exit)|\[eqcheck\] (Verdict|Found difference)
 
 bank_equiv = $(EQUIV_RUN) --top fis_bank --rtl "$(BANK_RTL)" --param WAYS=2 --netlist $(1) --stages $(BANK_STAGES) \
   --libs "$(KIT_LIBS_SS) $(KIT_SRAM_LIB)" --clocks core_clk --constant scan_en=0 --constant test_mode=0 \
