@@ -16,7 +16,6 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
 -include signoff/signoff.mk
--include eco/eco.mk
 -include flow/pictures.mk
 -include flow/ci.mk
 

@@ -66,8 +66,8 @@
    "+test=cusum +seed=1",
    "+test=wrap +seed=1",
    "+test=overflow +seed=1",
-   "+test=reset_core +seed=1",
-   "+test=reset_apb +seed=1",
+   "+test=reset_core+reset_core_held +seed=1",
+   "+test=reset_apb+reset_apb_phase +seed=1",
    "+test=reset_both +seed=1",
    "+test=apb +seed=1",
    "+test=vectors +seed=1",

@@ -230,11 +230,11 @@ and ``make sim-long`` are its longer runs outside sign-off. A case of
        fresh only from its second word after an APB reset, and a read of a
        status register waits (``apb_pready`` low) until then; with no word
        for 20 APB cycles the copy is down and reads return the reset values
-       at once (:doc:`interface`, section Status copy). The change is
-       ``eco/apb_status/rtl.patch``, applied to the released top as a
-       functional ECO on its routed database.
+       at once (:doc:`interface`, section Status copy). Release 1.1
+       applied the change to the released top as a functional ECO on its
+       routed database, and release 1.2 builds it from the RTL.
      - ``test=reset_apb_phase`` (failed on release 1.0 at each of its
        eight STATUS reads, the first at 3,729.37 ns with seed 1) and
        ``test=reset_core_held`` pass in ``make sim`` and in the bench of
-       the ECO'd top's sign-off, ``signoff/fis_slice_eco.toml``; fifteen
+       the top's sign-off (the ECO'd top's in release 1.1). Fifteen
        mutants of the new logic are caught (``make mutant-sims-status``).

@@ -139,8 +139,8 @@ set up in the first APB cycle after ``apb_presetn`` rose returned 0
 block's own tree, which your chip's tree must allow for. The figures are
 the mean register clock arrival from the pin with no driver, in the
 session that writes each corner's Liberty view
-(``build/eco/fis_slice/views/reports/views_CORNER.figures``), from the run
-of ``make signoff`` at commit ``eeae1a9``. They include the clock buffer
+(``views/reports/views_CORNER.figures`` in the top's build folder), from
+the run of ``make signoff`` at commit ``eeae1a9``. They include the clock buffer
 that the release 1.1 ECO put near the ``core_clk`` pin (:doc:`top_layout`,
 section Release 1.1 ECO), which added 24.1 ps at SS and 13.3 ps at FF to
 the figures of release 1.0.
@@ -189,23 +189,19 @@ Every chain inverts at each flop, because ASAP7's scan flop has an inverted
 output, and ends in an inverter or a buffer so that ``scan_out[i]`` repeats
 what entered ``scan_in[i]``. The top's chains are ordered leaf by leaf of
 the clock tree, so neighbours share a clock leaf. The order of every chain
-is in ``build/eco/fis_slice/scan_chains.txt`` and
-``build/fis_bank/scan_chains.txt``, and ``make eco-scan-sim`` flushes all
-48 chain ports of the ECO'd top's routed netlist, the banks' chains through
-the banks.
+is in ``build/fis_slice/scan_chains.txt`` and
+``build/fis_bank/scan_chains.txt``, and ``make top-scan-sim`` flushes all
+48 chain ports of the top's routed netlist, the banks' chains through the
+banks.
 
 Hand-off views
 --------------
 
-``make signoff`` rebuilds both levels from the repository to GDS, with the
-release 1.1 ECO on the released top. ``make handoff`` (the same as ``make
-eco-handoff``) then checks the views of the ECO'd top
-(``build/eco/fis_slice/``) and of the bank, and collects them into
-``build/handoff/fis_slice/`` and ``build/handoff/fis_bank/``. ``make
-handoff-released`` does the same for the released top of release 1.0
-(``build/fis_slice/``) in ``build/handoff_1_0/``.
-It rebuilds any view that is out of date first, and copies a view only once
-every check of that view has passed. The log of each passed check is kept in
+``make signoff`` rebuilds both levels from the repository to GDS.
+``make handoff`` then checks the views of the top (``build/fis_slice/``)
+and of the bank, and collects them into ``build/handoff/fis_slice/`` and
+``build/handoff/fis_bank/``. It rebuilds any view that is out of date
+first, and copies a view only once every check of that view has passed. The log of each passed check is kept in
 the level's ``checks/`` folder. ``fis_slice.gds`` already contains the bank,
 so you need the bank's views only to time the block flat or to look inside
 it.

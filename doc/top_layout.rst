@@ -323,19 +323,21 @@ fails on all three and the pass-through check fails as well.
 Release 1.1 ECO
 ---------------
 
-Release 1.1 changes the APB unit (``u_apb``) of the released top by a
-functional ECO on its routed database; the banks do not change. The
-released RTL in ``rtl/``, the released bench in ``tb/`` and every layout
-script of the top stay as they were at release 1.0 (commit ``6982d08``), so
-``make top-final`` rebuilds the released top as the base of the ECO: its
-synthesized netlist is the release's byte for byte (SHA-256 ``f51a00f0…``),
-and the layout steps repeat exactly at their pinned thread counts. Release
-1.0 itself is rebuilt by ``make signoff`` at its commit.
+Release 1.1 changed the APB unit (``u_apb``) of the released top by a
+functional ECO on its routed database; the banks did not change. Release
+1.2 carries the same change in ``rtl/`` and ``tb/`` and builds the whole
+top from its RTL through the stages above, so the ECO described here is
+built only at commit ``eeae1a9``, by ``make signoff`` there. At that
+commit the RTL, the bench and every layout script of the top were those of
+release 1.0 (commit ``6982d08``), so ``make top-final`` rebuilt the
+released top as the base of the ECO: its synthesized netlist was the
+release's byte for byte (SHA-256 ``f51a00f0…``), and the layout steps
+repeated exactly at their pinned thread counts.
 
-The ECO's RTL and bench changes are patches in ``eco/apb_status/``.
-``make eco-src`` applies them to copies of ``rtl/``, ``tb/`` and ``sim/``
-under ``build/eco/src``, and the bench targets (``make sim`` and the
-others) run on that copy. The stages of the ECO are:
+The ECO's RTL and bench changes were patches, which ``make eco-src``
+applied to copies of ``rtl/``, ``tb/`` and ``sim/`` under
+``build/eco/src``, and the bench targets ran on that copy. The stages of
+the ECO were:
 
 ==================  ==========================================================
 Target              What it does
@@ -407,7 +409,7 @@ added path, so more registers come near their hold margin: the routed
 repair padded 61 endpoints with 27 hold buffers, against 13 endpoints and
 7 buffers in the same stage without the pin buffer, and shifted 19
 neighbours along their rows by 3.2 um in all (0.27 um at most). The stage lists every moved cell in
-``reports/9_eco.moved.txt``, and ``[frozen]`` in
-``signoff/fis_slice_eco.toml`` names them. A buffer at the clock pin,
+``reports/9_eco.moved.txt``, and ``[frozen]`` in the ECO'd top's sign-off
+configuration names them. A buffer at the clock pin,
 placed by the top's own clock tree stage, is listed for the next build of
 the top.

@@ -45,9 +45,8 @@ ci-cases:
 ci-signoff-bank:
 	$(SIGNOFF) run signoff/fis_bank.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fis_bank -j 8
 
-# The top as shipped: release 1.1, whose RTL and bench are the ECO's patched copies
-ci-signoff-top: eco-src
-	$(SIGNOFF) run signoff/fis_slice_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fis_slice_eco -j 8
+ci-signoff-top:
+	$(SIGNOFF) run signoff/fis_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fis_slice -j 8
 
 # Bank through global placement, then its constraints, macros and supplies
 ci-bank-gpl:

@@ -273,12 +273,16 @@ HANDOFF_FILES := $(foreach pair,$(HANDOFF_COPIES),$(firstword $(subst :, ,$(pair
                  $(HANDOFF)/fis_bank/fis_bank.shift.sdc \
                  $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).pins.txt $(HANDOFF)/$(level)/$(level).vt.txt)
 
-# Check every level's folder and print what it holds, for the top in
-# TOP_OUT. make handoff runs it on the ECO'd top that ships (eco/eco.mk).
+# Check every level's folder and print what it holds, for the top in TOP_OUT
 handoff-level: $(HANDOFF_FILES)
 	@status=0; for level in $(HANDOFF_LEVELS); do \
 	  $(PYTHON) scripts/handoff.py check --level $$level --dir $(HANDOFF)/$$level || status=1; \
 	done; exit $$status
 
-.PHONY: top-views handoff-level handoff-checks handoff-bad handoff-equiv-bad handoff-lef-bad handoff-liberty-bad \
+# Every view and check is made even where one fails (-k), so that the step
+# shows them all; it still fails then.
+handoff:
+	$(MAKE) -k --no-print-directory handoff-level
+
+.PHONY: top-views handoff handoff-level handoff-checks handoff-bad handoff-equiv-bad handoff-lef-bad handoff-liberty-bad \
   handoff-vt-bad

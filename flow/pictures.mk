@@ -1,9 +1,9 @@
-# Layout pictures for the documents, drawn from the latest layouts (the top
-# after the release 1.1 ECO), with the cells but without fill or wiring
+# Layout pictures for the documents, drawn from the latest layouts with the
+# cells but without fill or wiring
 
 DOC_PICTURE_PIXELS ?= 1000
 BANK_PICTURE_DEF   ?= $(BUILD)/fis_bank/10_final.def
-TOP_PICTURE_DEF    ?= $(BUILD)/eco/fis_slice/10_final.def
+TOP_PICTURE_DEF    ?= $(BUILD)/fis_slice/10_final.def
 
 doc/images/%.png: FORCE
 	@mkdir -p doc/images

@@ -367,6 +367,7 @@ module fis_slice
   logic [STATUS_BITS-1:0] status_apb;
   logic                   status_request;
   logic                   status_acknowledge;
+  logic                   status_updated;
 
   assign status_core = {tables_ready, interval, exports, headers, alarm_map};
 
@@ -391,7 +392,7 @@ module fis_slice
     .held        (status_held),
     .acknowledge (status_acknowledge),
     .data        (status_apb),
-    .updated     ()
+    .updated     (status_updated)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -424,6 +425,7 @@ module fis_slice
     .settings_load   (settings_load),
     .settings_done   (settings_done),
     .settings_clear  (settings_held[69]),
+    .status_updated  (status_updated),
     .init_done       (status_apb[208]),
     .alarm_map       (status_apb[127:0]),
     .headers         (status_apb[159:128]),

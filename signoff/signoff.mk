@@ -122,16 +122,13 @@ added-cells:
 	$(PYTHON) scripts/added_cells.py --synth $(BUILD)/fis_bank/1_synth.v --final $(BANK_FINAL).v
 	$(PYTHON) scripts/added_cells.py --synth $(TOP_DIR)/1_synth.v --final $(TOP_DIR)/10_final.v --block fis_bank
 
-# Every level from a clean checkout to GDS, the release 1.1 ECO on the
-# released top included, then sign-off and the checks above. The top that
-# ships is the ECO'd one: its flat timing, four-state run and hand-off (with
-# its flavour report) are the eco- steps; the released top's flat timing,
-# floorplan checks, measures and added cells stay as the base's record.
-# A level counts as passed only on SIGNOFF PASS, because OPEN exits 0 too.
-SIGNOFF_STEPS := bank-final bank-gds bank-views top-final top-gds eco-final signoff-bank signoff-top signoff-eco \
+# Every level from a clean checkout to GDS, then sign-off, the checks above
+# and the hand-off with its checks on bad copies. A level counts as passed
+# only on SIGNOFF PASS, because OPEN exits 0 too.
+SIGNOFF_STEPS := bank-final bank-gds bank-views top-final top-gds signoff-bank signoff-top \
                  model sim sim-random-start sim-ways sim-long mutant-proofs bank-check top-check \
-                 bank-scan-sim top-scan-sim eco-scan-sim eco-equiv eco-equiv-bad xcheck eco-xcheck \
-                 flat-timing eco-flat-timing bank-vt-all measures added-cells eco-handoff eco-handoff-bad
+                 bank-scan-sim top-scan-sim xcheck flat-timing bank-vt-all measures added-cells \
+                 handoff handoff-bad
 
 # make signoff records each level's figures in runs/signoff.csv. A release
 # run compares its figures with that record, so it is a run of its own
@@ -148,7 +145,7 @@ signoff-top:
 release:
 	@mkdir -p $(OWN_OUT)/release
 	@failed=""; \
-	for level in fis_bank fis_slice fis_slice_eco; do \
+	for level in fis_bank fis_slice; do \
 	  $(SIGNOFF) run signoff/$$level.toml --release --out $(OWN_OUT)/release/$$level \
 	    > $(OWN_OUT)/release_$$level.log 2>&1 < /dev/null; \
 	  verdict=$$(grep -E '^SIGNOFF ' $(OWN_OUT)/release_$$level.log | tail -n 1); \
@@ -171,7 +168,7 @@ signoff:
 	    [ "$${verdict%% *}" = SIGNOFF ] && [ "$$(echo $$verdict | cut -d' ' -f2)" = PASS ] || status=1;; esac; \
 	  if [ $$status -eq 0 ]; then printf '%-14s pass %6s s  %s\n' $$step $$seconds "$$verdict"; \
 	  else failed="$$failed $$step"; printf '%-14s FAIL %6s s  %s (%s)\n' $$step $$seconds "$$verdict" $$log; fi; \
-	  case $$step in bank-final|bank-gds|bank-views|top-final|top-gds|eco-final) \
+	  case $$step in bank-final|bank-gds|bank-views|top-final|top-gds) \
 	    [ $$status -eq 0 ] || { echo "signoff: stopped, the layout did not build"; exit 1; };; esac; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

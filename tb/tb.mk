@@ -8,11 +8,8 @@ TB_RUNS  := workload sameset backpressure cusum wrap overflow reset_core reset_a
             reset_core_phase reset_both_phase reset_start reset_apb_phase reset_core_held
 TB_MISSES :=
 TB_DIR   := $(BUILD)/bench
-# The bench runs on the design as shipped: the released RTL and bench with
-# the release 1.1 ECO's patches applied (eco/eco.mk)
-TB_SRC   := $(BUILD)/eco/src
-TB_FILES := $(addprefix $(TB_SRC)/,rtl/fis_pkg.sv $(filter-out rtl/fis_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
-            $(sort $(wildcard sim/*.sv)) tb/fis_tb_model.sv tb/fis_tb_traffic.sv tb/fis_slice_tb.sv)
+TB_FILES := rtl/fis_pkg.sv $(filter-out rtl/fis_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard sim/*.sv)) \
+            tb/fis_tb_model.sv tb/fis_tb_traffic.sv tb/fis_slice_tb.sv
 TB_SEED  ?= 1
 
 # Run a list of runs; each argument is "name:plusargs", with + written as %
@@ -30,8 +27,6 @@ define tb_runs
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 endef
-
-$(TB_FILES): $(TB_SRC)/applied
 
 $(TB_DIR)/files.f: $(TB_FILES)
 	@mkdir -p $(TB_DIR)
@@ -62,9 +57,9 @@ sim-misses-verilator: $(TB_DIR)/verilator/sim
 # the same ways for the bench's model
 $(TB_DIR)/ways%/files.f: $(TB_FILES)
 	@mkdir -p $(@D)
-	@sed 's/localparam int BANK_WAYS   = 2;/localparam int BANK_WAYS   = $*;/' $(TB_SRC)/rtl/fis_pkg.sv > $(@D)/fis_pkg.sv
+	@sed 's/localparam int BANK_WAYS   = 2;/localparam int BANK_WAYS   = $*;/' rtl/fis_pkg.sv > $(@D)/fis_pkg.sv
 	@grep -q 'BANK_WAYS   = $*;' $(@D)/fis_pkg.sv
-	@printf '%s\n' $(@D)/fis_pkg.sv $(filter-out $(TB_SRC)/rtl/fis_pkg.sv,$(TB_FILES)) > $@
+	@printf '%s\n' $(@D)/fis_pkg.sv $(filter-out rtl/fis_pkg.sv,$(TB_FILES)) > $@
 
 sim-ways: $(TB_DIR)/ways1/files.f $(TB_DIR)/ways3/files.f
 	$(call tb_runs,$(foreach w,1 3,$(foreach t,sameset workload,$(t)-ways$(w):%test=$(t),%ways=$(w))), \
@@ -159,34 +154,27 @@ mutant-proof-bad:
 	@echo "mutants: the proof fails on mutant $(MUTANT_BAD), as it must"
 
 # Every bench run on a mutated copy of the RTL; fails when some run catches the mutant
+define mutant_sim
+	@printf '%s\n' $(MUTANT_WORK)/$(1)/rtl/fis_pkg.sv $(filter-out %/fis_pkg.sv,$(sort $(wildcard $(MUTANT_WORK)/$(1)/rtl/fis_*.sv))) \
+	  $(sort $(wildcard sim/*.sv)) tb/fis_tb_model.sv tb/fis_tb_traffic.sv tb/fis_slice_tb.sv > $(MUTANT_WORK)/$(1)/files.f
+	$(MAKE) --no-print-directory TB_DIR=$(MUTANT_WORK)/$(1)/bench tb-runs-on \
+	  TB_ON_FILES=$(MUTANT_WORK)/$(1)/files.f TB_ON_RUNS="$(TB_RUNS)"
+endef
+
 mutant-sim-%: $(MUTANT_WORK)/%/rtl/applied
-	@printf '%s\n' $(MUTANT_WORK)/$*/rtl/fis_pkg.sv $(filter-out %/fis_pkg.sv,$(sort $(wildcard $(MUTANT_WORK)/$*/rtl/fis_*.sv))) \
-	  $(sort $(wildcard sim/*.sv)) tb/fis_tb_model.sv tb/fis_tb_traffic.sv tb/fis_slice_tb.sv > $(MUTANT_WORK)/$*/files.f
-	$(MAKE) --no-print-directory TB_DIR=$(MUTANT_WORK)/$*/bench tb-runs-on \
-	  TB_ON_FILES=$(MUTANT_WORK)/$*/files.f TB_ON_RUNS="$(TB_RUNS)"
+	$(call mutant_sim,$*)
+
+mutant-sim-status-%: $(MUTANT_WORK)/status/%/rtl/applied
+	$(call mutant_sim,status/$*)
 
 tb-runs-on:
 	$(call tb_runs,$(foreach t,$(TB_ON_RUNS),$(t):%test=$(t),%seed=$(TB_SEED)),$(SIM_RUN) $(TB_TOP) -f $(TB_ON_FILES))
 
 .PRECIOUS: $(MUTANT_WORK)/%/rtl/applied $(MUTANT_WORK)/%/netlist.v
-# Mutants of the release 1.1 status copy, patches of the RTL with the ECO
-# applied, run on the ECO's bench. Some run must catch each, and a mutant
-# that did not run fails the target too.
-MUTANTS_STATUS := $(sort $(basename $(notdir $(wildcard eco/apb_status/mutants/*.patch))))
 
-$(MUTANT_WORK)/status/%/rtl/applied: eco/apb_status/mutants/%.patch $(TB_SRC)/applied
-	@rm -rf $(MUTANT_WORK)/status/$*/rtl && mkdir -p $(MUTANT_WORK)/status/$*/rtl
-	@cp $(TB_SRC)/rtl/*.sv $(MUTANT_WORK)/status/$*/rtl/
-	patch -s -d $(MUTANT_WORK)/status/$* -p1 < $<
-	@touch $@
-
-mutant-sim-status-%: $(MUTANT_WORK)/status/%/rtl/applied
-	@printf '%s\n' $(MUTANT_WORK)/status/$*/rtl/fis_pkg.sv \
-	  $(filter-out %/fis_pkg.sv,$(sort $(wildcard $(MUTANT_WORK)/status/$*/rtl/fis_*.sv))) \
-	  $(sort $(wildcard sim/*.sv)) $(addprefix $(TB_SRC)/tb/,fis_tb_model.sv fis_tb_traffic.sv fis_slice_tb.sv) \
-	  > $(MUTANT_WORK)/status/$*/files.f
-	$(MAKE) --no-print-directory TB_DIR=$(MUTANT_WORK)/status/$*/bench tb-runs-on \
-	  TB_ON_FILES=$(MUTANT_WORK)/status/$*/files.f TB_ON_RUNS="$(TB_RUNS)"
+# Mutants of the status copy in the APB unit (tb/mutants/status). Some run
+# must catch each, and a mutant that did not run fails the target too.
+MUTANTS_STATUS := $(sort $(basename $(notdir $(wildcard tb/mutants/status/*.patch))))
 
 mutant-sims-status:
 	@mkdir -p $(MUTANT_WORK)/status; failed=""; \
@@ -200,6 +188,7 @@ mutant-sims-status:
 	    echo "mutant status/$$m: did not run, see $$log"; failed="$$failed $$m"; \
 	  fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "mutants of the status copy not caught:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "mutants of the status copy not caught:$$failed"; exit 1; fi; \
+	echo "mutants of the status copy: all $(words $(MUTANTS_STATUS)) caught"
 
 .PHONY: mutant-proofs mutant-proof-bad tb-runs-on mutant-sims-status
