@@ -41,25 +41,27 @@ set core [at_mean_arrival core_clk]
 #            spare 1086 - 470 = 616, so the bank gets 170 + 308 = 478, the top 608
 
 # The minimum delays come from flat timing of the routed top at FF, in both
-# modes, with both sides of every net across the bank's edge. The earliest
-# request reaches a bank 16.7 ps after its mean register clock, and the bank
-# counts on 10 ps of it. The top's merge registers need each result 13.2 ps
-# after that clock at the earliest, and the bank keeps 20. Both leave about
-# 7 ps for later changes at the top.
+# modes, with both sides of every net across the bank's edge. On the first
+# layout of release 1.2, built with release 1.1's minimums, the earliest
+# request reached a bank 4.7 ps after its mean register clock, and the bank
+# counts on 2 ps before it. The top's merge registers needed each result
+# 22.2 ps after that clock at the earliest, and the bank keeps 29. Both
+# leave about 7 ps for later changes at the top, as in release 1.1, which
+# read 16.7 and 13.2 ps.
 
 # Request, configuration and reset from the top's registers
 set request_ports [get_ports {core_rst_n req_valid req_data* cfg_window*}]
 set_input_delay {*}$core -max 668 $request_ports
-set_input_delay {*}$core -min 10 $request_ports
+set_input_delay {*}$core -min -2 $request_ports
 
 # Result and status to the top's merge and status registers
 set result_ports [get_ports {rsp_valid rsp_verdict* rsp_exp_valid rsp_exp_data* init_done}]
 set_output_delay {*}$core -max 608 $result_ports
-set_output_delay {*}$core -min -20 $result_ports
+set_output_delay {*}$core -min -29 $result_ports
 
 # Test ports at 40% of the period, as the top's scan ports. The top's last
-# scan flop can launch into a bank 4 ps before the mean clock at FF, which
-# the bank's timing view carries, so their minimum stays 0.
+# scan flop launches into a bank 13.1 ps after the mean clock at FF at the
+# earliest, so their minimum stays 0.
 set test_inputs [get_ports {scan_en test_mode scan_in*}]
 set_input_delay {*}$core -max 448 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs

@@ -50,12 +50,47 @@ The 24 clock gates in front of the SRAM clock pins are handled apart. Each is
 resized from ``ICGx1`` to ``ICGx8DC``, because the macro's clock pin is
 25 fF and the small gate gave it 400 ps edges at SS, and is placed beside
 its macro. The gates are taken off the clock while the tree is built, so
-that the tree builder does not give the macros a tree of their own. After
-the tree, the two gates of each macro get a ``BUFx4`` of their own beside
-them, and that buffer is hung on the level of the register tree from which
-the macro is clocked nearest the registers' mean arrival. A tree level takes
-about 60 ps at SS and the branch about 110 ps, so that level is the root
-net, and the macros are clocked 10 to 25 ps after the registers' mean.
+that the tree builder does not give the macros a tree of their own.
+
+The macros are then clocked ahead of the registers, and that arrival is a
+choice of this stage. A macro's read data start the bank's critical path
+(read data through the compare and the way select into the decision), so an
+early macro clock gives that path time. Its write data, address and enables
+come from registers and must be held 50 ps after the macro's clock edge,
+while every path into a macro has over 500 ps of setup to spare. With the
+macros 10 to 25 ps after the registers' mean, as in release 1.1, each write
+data pin took a hold buffer (764 in all). Both sides therefore ask for the
+macro clock well ahead of the mean, and the limit is set by the tree, as
+follows.
+
+Each side of the bank gets a ``BUFx16f`` trunk beside the root buffer, on
+the port's own net, and each row of macros on that side a ``BUFx12f``
+beside its four gates, so that no buffer drives a long wire into many
+loads. The trunks stay near the pin, so that the port's net stays short for
+the top's timing views. The macro branch then has two buffers and the gate,
+about as much delay as the register tree's three levels, so the register
+tree is delayed by two ``BUFx16f`` between the root and its first level.
+That adds about 36 ps at SS and 20 ps at FF to the bank's insertion delay
+(213.6 and 117.2 ps on the routed bank, against 177.3 and 97.6 ps in
+release 1.1), which the top's tree takes up in the delay it gives each
+bank pin. On the routed bank of release 1.2 the macros land here:
+
+======  ===================  ================  =========================
+Corner  Registers (ps)       Macros (ps)       Macros from the mean (ps)
+======  ===================  ================  =========================
+SS      206.6 to 218.2       158.3 to 166.6    -55.3 to -47.0
+FF      108.7 to 123.3       84.4 to 92.6      -32.8 to -24.6
+======  ===================  ================  =========================
+
+The read path gains that lead. Of the 764 hold buffers on macro inputs in
+release 1.1, 124 hold cells stay: 121 on write data and 3 on one write
+address bit.
+
+Hold is repaired with the kit's ``HBxp67`` delay cells allowed (the
+platform bars them with every other ``xp`` cell), since one of them gives
+the delay of two to five ``BUFx2``. A delay cell whose edge comes within a
+fifth of its 320 ps slew limit is swapped for a ``BUFx2`` and the repair
+runs again without them.
 
 After the tree, the SDC is read again with ``clock_tree_built`` set, so the
 port delays count from the built tree, and setup and hold are repaired at

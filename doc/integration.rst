@@ -278,8 +278,18 @@ takes as its reference is not the same once the registers are hidden in a
 view. For each boundary pin (each bank's pins in the top, and the top's
 ports) the session writes the worst setup and hold slack of the paths
 through it. The check then compares every pin that both sessions time, for
-setup and hold. The scan pins are left out, since the views time them with
-scan free and functional mode holds it off. All three sessions run without
+setup and hold. The test pins are left out, 98 at the top and 18 on each
+bank (72 in the bank's check), by group:
+
+- ``scan_in`` and ``scan_out`` are timed by the views with scan free, while
+  the functional SDC of the flat session holds ``scan_en`` at 0, so the two
+  sessions time different paths through them. Judging them would take a
+  flat session in shift mode beside the functional one, which the check
+  does not run, so these pins are not judged.
+- ``scan_en`` and ``test_mode`` are held constant by case analysis in both
+  modes of sign-off, so no path through them is timed in either session.
+
+All three sessions run without
 clock reconvergence pessimism removal: with it, the flat session's slack at
 a pin upstream of its endpoints read up to 35 ps better than the timer's
 own report of the worst path through that pin (run record "Hand-off Liberty

@@ -50,14 +50,24 @@ with the skew bound to 30 ps and the slew at the sinks to 60 ps at SS.
 Clock wires are estimated on M5. After the tree the SDC is read again with
 ``clock_tree_built`` set, so that the port delays count from the built tree.
 
+The ``core_clk`` pin drives ``clkbuf_pin_core_clk``, a ``BUFx16f`` that the
+stage adds beside the pin, in the two short rows that the floorplan keeps
+under the south channel (:doc:`top_layout`, section Banks). The buffer
+drives the wire north to the root buffer (136 um, 19.2 fF on the routed
+top), with the pin net's routing rule. A timing view carries the pin as one
+lumped load, so a wire behind the pin that the view cannot see would put
+its clock arrivals off those of flat timing. The pin's net is 2.2 to
+2.9 fF on the routed top of release 1.2, 0.7 fF of it wire, against
+16.5 fF in release 1.1.
+
 Each bank's ``core_clk`` pin is a sink of the same tree. The tree builder
 balances it by the latest register of the bank's timing view, with the
 late derate, which put the bank's registers about 45 ps ahead of the top's
 at SS. Beside each bank pin ``cts.tcl`` therefore adds ``BUFx2`` cells one
 at a time, for as long as that brings the bank's mean register arrival
-nearer to the top's mean at SS and FF together. One buffer is kept on each
-pin. The stage prints each bank's offset, which is its pin arrival plus the
-bank's own insertion delay less the top registers' mean.
+nearer to the top's mean at SS and FF together. The stage prints how many
+it kept on each pin and each bank's offset, which is its pin arrival plus
+the bank's own insertion delay less the top registers' mean.
 
 The CUSUM memories' four clock gates are handled as in the bank. Each is
 resized to ``ICGx8DC`` and placed beside its macro's pin, taken off the
@@ -70,9 +80,11 @@ Repair
 ------
 
 After the tree, setup is repaired with a 10 ps margin and hold at both
-corners with a 4 ps margin. Most of the 6,000 hold buffers of this stage go
-to scan inputs, because neighbours in a chain hang on different leaves of
-the tree.
+corners with a 4 ps margin. Hold is repaired with the kit's ``HBxp67``
+delay cells allowed, as in the bank (:doc:`bank_backend`, section Clock
+tree), since one of them gives the delay of two to five ``BUFx2``. Scan
+chains are stitched again leaf by leaf before the repair, so that few
+neighbours in a chain hang on different leaves.
 
 On the global routes only hold is repaired unless slew, load or setup miss.
 The design repair would otherwise buffer thousands of nets that run over

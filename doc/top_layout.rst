@@ -108,6 +108,17 @@ the channels stay plain and no top cell can be placed over a bank. Rows are
 cut 2 um around the CUSUM macros, pieces shorter than 14 um are dropped, and
 taps stand every 25 um.
 
+One exception holds the ``core_clk`` pin's buffer. Under the middle of the
+south channel, in the 2.16 um edge margin below the south banks, the
+floorplan keeps the two lowest rows over 14.1 um (the least width that the
+rows check allows), with a tap at each end. A placement blockage keeps
+other cells out of them until the clock tree stage places the buffer there,
+beside the pin. The margin carries the south pins' wires to the channel,
+and the rows' rails take its M1 and M2 tracks, so more rows or wider ones
+left the global route with up to 95 tracks of overflow in trials. The rows
+are added after the pins are placed, because the pin placer otherwise moved
+pins out from under them, one as far as the die's corner.
+
 CUSUM macros
 ------------
 

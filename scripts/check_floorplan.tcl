@@ -402,6 +402,37 @@ proc band_span {} {
   return [list [tcl::mathfunc::max {*}$south] [tcl::mathfunc::min {*}$north]]
 }
 
+# The stretch under the south channel, below the banks, that holds the clock
+# pin's buffer: {x0 y0 x1 y1}
+proc pin_rows_box {} {
+  set west {}
+  set east {}
+  set bottom {}
+  dict for {name box} [bank_boxes] {
+    lassign [dict get $::bank_quadrants $name] side row
+    if {$row ne "south"} {
+      continue
+    }
+    lappend bottom [lindex $box 1]
+    if {$side eq "west"} {
+      set west [lindex $box 2]
+    } else {
+      set east [lindex $box 0]
+    }
+  }
+  set middle [expr {($west + $east) / 2}]
+  set half [expr {[dbu $::pin_buffer_rows_width] / 2}]
+  return [list [expr {$middle - $half}] 0 [expr {$middle + $half}] [tcl::mathfunc::min {*}$bottom]]
+}
+
+# A box inside an area, give or take a tenth of a micron
+proc inside {box area} {
+  lassign $box x0 y0 x1 y1
+  lassign $area ax0 ay0 ax1 ay1
+  set slack [dbu 0.1]
+  return [expr {$x0 >= $ax0 - $slack && $y0 >= $ay0 - $slack && $x1 <= $ax1 + $slack && $y1 <= $ay1 + $slack}]
+}
+
 # Each bank in its quadrant and orientation, fixed, its pins on the edge
 # that faces the band and on the top's routing tracks
 proc check_banks {} {
@@ -534,17 +565,24 @@ proc check_band {} {
   if {$height < $need} {
     lappend bad [format "band %s um under the %.2f um that %d wires need" $height $need $wires]
   }
+  set pin_rows 0
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] < $bottom || [$box yMax] > $top} {
-      lappend bad "row [$row getName] outside the band"
-      break
+    if {[$box yMin] >= $bottom && [$box yMax] <= $top} {
+      continue
     }
+    if {[inside [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [pin_rows_box]]} {
+      incr pin_rows
+      continue
+    }
+    lappend bad "row [$row getName] outside the band and the clock pin's rows"
+    break
   }
   if {[llength $bad]} {
     fail band [join $bad "; "]
   } else {
-    pass band [format "band %s um for %d wires that need %.2f um, every row in it" $height $wires $need]
+    pass band [format "band %s um for %d wires that need %.2f um, every row in it but %d for the clock pin's buffer" \
+      $height $wires $need $pin_rows]
   }
 }
 
@@ -553,12 +591,18 @@ proc check_band_cells {} {
   lassign [band_span] bottom top
   set bad {}
   set count 0
+  set pin_cells 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
       continue
     }
     incr count
     set box [$inst getBBox]
+    if {[$inst isPlaced] && [inside [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [pin_rows_box]]
+        && ([$inst getName] eq "clkbuf_pin_core_clk" || [[$inst getMaster] getName] eq $::kit_tap)} {
+      incr pin_cells
+      continue
+    }
     if {![$inst isPlaced] || [$box yMin] < $bottom || [$box yMax] > $top} {
       lappend bad [$inst getName]
     }
@@ -566,7 +610,7 @@ proc check_band_cells {} {
   if {[llength $bad]} {
     fail band_cells "[llength $bad] of $count cells outside the band, first [lindex $bad 0]"
   } else {
-    pass band_cells "all $count cells in the band"
+    pass band_cells "all $count cells in the band but $pin_cells taps and buffer in the clock pin's rows"
   }
 }
 

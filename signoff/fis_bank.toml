@@ -30,18 +30,19 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # path gets its estimated need at SS plus half of the 1,086 ps that one period
 # less setup uncertainty leaves (request: top 668 ps, bank 418 ps; result: top
 # 608 ps, bank 478 ps). The minimum delays come from flat timing of the
-# routed top at FF: requests reach a bank 16.7 ps after its mean register
-# clock at the earliest, of which the bank counts on 10, and the top's merge
-# registers need each result 13.2 ps after it, of which the bank keeps 20.
+# routed top at FF: requests reach a bank 4.7 ps after its mean register
+# clock at the earliest, and the bank counts on 2 ps before it, and the
+# top's merge registers need each result 22.2 ps after it, of which the bank
+# keeps 29.
 [[timing.port]]
 name = ["core_rst_n", "req_*", "cfg_*"]
 modes = ["func"]
-input_ns = [0.010, 0.668]
+input_ns = [-0.002, 0.668]
 
 [[timing.port]]
 name = ["rsp_*", "init_done"]
 modes = ["func"]
-output_ns = [-0.020, 0.608]
+output_ns = [-0.029, 0.608]
 
 [[timing.port]]
 name = ["scan_*", "test_mode"]

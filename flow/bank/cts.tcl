@@ -56,12 +56,6 @@ proc leaf_drivers {} {
   return [dict values $leaves]
 }
 
-# Clock arrival at an instance pin at SS, in ps
-proc pin_arrival {iterm} {
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  return [lindex [clock_arrivals slow $pin] 1]
-}
-
 proc input_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -111,88 +105,99 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   {*}$cts_options
 
-# Hang the two gates of each macro on the input of the leaf buffer nearest
-# to them, through a clock buffer of their own beside them. The level above
-# the leaves then carries one small load per macro, not two large gate
-# inputs some way off, whose edges at TT came to 63 ps.
-set macro_buffer BUFx4_ASAP7_75t_R
-set micron [[ord::get_db_block] getDbUnitsPerMicron]
-set leaves [leaf_drivers]
-set macro_gates {}
-foreach gate $gates {
-  dict lappend macro_gates [[[gated_macro_pin $gate] getInst] getName] $gate
+# Clock the macros ahead of the registers. Their reads start the bank's
+# critical path (read data through compare into the decision), and their
+# write data need 50 ps of hold, while every path into a macro has over
+# 500 ps of setup to spare. Hung on the register tree, the macros came 10 to
+# 25 ps after the registers' mean, and each write data pin took a hold
+# buffer. Each side of the bank gets a trunk buffer beside the root on the
+# port's net, and each row of macros on that side a buffer beside its gates,
+# so that no buffer drives a long wire into many loads. The trunk buffers
+# stay near the pin, so that the port's net stays short for the top's
+# timing views.
+set trunk_buffer BUFx16f_ASAP7_75t_R
+set row_buffer   BUFx12f_ASAP7_75t_R
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+
+# Find the root buffer and the port's net above it
+set net [input_net [lindex [leaf_drivers] 0]]
+while {[$net getFirstOutput] ne "NULL"} {
+  set root [[$net getFirstOutput] getInst]
+  set net [input_net $root]
 }
-set chains {}
-dict for {macro pair} $macro_gates {
-  lassign [centre [lindex $pair 0]] gate_x gate_y
-  set nearest ""
-  set best ""
-  foreach leaf $leaves {
-    lassign [centre $leaf] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $gate_x) + abs($leaf_y - $gate_y)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set nearest $leaf
+set port_net $net
+lassign [centre $root] root_x root_y
+
+# Group the gates by side and by the row of their macro
+set rows {}
+foreach gate $gates {
+  set macro [[gated_macro_pin $gate] getInst]
+  lassign [centre $macro] macro_x macro_y
+  dict lappend rows [list [expr {$macro_x < $middle_x ? "west" : "east"}] [[$macro getBBox] yMin]] $gate
+}
+
+# Drive each row's gates from a buffer at their centre, and the row buffers
+# of a side from a trunk buffer beside the root
+set trunks {}
+dict for {row members} $rows {
+  set clock_pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach gate $members {
+    [$gate findITerm CLK] connect $port_net
+    lappend clock_pins [get_pins [$gate getName]/CLK]
+    lassign [centre $gate] gate_x gate_y
+    set sum_x [expr {$sum_x + $gate_x}]
+    set sum_y [expr {$sum_y + $gate_y}]
+  }
+  set count [llength $members]
+  set buffer [insert_buffer -buffer_cell $row_buffer -load_pins $clock_pins \
+    -location [list [expr {$sum_x / $count / $micron}] [expr {$sum_y / $count / $micron}]] \
+    -buffer_name macro_clkbuf]
+  dict lappend trunks [lindex $row 0] [get_pins [get_full_name $buffer]/A]
+}
+dict for {side pins} $trunks {
+  insert_buffer -buffer_cell $trunk_buffer -load_pins $pins \
+    -location [list [expr {double($root_x) / $micron}] [expr {double($root_y) / $micron}]] \
+    -buffer_name macro_clktrunk
+  puts "Clocked [llength $pins] rows of macros on the $side side from [$port_net getName]"
+}
+
+# Delay the register tree by two buffers between the root and its first
+# level. The macros' branch has two buffers and the clock gate, about as
+# much as the register tree's three levels, so the registers must come
+# later for the macros to be early. On the routed bank the two stages add
+# about 36 ps at SS and 20 ps at FF to the insertion, which the top's tree
+# takes up in the delay it gives each bank's clock pin.
+set register_stage_buffer BUFx16f_ASAP7_75t_R
+set register_stages 2
+for {set stage 0} {$stage < $register_stages} {incr stage} {
+  set loads {}
+  foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
   }
-  if {$nearest eq ""} {
-    error "cts: no leaf buffer near $macro"
-  }
-
-  # Keep the nets from that leaf up to the root buffer, earliest last. The
-  # port's own net is left out, since the top drives it for the root alone.
-  set chain {}
-  set net [input_net $nearest]
-  while {[$net getFirstOutput] ne "NULL"} {
-    lappend chain $net
-    set net [input_net [[$net getFirstOutput] getInst]]
-  }
-
-  set clock_pins {}
-  foreach gate $pair {
-    [$gate findITerm CLK] connect [lindex $chain 0]
-    lappend clock_pins [get_pins [$gate getName]/CLK]
-  }
-  set buffer [insert_buffer -buffer_cell $macro_buffer -load_pins $clock_pins \
-    -location [list [expr {double($gate_x) / $micron}] [expr {double($gate_y) / $micron}]] \
-    -buffer_name macro_clkbuf]
-  dict set chains [get_full_name $buffer] [list $pair $chain]
+  insert_buffer -buffer_cell $register_stage_buffer -load_pins $loads \
+    -location [list [expr {double($root_x) / $micron}] [expr {double($root_y) / $micron}]] \
+    -buffer_name register_clkbuf
 }
+
 detailed_placement
 constrain_built_tree
 estimate_parasitics -placement
 
-# Move each macro's buffer up its chain to the net from which the macro is
-# clocked closest to the registers' mean arrival. A tree level takes about
-# 60 ps at SS and the branch about 110, so this is one level up, the root.
-set block [ord::get_db_block]
-set target [lindex [spread [dict values [clock_arrivals slow [register_clock_pins]]]] 1]
-dict for {name item} $chains {
-  lassign $item pair chain
-  set input [[$block findInst $name] findITerm A]
-  set latest 0.0
-  foreach gate $pair {
-    set latest [expr {max($latest, [pin_arrival [gated_macro_pin $gate]])}]
-  }
-  set branch_delay [expr {$latest - [pin_arrival $input]}]
-  set chosen ""
-  foreach net $chain {
-    set miss [expr {abs([pin_arrival [$net getFirstOutput]] + $branch_delay - $target)}]
-    if {$chosen eq "" || $miss < $chosen_miss} {
-      set chosen $net
-      set chosen_miss $miss
-    }
-  }
-  if {$chosen ne [$input getNet]} {
-    $input disconnect
-    $input connect $chosen
-  }
-  puts [format "  %-20s for %-32s on %-24s branch %.0f ps, macro %+.0f ps from target" \
-    $name [[[gated_macro_pin [lindex $pair 0]] getInst] getName] [$chosen getName] \
-    $branch_delay [expr {[pin_arrival [$chosen getFirstOutput]] + $branch_delay - $target}]]
+# Report where the macros are clocked against the registers' mean
+foreach corner $corners {
+  lassign [spread [dict values [clock_arrivals $corner [register_clock_pins]]]] low mean high
+  lassign [spread [dict values [clock_arrivals $corner [macro_clock_pins]]]] macro_low macro_mean macro_high
+  puts [format "  %-6s registers %.0f to %.0f ps, mean %.0f; macros %+.0f to %+.0f ps from that mean" \
+    $corner $low $high $mean [expr {$macro_low - $mean}] [expr {$macro_high - $mean}]]
 }
-estimate_parasitics -placement
-report_stage 7_cts_tree $corners [list macro_target_ps [format %.1f $target]]
+report_stage 7_cts_tree $corners
 
 # Repair setup, then hold at both corners. The hold margin covers the
 # few ps that flat timing of the top reads worse than the block alone.
@@ -200,7 +205,7 @@ set setup_margin 10
 set hold_margin 10
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin $hold_delay_cells
 detailed_placement
 check_placement -verbose
 

@@ -52,7 +52,7 @@ set setup_margin 10
 set hold_margin 10
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin $hold_delay_cells
 detailed_placement
 check_placement -verbose
 set overflow [route_globally 1]

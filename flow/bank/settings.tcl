@@ -103,3 +103,8 @@ set floorplan_checks {
   rows        {floorplan scan placed}
   chains      {placed}
 }
+
+# Delay cells for hold repair. HB4xp67 is left out: at 67 ps at SS for 34 ps
+# at FF, one of them on a scan input left a scan path of the flat top 5 ps
+# short at SS, and the bank's own timing cannot see the top's part of it.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}

@@ -58,6 +58,39 @@ proc kit_dont_use {} {
   return $patterns
 }
 
+# Repair hold with the kit's delay cells free. The platform bars every xp
+# cell, the HBxp67 delay cells among them, and the repair then strings two
+# to five BUFx2 at an endpoint where one delay cell gives the same delay.
+# A level may name fewer of them. A delay cell on a long wire can break its
+# 320 ps slew limit at SS once the wires are routed, so one whose edge
+# already comes within a fifth of that limit is swapped for a buffer, and
+# the repair runs again without them.
+set kit_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set kit_delay_cell_slew 256.0
+set kit_delay_cell_swap BUFx2_ASAP7_75t_R
+
+proc repair_hold {margin {names {}}} {
+  if {![llength $names]} {
+    set names $::kit_delay_cells
+  }
+  set cells [get_lib_cells [lmap name $names {string cat */ $name}]]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $cells
+
+  set swapped 0
+  foreach inst [get_cells -quiet -hierarchical -filter "ref_name =~ HB*xp67_ASAP7_75t_*"] {
+    if {[get_property [get_pins [get_full_name $inst]/Y] slew_max] > $::kit_delay_cell_slew} {
+      replace_cell $inst $::kit_delay_cell_swap
+      incr swapped
+    }
+  }
+  puts "repair_hold: $swapped delay cells with slow edges swapped for $::kit_delay_cell_swap"
+  if {$swapped} {
+    repair_timing -hold -hold_margin $margin
+  }
+}
+
 set kit_macros {fakeregfile_128x64}
 set kit_site   asap7sc7p5t
 set kit_tap    TAPCELL_ASAP7_75t_R

@@ -156,11 +156,44 @@ clock_tree_synthesis \
 constrain_built_tree
 estimate_parasitics -placement
 
+# Buffer the clock pin beside it, in the rows under the south channel that
+# placement was kept out of, and let the buffer drive the wire north to the
+# root. A timing view carries the pin as one lumped load, so that wire must
+# lie behind a driver inside the block for the view to agree with flat
+# timing.
+set pin_buffer_master BUFx16f_ASAP7_75t_R
+set south_bottom [[[$block findInst u_bank0] getBBox] yMin]
+foreach blockage [$block getBlockages] {
+  if {[[$blockage getBBox] yMax] <= $south_bottom} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+set clock_port [$block findBTerm core_clk]
+set port_net [$clock_port getNet]
+set root_inputs {}
+foreach iterm [$port_net getITerms] {
+  lappend root_inputs [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+lassign [centre $clock_port] pin_x pin_y
+set micron [$block getDbUnitsPerMicron]
+set pin_buffer [insert_buffer -buffer_cell $pin_buffer_master -load_pins $root_inputs \
+  -location [list [expr {double($pin_x) / $micron}] [expr {double($pin_y) / $micron}]] \
+  -buffer_name clkbuf_pin_core_clk -net_name clknet_pin_core_clk]
+set pin_buffer [$block findInst [get_full_name $pin_buffer]]
+set wire_net [[$pin_buffer findITerm Y] getNet]
+$pin_buffer rename clkbuf_pin_core_clk
+$wire_net rename clknet_pin_core_clk
+if {[$port_net getNonDefaultRule] ne "NULL"} {
+  $wire_net setNonDefaultRule [$port_net getNonDefaultRule]
+}
+detailed_placement
+constrain_built_tree
+estimate_parasitics -placement
+
 # Hang each memory's two gates, through a clock buffer of their own beside
 # them, on the net of the tree from which the macro is clocked nearest the
 # registers' mean arrival
 set memory_buffer BUFx4_ASAP7_75t_R
-set micron [$block getDbUnitsPerMicron]
 set memory_gates {}
 foreach gate $gates {
   dict lappend memory_gates [[[gated_memory_pin $gate] getInst] getName] $gate
@@ -292,7 +325,7 @@ set setup_margin 10
 set hold_margin 4
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

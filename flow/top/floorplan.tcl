@@ -186,9 +186,13 @@ puts "floorplan: band [um $band_bottom] to [um $band_top] um ([um [expr {$band_t
 
 # Keep rows in the band alone, so that the channels stay plain and no top
 # cell lands over a bank
+set margin_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] < $band_bottom || [$box yMax] > $band_top} {
+    if {[$box yMax] < [$south_west yMin] - [$site getHeight] / 2} {
+      lappend margin_rows [list [$row getName] [$box yMin] [$row getOrient]]
+    }
     odb::dbRow_destroy $row
   }
 }
@@ -303,6 +307,38 @@ puts [format "floorplan: %d pass-through bits paired from %.3f to %.3f um, step 
   $bit [lindex $slots 0] [lindex $slots end-1] $pin_step]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance $edge_margin \
   {*}$excludes
+
+# Give the clock pin's buffer a short stretch of rows under the south
+# channel, in the edge margin below the banks, with a tap at each end. They
+# come after the pins, which the pin placer would otherwise push out from
+# under them, and after the tap command, which would cut them away within
+# the banks' halo that only the memories' pins need. The row under the bank
+# is left out, since its rail would touch the bank's obstructions.
+set tap_master [[ord::get_db] findMaster $kit_tap]
+set pin_rows_sites [expr {[dbu $pin_buffer_rows_width] / [$site getWidth]}]
+set pin_rows_x0 [snap [expr {([$south_west xMax] + [$south_east xMin]) / 2 - [dbu $pin_buffer_rows_width] / 2}] \
+  [$site getWidth] 0 down]
+set pin_rows_x1 [expr {$pin_rows_x0 + $pin_rows_sites * [$site getWidth]}]
+set margin_rows [lrange [lsort -integer -index 1 $margin_rows] 0 [expr {$pin_buffer_rows - 1}]]
+foreach item $margin_rows {
+  lassign $item name y orient
+  odb::dbRow_create $block ${name}_pin $site $pin_rows_x0 $y $orient HORIZONTAL $pin_rows_sites [$site getWidth]
+  foreach {end x} [list west $pin_rows_x0 east [expr {$pin_rows_x1 - [$tap_master getWidth]}]] {
+    set tap [odb::dbInst_create $block $tap_master PIN_ROW_TAP_${name}_$end]
+    $tap setOrient $orient
+    $tap setLocation $x $y
+    $tap setPlacementStatus FIRM
+  }
+}
+
+# Keep placement out of those rows, between their taps, until the clock tree
+# stage puts the pin's buffer there
+if {[llength $margin_rows]} {
+  set pin_rows_top [expr {[tcl::mathfunc::max {*}[lmap item $margin_rows {lindex $item 1}]] + [$site getHeight]}]
+  odb::dbBlockage_create $block [expr {$pin_rows_x0 + [$tap_master getWidth]}] 0 \
+    [expr {$pin_rows_x1 - [$tap_master getWidth]}] $pin_rows_top
+}
+puts "floorplan: [llength $margin_rows] rows of $pin_buffer_rows_width um under the south channel for the clock pin's buffer"
 
 write_db $::env(OUT)/2_floorplan.odb
 write_def $::env(OUT)/2_floorplan.def

@@ -60,6 +60,96 @@ set first_overflow [route_globally 0]
 estimate_parasitics -global_routing
 report_stage 8_grt_routed $corners [list overflow $first_overflow]
 
+# Centre of a pin or a port
+proc centre_of {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Split every two-pin net whose ends lie far apart with a buffer at its
+# middle, or those of a given list, an input port's net among them. The
+# port nets are left to the port buffers otherwise. The routed wires of five such nets,
+# with ends 89 to 98 um apart and 123 to 137 um of wire, came 3 to 125 ps
+# over the cells' 320 ps slew limit at SS, where the estimate on the global
+# routes read 210 ps at most. Their wires run in bundles along the band and
+# couple to their neighbours, which the estimate leaves out.
+set split_length 75.0
+set split_buffer BUFx4_ASAP7_75t_R
+set micron [$block getDbUnitsPerMicron]
+proc split_long_nets {{nets {}}} {
+  set ports [llength $nets]
+  if {!$ports} {
+    set nets [[ord::get_db_block] getNets]
+  }
+  set split 0
+  foreach net $nets {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    if {[llength $iterms] == 2 && ![llength $bterms]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set load [lindex [lsearch -all -inline -not -exact $iterms $driver] 0]
+    } elseif {$ports && [llength $iterms] == 1 && [llength $bterms] == 1 && [[lindex $bterms 0] getIoType] eq "INPUT"} {
+      set driver [lindex $bterms 0]
+      set load [lindex $iterms 0]
+    } else {
+      continue
+    }
+    lassign [centre_of $driver] driver_x driver_y
+    lassign [centre_of $load] load_x load_y
+    if {abs($driver_x - $load_x) + abs($driver_y - $load_y) < $::split_length * $::micron} {
+      continue
+    }
+    set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    if {[sta::is_clock $pin]} {
+      continue
+    }
+    insert_buffer -buffer_cell $::split_buffer -load_pins [list $pin] -buffer_name long_split -net_name long_split \
+      -location [list [expr {($driver_x + $load_x) / 2.0 / $::micron}] [expr {($driver_y + $load_y) / 2.0 / $::micron}]]
+    incr split
+  }
+  return $split
+}
+
+# Nets with a pin over its slew or load limit
+proc nets_over_limits {} {
+  set block [ord::get_db_block]
+  with_output_to_variable text {report_check_types -violators -max_slew -max_capacitance}
+  set nets {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $name]
+    }
+    if {![llength $pin]} {
+      error "grt: no pin or port $name in the limit report"
+    }
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+# Split the far-apart nets among those over a limit, and route again, before
+# the slew check. One port wire of 209 um over the slew limit otherwise set
+# off the design repair, which then buffered 11,000 nets and left the route
+# with overflow.
+set over [nets_over_limits]
+set split [expr {[llength $over] ? [split_long_nets $over] : 0}]
+puts "grt: [llength $over] nets over a limit, $split of them split before the slew check"
+if {$split} {
+  detailed_placement
+  route_globally 0
+  estimate_parasitics -global_routing
+}
+
 # Repair on the global routes, place what moved and route all again, since
 # an incremental route may leave a gcell over capacity. Slew, load and setup
 # are repaired only where they miss. On a top that met them, the design
@@ -73,50 +163,9 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0
 if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
-# Centre of a pin
-proc centre_of {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Split every two-pin net whose ends lie far apart with a buffer at its
-# middle. The routed wires of five such nets, with ends 89 to 98 um apart
-# and 123 to 137 um of wire, came 3 to 125 ps over the cells' 320 ps slew
-# limit at SS, where the estimate on the global routes read 210 ps at most.
-# Their wires run in bundles along the band and couple to their neighbours,
-# which the estimate leaves out.
-set split_length 75.0
-set split_buffer BUFx4_ASAP7_75t_R
-set micron [$block getDbUnitsPerMicron]
-set split 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [$net isSpecial]} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {$iterm ne $driver} {
-      set load $iterm
-    }
-  }
-  lassign [centre_of $driver] driver_x driver_y
-  lassign [centre_of $load] load_x load_y
-  if {abs($driver_x - $load_x) + abs($driver_y - $load_y) < $split_length * $micron} {
-    continue
-  }
-  set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-  if {[sta::is_clock $pin]} {
-    continue
-  }
-  insert_buffer -buffer_cell $split_buffer -load_pins [list $pin] -buffer_name long_split -net_name long_split \
-    -location [list [expr {($driver_x + $load_x) / 2.0 / $micron}] [expr {($driver_y + $load_y) / 2.0 / $micron}]]
-  incr split
-}
+set split [expr {$split + [split_long_nets]}]
 puts "grt: split $split nets longer than $split_length um"
 detailed_placement
 check_placement -verbose

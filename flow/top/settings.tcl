@@ -50,6 +50,14 @@ set pin_sides {
   *        south
 }
 set pin_channel_ports {core_clk}
+
+# Rows under the south channel, in the edge margin below the banks, for the
+# buffer of the clock pin, so that the pin drives a short wire. The margin
+# carries the south pins' wires to the channel, and the rows' rails take
+# its M1 and M2 tracks, so the stretch is kept to two rows of the least
+# width that the rows check allows.
+set pin_buffer_rows       2
+set pin_buffer_rows_width 14.1
 set pin_layers_vertical   {M7}
 set pin_layers_horizontal {M4 M6}
 set pin_band_keepout 1.0
