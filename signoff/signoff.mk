@@ -122,12 +122,21 @@ added-cells:
 	$(PYTHON) scripts/added_cells.py --synth $(BUILD)/fis_bank/1_synth.v --final $(BANK_FINAL).v
 	$(PYTHON) scripts/added_cells.py --synth $(TOP_DIR)/1_synth.v --final $(TOP_DIR)/10_final.v --block fis_bank
 
+# Power of each level's sign-off run by group, the hold cells split out of
+# sign-off's combinational group by their instance names
+power-groups:
+	@for level in fis_bank fis_slice; do \
+	  echo "$$level"; \
+	  $(PYTHON) scripts/power_groups.py --report $(BUILD)/signoff/$$level/report.json \
+	    --instances $(BUILD)/signoff/$$level/power/instances.tsv || exit 1; \
+	done
+
 # Every level from a clean checkout to GDS, then sign-off, the checks above
 # and the hand-off with its checks on bad copies. A level counts as passed
 # only on SIGNOFF PASS, because OPEN exits 0 too.
 SIGNOFF_STEPS := bank-final bank-gds bank-views top-final top-gds signoff-bank signoff-top \
                  model sim sim-random-start sim-ways sim-long mutant-proofs bank-check top-check \
-                 bank-scan-sim top-scan-sim xcheck flat-timing bank-vt-all measures added-cells \
+                 bank-scan-sim top-scan-sim xcheck flat-timing bank-vt-all measures added-cells power-groups \
                  handoff handoff-bad
 
 # make signoff records each level's figures in runs/signoff.csv. A release
@@ -175,7 +184,7 @@ signoff:
 	echo "signoff: every step passed"
 
 .PHONY: bank-scan-sim top-scan-sim bank-scan-sim-bad xcheck xcheck-bad xcheck-slice-only flat-timing \
-  bank-vt-all top-vt-all measures added-cells signoff signoff-bank signoff-top release
+  bank-vt-all top-vt-all measures added-cells power-groups signoff signoff-bank signoff-top release
 
 # Proofs of sign-off's surviving mutants, and the proof seen to fail on a caught one
 signoff-mutant-proofs: mutant-proofs mutant-proof-bad
