@@ -13,8 +13,15 @@ open_top_stage 4_scan
 # Hold each pass-through stage within a strip at its edge of the band, so
 # that both port paths stay short and the bus crosses the die between the
 # stages. The strips are set here because the scan swap makes new flops.
+# The rows of the clock pin's buffer, below the south banks, do not count
+# as band.
 set block [ord::get_db_block]
-set rows [lmap row [$block getRows] {$row getBBox}]
+set rows {}
+foreach row [$block getRows] {
+  if {![string match *_pin [$row getName]]} {
+    lappend rows [$row getBBox]
+  }
+}
 set band_bottom [tcl::mathfunc::min {*}[lmap box $rows {$box yMin}]]
 set band_top [tcl::mathfunc::max {*}[lmap box $rows {$box yMax}]]
 set core [$block getCoreArea]
