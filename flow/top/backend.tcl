@@ -308,6 +308,39 @@ proc report_stage {stage corners {extra {}}} {
   }
 }
 
+# Put a buffer back between each input port and the logic it drives. Setup
+# repair removes buffers, and a port whose buffer came from an earlier
+# repair rather than from the port buffering lost it (apb_pwdata[16] and
+# [21] in one build), which leaves the port without the buffer that every
+# digital port needs.
+proc buffer_bare_ports {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+      continue
+    }
+    set bare {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![string match BUF* [$master getName]]} {
+        lappend bare [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {![llength $bare]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $bare -buffer_name port_rebuffer -net_name port_rebuffer \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+    incr count
+  }
+  puts "ports: $count input ports given their buffer back"
+  return $count
+}
+
 proc save_stage {stage} {
   write_db [file join $::out $stage.odb]
   puts "Saved $stage after [expr {[clock seconds] - $::stage_start}] s"

@@ -326,6 +326,7 @@ set hold_margin 4
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
+buffer_bare_ports
 detailed_placement
 check_placement -verbose
 

@@ -164,6 +164,7 @@ if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < $se
   repair_timing -setup -setup_margin $setup_margin
 }
 repair_hold $hold_margin
+buffer_bare_ports
 
 set split [expr {$split + [split_long_nets]}]
 puts "grt: split $split nets longer than $split_length um"
