@@ -308,7 +308,8 @@ proc report_stage {stage corners {extra {}}} {
   }
 }
 
-# Put a buffer back between each input port and the logic it drives. Setup
+# Put a buffer back between each input port and the logic it drives, where
+# neither a buffer nor a delay cell stands there. Setup
 # repair removes buffers, and a port whose buffer came from an earlier
 # repair rather than from the port buffering lost it (apb_pwdata[16] and
 # [21] in one build), which leaves the port without the buffer that every
@@ -325,7 +326,7 @@ proc buffer_bare_ports {} {
     set bare {}
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {![$master isBlock] && ![string match BUF* [$master getName]]} {
+      if {![$master isBlock] && ![string match BUF* [$master getName]] && ![string match HB* [$master getName]]} {
         lappend bare [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       }
     }
