@@ -167,15 +167,45 @@ a changed layout does until a recorded run updates the file::
     PASS  ir           2 of 2 items passed
 
 The top's sign-off of the build at ``664b7f8`` (work folder
-``/var/cache/fis-r12/snap2``) had passed 28 checks when this record was
-written, 33 minutes in, with ``drc``, ``mutants``, ``levels`` and
-``record`` still running or waiting. Every check that had ended passed,
-among them ``slack`` (36 of 36), ``electrical`` (13 of 13), ``clocks``
-(16 of 16, the port-register skew among them), ``power``, ``ir``, ``lvs``,
-``bench``, ``gatesim`` and ``equiv``. ``levels`` reads the bank's own run,
-which failed ``record`` alone, and ``record`` compares with release 1.1's
-row, so the run cannot end in SIGNOFF PASS without a recorded run of both
-levels. Its verdict and figures are left to the release run.
+``/var/cache/fis-r12/snap2``) passed 28 checks and failed two::
+
+  signoff run signoff/fis_slice.toml
+    SIGNOFF FAIL fis_slice (not signed off): 28 passed; failed: levels, record
+    fail fis_bank: build/signoff/fis_bank/report.json says FAIL
+    fail core_area_um2: 39843, recorded as 16869 (within 337)
+    fail setup_slack_ns: 0.021346, recorded as 0.077966 (within 0.0224)
+    fail wire_length_um: 6.5229e+05, recorded as 6.3462e+05 (within 1.27e+04)
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  mutants      2 of 2 items passed (survivor 101)
+
+``levels`` reads the bank's own run, which failed ``record`` alone.
+``record`` compares with release 1.1's row. Its core area counts the box
+of the rows, which the clock pin's two rows below the south banks stretch
+to the die's edge, and setup slack at SS fell from +78.0 to +21.3 ps. That
+loss was not traced to its paths here and is listed for the release run.
+
+Top figures from its sign-off, against release 1.1's ECO'd top:
+
+==============================  ==============  ==============
+Figure                          1.1             1.2
+==============================  ==============  ==============
+setup slack at SS               +78.0 ps        +21.3 ps
+hold slack                      +12.5 ps        +13.3 ps
+cell area                       5,688.6 um2     5,643.5 um2
+placed cells                    34,164          33,670
+insertion delay at SS           about 397 ps    413.6 ps
+port-register skew              30 ps           11.0 ps
+clock-pin slew at TT            50.5 ps        39.5 ps
+power at TT, workload           156.56 mW       155.25 mW
+  clock tree                    2.33 mW         2.36 mW
+  registers                     6.70 mW         6.46 mW
+  macros (banks, memories)      140.08 mW       139.03 mW
+  hold cells                    1.11 mW         0.37 mW
+  other logic                   6.34 mW         7.03 mW
+static drop                     1.55%           1.55%
+==============================  ==============  ==============
 
 Flat timing of the two levels (``make flat-timing``) passed in both modes
 at SS and FF: setup +9.7 ps at SS and hold +11.4 ps at FF in functional

@@ -35,7 +35,7 @@ Record                       Level      Stage reached        WNS     TNS    Hold
 ``release_1_1.rst``, whole   both       flat timing (ECO)    +25.8   0      +12.7   n/a       n/a      n/a
 ``handoff_views.rst``        both       hand-off views       n/a     n/a    n/a     n/a       n/a      top SS +5.7
 ``hold_recovery.rst``        bank       sign-off (record)    +35.1   0      +10.7   0         0        1,886 um2
-``hold_recovery.rst``        top        sign-off (partial)   n/a     0      n/a     0         n/a      2,598 hold cells
+``hold_recovery.rst``        top        sign-off (FAIL)      +21.3   0      +13.3   0         0        33,670 cells
 ``hold_recovery.rst``        both       flat timing          +9.7    0      +11.4   n/a       n/a      n/a
 ===========================  =========  ===================  ======  =====  ======  ========  =======  ============
 
@@ -54,5 +54,4 @@ The ``hold_recovery.rst`` rows are the release 1.2 layout built and signed
 off level by level in work folders (bank at ``ed7187f``, top at
 ``664b7f8``), not from a clean checkout. The bank's run failed ``record``
 alone, as a changed layout does against the recorded figures, and the
-top's run had passed every check that had ended when the record was
-written.
+top's failed ``levels`` (through the bank's run) and ``record``.
