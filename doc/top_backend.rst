@@ -56,8 +56,8 @@ under the south channel (:doc:`top_layout`, section Banks). The buffer
 drives the wire north to the root buffer (136 um, 19.2 fF on the routed
 top), with the pin net's routing rule. A timing view carries the pin as one
 lumped load, so a wire behind the pin that the view cannot see would put
-its clock arrivals off those of flat timing. The pin's net is 2.2 to
-2.9 fF on the routed top of release 1.2, 0.7 fF of it wire, against
+its clock arrivals off those of flat timing. The pin's net was 2.2 to
+2.9 fF on a routed build of release 1.2, 0.7 fF of it wire, against
 16.5 fF in release 1.1.
 
 Each bank's ``core_clk`` pin is a sink of the same tree. The tree builder

@@ -101,9 +101,10 @@ or more rows failed. Seven rows of 24 um left the global route 95 tracks
 over, since the margin carries the south pins' wires to the channel. Rows
 made before the pins were placed made the pin placer push ``scan_in[39]``
 to the die's corner. Rows without a blockage took 335 other cells. The
-buffer stands at (91.4, 0.0) um, 5 um from the pin, and the pin's net is
-2.2 to 2.9 fF (0.7 fF of wire), against 16.5 fF in release 1.1 and 22.4 fF
-in release 1.0.
+buffer stands at (90.7, 0.0) um on the signed-off build, beside the pin.
+On the build before it, with the buffer 5 um from the pin, the pin's net
+was 2.2 to 2.9 fF (0.7 fF of wire), against 16.5 fF in release 1.1 and
+22.4 fF in release 1.0.
 
 Top: the design repair on the global routes
 -------------------------------------------
