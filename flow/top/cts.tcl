@@ -187,6 +187,43 @@ if {[$port_net getNonDefaultRule] ne "NULL"} {
   $wire_net setNonDefaultRule [$port_net getNonDefaultRule]
 }
 detailed_placement
+
+# Keep the buffer where it stands and close the rest of its rows again,
+# until the ECO stage's last repair. Left open, they drew 51 repair buffers
+# of the south edge's ports, up to 100 um from their pins, whose nets then
+# ran along the edge and back up the channel. The routed repair buffered
+# those nets again over 23 rounds, and sign-off's worst setup path at SS
+# became a scan input through 9 buffers, at +21.3 ps.
+$pin_buffer setPlacementStatus FIRM
+set pin_box [$pin_buffer getBBox]
+set pin_rows {}
+foreach row [$block getRows] {
+  if {[string match *_pin [$row getName]]} {
+    lappend pin_rows [$row getBBox]
+  }
+}
+if {![llength $pin_rows]} {
+  error "cts: no rows for the clock pin's buffer"
+}
+set rows_x0 [tcl::mathfunc::min {*}[lmap box $pin_rows {$box xMin}]]
+set rows_x1 [tcl::mathfunc::max {*}[lmap box $pin_rows {$box xMax}]]
+set rows_y0 [tcl::mathfunc::min {*}[lmap box $pin_rows {$box yMin}]]
+set rows_y1 [tcl::mathfunc::max {*}[lmap box $pin_rows {$box yMax}]]
+if {[$pin_box xMin] < $rows_x0 || [$pin_box xMax] > $rows_x1 || [$pin_box yMax] > $rows_y1} {
+  error "cts: the clock pin's buffer left its rows"
+}
+set tap_width [[[ord::get_db] findMaster $kit_tap] getWidth]
+set blocked [list \
+  [list [expr {$rows_x0 + $tap_width}] $rows_y0 [$pin_box xMin] $rows_y1] \
+  [list [$pin_box xMax] $rows_y0 [expr {$rows_x1 - $tap_width}] $rows_y1] \
+  [list [$pin_box xMin] $rows_y0 [$pin_box xMax] [$pin_box yMin]] \
+  [list [$pin_box xMin] [$pin_box yMax] [$pin_box xMax] $rows_y1]]
+foreach box $blocked {
+  lassign $box x0 y0 x1 y1
+  if {$x1 > $x0 && $y1 > $y0} {
+    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  }
+}
 constrain_built_tree
 estimate_parasitics -placement
 

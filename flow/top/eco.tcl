@@ -18,13 +18,21 @@ remove_fillers
 # pass-through port registers read 11 to 14 ps worse after extraction than
 # on the global routes, where it was repaired. The tool hook runs the
 # layout tool's routed repair, which routes the changed nets and extracts
-# again.
+# again. It aims at 40 ps of setup slack: aimed at 0, its repair of the
+# routed slews put two BUFx3 in a row, with fanouts of 11 and 9, on a net of
+# the core reset's fan-out in the export queue, and the worst path fell from
+# +71.7 to +33.3 ps at SS.
 set eco_hold_margin 2
-set eco_setup_margin 0
+set eco_setup_margin 40
 set rules $::env(KIT)/rcx_patterns.rules
 hook routed_repair
 
-# Fill the rows again and join the supplies
+# Fill the rows again and join the supplies. The clock pin's rows stayed
+# closed to other cells through every repair; with the last one done, their
+# placement blockages come off, so that fillers close those rows too.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
