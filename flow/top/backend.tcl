@@ -342,6 +342,62 @@ proc buffer_bare_ports {} {
   return $count
 }
 
+# Input ports whose nets reach a load at least a given length (um) from the
+# pin, with the port buffers on those nets, clock ports aside
+proc far_port_nets_and_buffers {length} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set nets {}
+  set buffers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+      continue
+    }
+    if {[sta::is_clock_src [sta::get_port_pin [get_ports [$bterm getName]]]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set far 0
+    set net_buffers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_box [$inst getBBox]
+      set far [expr {max($far, abs(([$inst_box xMin] + [$inst_box xMax]) / 2 - $pin_x) +
+                              abs(([$inst_box yMin] + [$inst_box yMax]) / 2 - $pin_y))}]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend net_buffers [get_cells [$inst getName]]
+      }
+    }
+    if {$far >= $length * $micron} {
+      lappend nets [get_nets [$net getName]]
+      lappend buffers {*}$net_buffers
+    }
+  }
+  return [list $nets $buffers]
+}
+
+# Repair hold behind the buffers of ports with long wires. Such a port keeps
+# its buffer as its one load, and the delay cells stand after it. The top's
+# Liberty view takes a port's wire as one load, so it reads the south pins'
+# hold (pins 120 um or more from the band) about 5 ps better than flat
+# timing at SS. Where the wire ended at a delay cell, whose delay changes
+# most with its input edge, that reached 11.3 ps at hdr_data[27], over the
+# hand-off's limit of 10 ps. Ports beside the band read the same in both.
+set port_hold_length 50
+proc repair_hold_behind_ports {margin {names {}}} {
+  buffer_bare_ports
+  lassign [far_port_nets_and_buffers $::port_hold_length] nets buffers
+  set_dont_touch $nets
+  set_dont_touch $buffers
+  repair_hold $margin $names
+  unset_dont_touch $nets
+  unset_dont_touch $buffers
+  puts "hold: [llength $nets] port nets over $::port_hold_length um and [llength $buffers] port buffers left as they were"
+}
+
 proc save_stage {stage} {
   write_db [file join $::out $stage.odb]
   puts "Saved $stage after [expr {[clock seconds] - $::stage_start}] s"

@@ -362,7 +362,7 @@ set setup_margin 10
 set hold_margin 4
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_hold_behind_ports $hold_margin
 buffer_bare_ports
 detailed_placement
 check_placement -verbose

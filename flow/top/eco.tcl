@@ -14,14 +14,14 @@ report_stage 9_eco_start $corners
 # Take the fillers out, so that new cells find room
 remove_fillers
 
-# Mend hold and setup on the extracted wires. Hold at the header and
-# pass-through port registers read 11 to 14 ps worse after extraction than
-# on the global routes, where it was repaired. The tool hook runs the
-# layout tool's routed repair, which routes the changed nets and extracts
-# again. It aims at 40 ps of setup slack: aimed at 0, its repair of the
-# routed slews put two BUFx3 in a row, with fanouts of 11 and 9, on a net of
-# the core reset's fan-out in the export queue, and the worst path fell from
-# +71.7 to +33.3 ps at SS.
+# Mend hold and setup on the extracted wires. Hold was last repaired at the
+# tree stage, and the routed wires leave about 200 endpoints short, by up to
+# 19 ps, mostly at the header and pass-through port registers. The tool hook
+# runs the layout tool's routed repair, which routes the changed nets and
+# extracts again. It aims at 40 ps of setup slack: aimed at 0, its repair
+# of the routed slews put two BUFx3 in a row, with fanouts of 11 and 9, on a
+# net of the core reset's fan-out in the export queue, and the worst path
+# fell from +71.7 to +33.3 ps at SS.
 set eco_hold_margin 2
 set eco_setup_margin 40
 set rules $::env(KIT)/rcx_patterns.rules

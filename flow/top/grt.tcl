@@ -155,15 +155,20 @@ if {$split} {
 # are repaired only where they miss. On a top that met them, the design
 # repair still buffered 6,700 nets that run over the banks, for edges that
 # no limit asks, and the route then overflowed.
+#
+# Hold is not repaired here. The global routes put the clock 38 ps later at
+# SS and 30 ps at FF than the tree stage's estimate and the routed wires'
+# extraction, which agree within 1 ps, and spread the registers' arrivals
+# over 25 ps at FF against 16. A hold repair here inserted 1,755 cells.
+# Without it the routed wires leave 206 endpoints short, which the ECO
+# stage's repair on the extracted wires mends with 875.
 set setup_margin 10
-set hold_margin 4
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
   repair_design
 }
 if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
-repair_hold $hold_margin
 buffer_bare_ports
 
 set split [expr {$split + [split_long_nets]}]
