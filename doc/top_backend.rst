@@ -16,6 +16,7 @@ Target                     Writes                                      Work
 ``top-cts``                ``7_cts.odb``, ``.def``                     clock tree, setup and hold repair
 ``top-grt``                ``8_grt.odb``                               global route, repair, route again
 ``top-route``              ``9_route.odb``, ``.def``, ``.spef``        detailed route, antennas, fill
+``top-eco``                ``9_eco.odb``, ``.def``, ``.spef``          repair on the extracted wires, fill
 ``top-final``              ``10_final.odb``, ``.def``, ``.v``,         final checks at three corners
                            ``.spef``
 ``top-gds``                ``10_final.gds``                            stream with the cells and banks
@@ -23,7 +24,7 @@ Target                     Writes                                      Work
 =========================  ==========================================  ==================================
 
 The scripts are in ``flow/top/`` (``cts.tcl``, ``grt.tcl``, ``route.tcl``,
-``final.tcl``, with their shared procedures in ``backend.tcl``), the make
+``eco.tcl``, ``final.tcl``, with their shared procedures in ``backend.tcl``), the make
 rules in ``flow/top_route.mk`` and the GDS merge in
 ``flow/top/merge_gds.py``. Each stage writes its figures to
 ``build/fis_slice/reports/STAGE.figures`` and its five worst setup and hold
@@ -86,10 +87,26 @@ tree), since one of them gives the delay of two to five ``BUFx2``. Scan
 chains are stitched again leaf by leaf before the repair, so that few
 neighbours in a chain hang on different leaves.
 
-On the global routes only hold is repaired unless slew, load or setup miss.
+An input port whose wire reaches a load 50 um or more from its pin (the
+south edge's ports, whose pins lie 118 um or more below the band) keeps
+its buffer as the net's one load during hold repair, and the delay cells
+stand behind the buffer. The top's Liberty view takes a port's wire as one
+load and reads those ports' hold about 5 ps better than flat timing; where
+the wire ended at a delay cell, whose delay changes most with its input
+edge, the view read ``hdr_data[27]`` 11.3 ps better at SS, over the
+hand-off's limit of 10 ps. Ports beside the band read the same either way,
+and their buffers may become delay cells.
+
+On the global routes nothing is repaired unless slew, load or setup miss.
 The design repair would otherwise buffer thousands of nets that run over
-the banks, for sharper edges than any limit asks. Every two-pin net whose
-ends lie more than 75 um apart then gets a ``BUFx4`` at its middle. The
+the banks, for sharper edges than any limit asks. Hold is not repaired
+there at all: the global routes put the clock 38 ps later at SS and 30 ps
+at FF than both the tree stage's estimate and the routed wires'
+extraction, and spread the registers' arrivals further, so a hold repair
+there inserted 1,755 cells, against 875 that the ECO stage needs on the
+extracted wires (run record *Hold repair at its causes*). After the
+repairs, every two-pin net whose ends lie more than 75 um apart gets a
+``BUFx4`` at its middle. The
 estimate on the global routes leaves out the coupling of such wires, which
 run in bundles along the band, and five of them came over the 320 ps slew
 limit once extracted.
@@ -145,6 +162,24 @@ the 72 nm that wide metal asks of the memory's M4 supply pins, 48 nm away.
 Turned R90, the memories had their signal pins side by side with the supply
 pins along one edge, and the router left 550 markers there. The run record
 *Top route with upright CUSUM memories* gives the figures.
+
+Repair on the extracted wires
+-----------------------------
+
+The ECO stage (``eco.tcl``) takes the fillers out and runs the layout
+tool's routed repair through the hook ``routed_repair`` (see
+``tools/README.rst``): it repairs hold with a 2 ps margin, slews and loads
+on the extracted wires, routes the changed nets, extracts again and takes
+back a round that makes things worse. It aims at 40 ps of setup slack.
+Aimed at 0 ps, its repair of the routed slews put two ``BUFx3`` in a row,
+with fanouts of 11 and 9, on a net of the core reset's fan-out in the
+export queue, and the worst path fell from +71.7 to +33.3 ps at SS.
+
+The clock pin's two rows under the south channel (:doc:`top_layout`,
+section Banks) keep placement blockages around the pin's buffer from the
+tree stage through this repair. Open, they drew 51 repair buffers of the
+south edge's ports, up to 100 um from their pins. After the repair the
+blockages come off and fillers close every row.
 
 Final database
 --------------

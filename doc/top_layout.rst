@@ -112,8 +112,10 @@ One exception holds the ``core_clk`` pin's buffer. Under the middle of the
 south channel, in the 2.16 um edge margin below the south banks, the
 floorplan keeps the two lowest rows over 14.1 um (the least width that the
 rows check allows), with a tap at each end. A placement blockage keeps
-other cells out of them until the clock tree stage places the buffer there,
-beside the pin. The margin carries the south pins' wires to the channel,
+other cells out of them. The clock tree stage places the buffer there,
+beside the pin, and lays the blockage again around it until the last
+repair, after which fillers close the rows (:doc:`top_backend`, section
+Repair on the extracted wires). The margin carries the south pins' wires to the channel,
 and the rows' rails take its M1 and M2 tracks, so more rows or wider ones
 left the global route with up to 95 tracks of overflow in trials. The rows
 are added after the pins are placed, because the pin placer otherwise moved

@@ -96,12 +96,15 @@ Top: the clock pin
 The pin's buffer moved from the ECO into the clock tree stage, and beside
 the pin (*Top layout through placement*, section Banks). Two rows of
 14.1 um stand under the south channel in the edge margin below the banks,
-with a tap at each end and a placement blockage until the tree stage. Wider
+with a tap at each end and a placement blockage until the tree stage
+(later kept until the ECO stage's last repair: section Top: setup at SS
+and the clock pin's rows). Wider
 or more rows failed. Seven rows of 24 um left the global route 95 tracks
 over, since the margin carries the south pins' wires to the channel. Rows
 made before the pins were placed made the pin placer push ``scan_in[39]``
 to the die's corner. Rows without a blockage took 335 other cells. The
-buffer stands at (90.7, 0.0) um on the signed-off build, beside the pin.
+buffer stands at (90.7, 0.0) um on the build at ``664b7f8``, 6 um from the
+pin.
 On the build before it, with the buffer 5 um from the pin, the pin's net
 was 2.2 to 2.9 fF (0.7 fF of wire), against 16.5 fF in release 1.1 and
 22.4 fF in release 1.0.
@@ -185,7 +188,7 @@ The top's sign-off of the build at ``664b7f8`` (work folder
 ``record`` compares with release 1.1's row. Its core area counts the box
 of the rows, which the clock pin's two rows below the south banks stretch
 to the die's edge, and setup slack at SS fell from +78.0 to +21.3 ps. That
-loss was not traced to its paths here and is listed for the release run.
+loss is traced in section Top: setup at SS and the clock pin's rows.
 
 Top figures from its sign-off, against release 1.1's ECO'd top:
 
@@ -274,6 +277,142 @@ static drop                     0.17%           0.14%
 Power by group comes from ``make power-groups``: sign-off's own clock,
 register, macro and combinational figures, with the hold cells' share of
 the combinational group summed from sign-off's per-instance table.
+
+Top: setup at SS and the clock pin's rows
+-----------------------------------------
+
+Sign-off's worst setup path at SS on the build at ``664b7f8`` ran from
+``scan_in[43]`` (a south-edge pin at x = 188.8 um) to the scan input of
+``u_cusum.stage3_high_q[4]``, at +21.3 ps, through nine buffers that
+stood in turn near x = 104 and x = 176 um in the band: about 700 um of
+wire between ends 186 um apart. Release 1.1 had two buffers there.
+The next paths were ``scan_in[46]`` (+56.3 ps) and the CUSUM's history to
+result registers (+59.3 ps). Two causes were read from the stage logs and
+the stage DEFs:
+
+- Once the tree stage took the blockage off the clock pin's rows, its
+  design repair put 51 buffers of south-edge ports' nets there, between
+  x = 88.8 and 102.7 um at the die's edge and up to 100 um from their pins
+  (``scan_in[46]`` ran from x = 189.2 um to a buffer at 92.4 um and back
+  east in the band).
+- The ECO stage's routed repair then found 259 pins over its slew margin
+  (release 1.1: 144, mended in one round) and ran 23 rounds. In each
+  round the legaliser moved some of its new buffers 120 to 127 um, from
+  over a south bank into the band, and those nets grew again. Its setup figure fell
+  from +45.3 to +3 ps, by 44 ps in one kept round.
+
+The tree stage now fixes the pin's buffer and lays the blockage again
+around it, and the ECO stage takes it off only after its last repair, so
+that fillers close the rows (commit ``fddda7a``). On a work build of these
+scripts, the tree stage's design repair inserted 61 buffers (432 before)
+and its setup repair 105 (625), and the routed repair met 141 pins and
+ended after one round. That round, aimed at 0 ps of setup slack, put two
+``BUFx3`` in a row (fanouts 11 and 9) on a net of the core reset's fan-out
+in the export queue, and the flow's worst slack fell from +71.7 to
++33.3 ps (``u_core_reset.rst_q`` to ``exp_data[271]``). Aimed at 40 ps, it
+ended at +54.3 ps with the same cell count and area.
+
+``signoff run signoff/fis_slice.toml --only timing`` on that work build
+(before the change that only lets fillers into the pin rows)::
+
+  PASS  parasitics   3 of 3 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  corners      11 of 11 items passed
+
+Its worst setup path at SS in functional mode is the CUSUM's
+``sweep2_gap_q[0]`` to ``sweep3_high_q[23]`` at +81.2 ps, and its worst
+hold at FF +12.9 ps. The top's cell area in the flow's figures fell from
+5,643.5 to 5,620.2 um2. Its hold cells rose from 2,598 to 2,795: the
+header register's from 191 to 411 and the pass-through's first stage's
+fell from 1,585 to 1,490. The header data pins are on the south edge, and
+the detours had delayed their paths by as much as the hold repair now does.
+
+Top: larger delay cells
+-----------------------
+
+A third attempt at the top's hold cells gave its two hold repairs only the
+two largest delay cells, ``HB3xp67`` and ``HB4xp67``, which give the most
+delay for their area (at FF 33 ps for 0.087 um2 and 42 ps for 0.102 um2,
+against 18 ps for 0.058 um2 of ``HB1xp67``), so that a pass-through bit
+might take two cells in place of three. On the build at ``664b7f8`` the
+tree stage's repair then inserted 1,282 cells (1,289 with all four delay
+cells) and the global route stage's 1,244 (1,253), the cell area at global
+route rose from 5,658.7 to 5,693.0 um2, and hold missed by 7 to 9 ps after
+the stage's last route. The count hardly moved, so the trial was dropped.
+
+Top: the ports' wires and the Liberty view
+------------------------------------------
+
+The hand-off of the build with the pin rows closed (``make handoff``, work
+folder ``/var/cache/fis-r12/exphb``) failed the top's Liberty check at SS::
+
+  FAIL liberty_flat: fis_slice SS: input hold at hdr_data[27]: flat -187.7 ps, view -176.4 ps, +11.3 ps
+  FAIL liberty_flat: fis_slice SS: input hold at hdr_data[58]: flat -232.1 ps, view -222.0 ps, +10.0 ps
+
+The view reads a port's wire as one load of 31 fF, and flat timing as a
+wire: the port's edge was 88.4 ps in the view's session and 102.7 ps in
+flat timing, and 120.3 ps at the far end, where ``hdr_data[27]`` met a
+``HB3xp67`` that the hold repair had put on the port's net (101.1 ps of
+delay). Grouped by the port net's first cell, the view read hold better
+than flat timing by these amounts (ps; positive where the view reads
+better):
+
+=============================  =====  ======  ======
+Ports, first cell              Ports  Mean    Most
+=============================  =====  ======  ======
+``hdr_data``, delay cell       244    +5.6    +11.3
+``hdr_data``, buffer           12     +5.0    +7.1
+``pt_in_*``, delay cell        346    -0.2    -0.1
+``pt_in_*``, buffer            230    -0.2    -0.1
+``scan_in``, buffer            48     +3.5    +6.7
+=============================  =====  ======  ======
+
+The south edge's pins lie 118 um or more below the band, and the west
+edge's beside it. An input port whose wire reaches a load 50 um or more
+from its pin now keeps its buffer as the net's one load during hold
+repair (348 ports), with the delay cells behind it. With that, the same
+check read at most +8.3 ps at SS and passed at both corners. The header
+register then needed more cells of its own, since its port buffers no
+longer became delay cells: the top's hold cells rose to 3,082 with the
+global route's repair still in.
+
+Top: hold on the global routes
+------------------------------
+
+Hold was repaired at the tree stage and again on the global routes. The
+clock figures of the three stages of that build, at SS and FF:
+
+===========  ===================  ===================  =====================
+Stage        Insertion, SS (ps)   Insertion, FF (ps)   Registers, FF (ps)
+===========  ===================  ===================  =====================
+tree         407.0                235.4                228.8 to 244.5
+global route 445.0                265.2                250.9 to 275.6
+routed       406.8                237.6                230.9 to 247.3
+===========  ===================  ===================  =====================
+
+The global routes' estimate puts the clock 38 ps later at SS and 30 ps at
+FF than the tree stage's estimate and the extraction of the routed wires,
+which agree within 1 ps, and spreads the registers over 25 ps against 16.
+Its hold repair inserted 1,755 cells, most at the header and pass-through
+port registers, whose references are the registers' mean. With no hold
+repair on the global routes, the routed wires left 206 endpoints short by
+up to 18.8 ps, and the ECO stage's repair on the extracted wires mended
+them with 875 cells in one round (commit ``2abd816``). On that work build
+(``/var/cache/fis-r12/expgrt``):
+
+- hold cells at the top 2,167 (pass-through first stage 1,242, header
+  register 527), cell area 5,599.6 um2 in the flow's figures;
+- ``signoff run signoff/fis_slice.toml --only timing``: parasitics,
+  electrical, slack and corners passed; worst setup at SS +82.6 ps (the
+  CUSUM's ``sweep2_gap_q[0]`` to ``sweep3_high_q[23]``), worst hold at FF
+  +8.3 ps (scan neighbours in the pass-through's first stage);
+- ``make flat-timing`` passed in functional mode: setup +26.0 ps at SS,
+  hold +9.8 ps at FF;
+- no port net of 50 um or more ends at a delay cell.
+
+The release run builds this commit from a clean checkout; its figures are
+in the release record.
 
 What was not run: the hand-off views and their checks, the scan flush,
 the four-state run and the bench on the new netlists, and the release

@@ -37,6 +37,9 @@ Record                       Level      Stage reached        WNS     TNS    Hold
 ``hold_recovery.rst``        bank       sign-off (record)    +35.1   0      +10.7   0         0        1,886 um2
 ``hold_recovery.rst``        top        sign-off (FAIL)      +21.3   0      +13.3   0         0        33,670 cells
 ``hold_recovery.rst``        both       flat timing          +9.7    0      +11.4   n/a       n/a      n/a
+``hold_recovery.rst``, rows  top        sign-off timing      +81.2   0      +12.9   0         0        5,620 um2
+``hold_recovery.rst``, grt   top        sign-off timing      +82.6   0      +8.3    0         0        5,600 um2
+``hold_recovery.rst``, grt   both       flat timing          +26.0   0      +9.8    n/a       n/a      n/a
 ===========================  =========  ===================  ======  =====  ======  ========  =======  ============
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -54,4 +57,9 @@ The ``hold_recovery.rst`` rows are the release 1.2 layout built and signed
 off level by level in work folders (bank at ``ed7187f``, top at
 ``664b7f8``), not from a clean checkout. The bank's run failed ``record``
 alone, as a changed layout does against the recorded figures, and the
-top's failed ``levels`` (through the bank's run) and ``record``.
+top's failed ``levels`` (through the bank's run) and ``record``. The rows
+marked rows and grt are later work builds of the top (clock pin's rows
+closed after the tree stage, commit ``fddda7a``; then no hold repair on
+the global routes, commit ``2abd816``), judged by sign-off's timing checks
+alone (``--only timing``) and flat timing; their cell area is the flow's
+final figure.
