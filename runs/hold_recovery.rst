@@ -24,17 +24,17 @@ clock no later than about 5 ps after the launching register's at FF, since
 the register file asks for 50 ps of hold. The trials, with the write data
 pins under 10 ps of hold slack before repair (768 pins in all):
 
-====================================================  ====================  ==================  ==========
+====================================================  ====================  ====================  ==========
 Macro branch                                          Macros from mean, SS  Macros from mean, FF  Pins short
-====================================================  ====================  ==================  ==========
-1.1: ``BUFx4`` per macro on the root net              +5 to +19             about +5 to +20      about 768
-one ``BUFx16f`` per column on the root net            +23 to +45            +10 to +32           not read
-one ``BUFx16f`` per quarter on the root net           -12 to +27            -11 to +21           not read
-one ``BUFx16f`` per quarter on the port net           -41 to +6             -22 to +21           508
-trunk per side on the port net, buffer per row        -5 to +5              -5 to +6             508
-the same, register tree one ``BUFx16f`` later         -29 to -19            -18 to -7            156
-the same, register tree two ``BUFx16f`` later         -53 to -43            -31 to -20           0
-====================================================  ====================  ==================  ==========
+====================================================  ====================  ====================  ==========
+1.1: ``BUFx4`` per macro on the root net              +5 to +19             about +5 to +20       about 768
+one ``BUFx16f`` per column on the root net            +23 to +45            +10 to +32            not read
+one ``BUFx16f`` per quarter on the root net           -12 to +27            -11 to +21            not read
+one ``BUFx16f`` per quarter on the port net           -41 to +6             -22 to +21            508
+trunk per side on the port net, buffer per row        -5 to +5              -5 to +6              508
+the same, register tree one ``BUFx16f`` later         -29 to -19            -18 to -7             156
+the same, register tree two ``BUFx16f`` later         -53 to -43            -31 to -20            0
+====================================================  ====================  ====================  ==========
 
 The clock gate in front of each macro drives the macro's 25 fF clock pin
 and costs 45 to 80 ps at SS, so a macro branch with two buffers and the
@@ -201,7 +201,7 @@ cell area                       5,688.6 um2     5,643.5 um2
 placed cells                    34,164          33,670
 insertion delay at SS           about 397 ps    413.6 ps
 port-register skew              30 ps           11.0 ps
-clock-pin slew at TT            50.5 ps        39.5 ps
+clock-pin slew at TT            50.5 ps         39.5 ps
 power at TT, workload           156.56 mW       155.25 mW
   clock tree                    2.33 mW         2.36 mW
   registers                     6.70 mW         6.46 mW
@@ -383,13 +383,13 @@ Top: hold on the global routes
 Hold was repaired at the tree stage and again on the global routes. The
 clock figures of the three stages of that build, at SS and FF:
 
-===========  ===================  ===================  =====================
-Stage        Insertion, SS (ps)   Insertion, FF (ps)   Registers, FF (ps)
-===========  ===================  ===================  =====================
-tree         407.0                235.4                228.8 to 244.5
-global route 445.0                265.2                250.9 to 275.6
-routed       406.8                237.6                230.9 to 247.3
-===========  ===================  ===================  =====================
+============  ===================  ===================  =====================
+Stage         Insertion, SS (ps)   Insertion, FF (ps)   Registers, FF (ps)
+============  ===================  ===================  =====================
+tree          407.0                235.4                228.8 to 244.5
+global route  445.0                265.2                250.9 to 275.6
+routed        406.8                237.6                230.9 to 247.3
+============  ===================  ===================  =====================
 
 The global routes' estimate puts the clock 38 ps later at SS and 30 ps at
 FF than the tree stage's estimate and the extraction of the routed wires,
