@@ -243,7 +243,8 @@ top: other                                   362       319
 top: all                                     4,393     2,598
 ===========================================  ========  ========
 
-The top misses its target of 2,200 hold cells by 398. Builds of the top in
+On this build the top missed its target of 2,200 hold cells by 398 (the
+later builds below meet it, with 2,167). Builds of the top in
 this work with small changes to the bank's repair, the global route stage,
 the placement regions or the port buffers came out between 1,932 and
 2,598, since the

@@ -40,6 +40,10 @@ Record                       Level      Stage reached        WNS     TNS    Hold
 ``hold_recovery.rst``, rows  top        sign-off timing      +81.2   0      +12.9   0         0        5,620 um2
 ``hold_recovery.rst``, grt   top        sign-off timing      +82.6   0      +8.3    0         0        5,600 um2
 ``hold_recovery.rst``, grt   both       flat timing          +26.0   0      +9.8    n/a       n/a      n/a
+``release_1_2.rst``          bank       sign-off (PASS)      +35.1   0      +10.7   0         0        12,195 cells
+``release_1_2.rst``          top        sign-off (PASS)      +82.6   0      +8.3    0         0        32,158 cells
+``release_1_2.rst``          both       flat timing          +26.0   0      +9.8    n/a       n/a      n/a
+``release_1_2.rst``          both       hand-off views       n/a     n/a    n/a     n/a       n/a      top SS +9.6
 ===========================  =========  ===================  ======  =====  ======  ========  =======  ============
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -63,3 +67,7 @@ closed after the tree stage, commit ``fddda7a``; then no hold repair on
 the global routes, commit ``2abd816``), judged by sign-off's timing checks
 alone (``--only timing``) and flat timing; their cell area is the flow's
 final figure.
+
+The ``release_1_2.rst`` rows are the clean-checkout run at ``2abd816``.
+The last column of its hand-off row is the most that any pin of the top's
+SS view reads better than flat timing (``hdr_data[1]``, input hold).

@@ -2,34 +2,34 @@ name,figure,value
 fis_bank,bench_cycles,20517
 fis_bank,bench_header_rate_permille,1000
 fis_bank,bench_verdict_latency,9
-fis_bank,cell_area_um2,1971.49
+fis_bank,cell_area_um2,1885.7
 fis_bank,core_area_um2,9761.02
 fis_bank,die_area_um2,10197.9
 fis_bank,excepted_endpoints,0
 fis_bank,exceptions,4
-fis_bank,hold_slack_ns,0.006316
+fis_bank,hold_slack_ns,0.010745
 fis_bank,period_ns,1.12
-fis_bank,power_mw,33.6655
-fis_bank,setup_slack_ns,0.032266
+fis_bank,power_mw,33.4046
+fis_bank,setup_slack_ns,0.035097
 fis_bank,synth_cells,10535
 fis_bank,timed_endpoints,13750
-fis_bank,wire_length_um,158215
+fis_bank,wire_length_um,154436
 fis_slice,bench_cycles,20517
 fis_slice,bench_header_rate_permille,1000
 fis_slice,bench_verdict_latency,9
-fis_slice,cell_area_um2,5679.54
-fis_slice,core_area_um2,16868.7
+fis_slice,cell_area_um2,5540.63
+fis_slice,core_area_um2,39843.2
 fis_slice,die_area_um2,62817.7
 fis_slice,excepted_endpoints,1136
 fis_slice,exceptions,16
-fis_slice,hold_slack_ns,0.012475
+fis_slice,hold_slack_ns,0.008288
 fis_slice,max_delays_ns,11.12
 fis_slice,period_ns,1.12
-fis_slice,power_mw,156.514
-fis_slice,setup_slack_ns,0.077966
-fis_slice,synth_cells,21603
-fis_slice,timed_endpoints,41862
-fis_slice,wire_length_um,634619
+fis_slice,power_mw,154.86
+fis_slice,setup_slack_ns,0.082608
+fis_slice,synth_cells,21412
+fis_slice,timed_endpoints,41890
+fis_slice,wire_length_um,632801
 fis_slice_eco,bench_cycles,20517
 fis_slice_eco,bench_header_rate_permille,1000
 fis_slice_eco,bench_verdict_latency,9
