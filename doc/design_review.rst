@@ -8,13 +8,16 @@ to 10 come from the first review and rows 11 to 13 from the second. Rows 14
 to 16 are changes that the layout made to the architecture, each shown by
 the run named in it, and row 17 is a fault that a later testbench run
 found. The design has been changed for rows 1 to 16 in release 1.0, and
-for row 17 in release 1.1 by a functional ECO on the released top. Every
-test and run named in rows 1 to 16 is a step of ``make signoff`` or part of
-its sign-off runs, and passed in the clean-checkout run recorded in
-*Release 1.0* (``runs/release.rst``). The runs named in row 17 are recorded
-in *Release 1.1* (``runs/release_1_1.rst``), whose clean-checkout run of
-``make signoff`` passed every test and run of rows 1 to 17 again on the
-ECO'd top.
+for row 17 in release 1.1 by a functional ECO on the released top; release
+1.2 builds row 17's change from the RTL. Every test and run named in rows
+1 to 16 is a step of ``make signoff`` or part of its sign-off runs, and
+passed in the clean-checkout run recorded in *Release 1.0*
+(``runs/release.rst``). The runs named in row 17 are recorded in *Release
+1.1* (``runs/release_1_1.rst``), whose clean-checkout run of ``make
+signoff`` passed every test and run of rows 1 to 17 again on the ECO'd
+top. The clean-checkout run of release 1.2 (*Release 1.2*,
+``runs/release_1_2.rst``) passed every test and run of rows 1 to 17 again
+on the new build of both levels.
 
 A run named ``test=NAME`` is a run of the top-level testbench
 (``tb/fis_slice_tb.sv``), and ``make sim-ways``, ``make sim-random-start``
@@ -236,5 +239,6 @@ and ``make sim-long`` are its longer runs outside sign-off. A case of
      - ``test=reset_apb_phase`` (failed on release 1.0 at each of its
        eight STATUS reads, the first at 3,729.37 ns with seed 1) and
        ``test=reset_core_held`` pass in ``make sim`` and in the bench of
-       the top's sign-off (the ECO'd top's in release 1.1). Fifteen
+       the top's sign-off (the ECO'd top's in release 1.1, the top's own
+       in release 1.2). Fifteen
        mutants of the new logic are caught (``make mutant-sims-status``).

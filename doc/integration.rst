@@ -47,24 +47,21 @@ split at the bank's pins. One period less setup uncertainty leaves
 1,086 ps, and each side gets its estimated need at SS plus half of what
 remains, which gives the bank's inputs 668 ps of external delay and its
 outputs 608 ps (:doc:`specification`, section Timing budgets). The minimum
-delays at the bank's pins come from flat timing of the routed top at FF:
-requests reach a bank 16.7 ps after its mean register clock at the
-earliest, and the bank counts on 10 ps, while the top's merge registers
-needed each result 13.2 ps after that clock on the layout these figures
-were taken from, and the bank holds its results for at least 20 ps. Flat
-timing across both levels (``make flat-timing``) checks that every boundary
-path meets hold with these figures.
+delays at the bank's pins come from flat timing of the routed top at FF,
+with about 7 ps of margin: on the first layout of release 1.2 requests
+reached a bank 4.7 ps after its mean register clock at the earliest, and
+the bank counts on 2 ps before it, while the top's merge registers needed
+each result 22.2 ps after that clock, and the bank holds its results for at
+least 29 ps. Flat timing across both levels (``make flat-timing``) checks
+that every boundary path meets hold with these figures.
 
-On the released top (run record *Release 1.0*) the figures moved: requests
-reach a bank 15.7 ps after its mean register clock at the earliest, and
-the merge registers need each result 22.3 ps after it, 2.3 ps more than the
-20 ps that the bank's constraints ask (the constraints' comment still
-quotes the earlier 13.2 ps). The boundary meets hold all the same, by
-12.7 ps in flat timing at FF, because the bank's results leave later than
-its constraint asks and the bank's timing view carries the real delays.
-The bank is not rebuilt in release 1.1, so the shortfall stands. The next
-bank build takes its minimum output delay from the released top's flat
-timing, about -25 ps, and its constraints' comment the new figure.
+On the release 1.2 top (run record *Release 1.2*, section Bank budgets
+against the new top) requests reach a bank 17.0 ps after its mean register
+clock at the earliest at FF, and the merge registers need each result
+18.9 ps after it at FF and 26.8 ps at SS, 2.2 ps inside the bank's 29 ps
+at SS. In release 1.1 the bank counted on 10 ps and held its results for
+20 ps, 2.3 ps short of the 22.3 ps that the released top needed; release
+1.2 builds the bank with the new figures.
 
 The pass-through is the neighbour's 576-bit bus. It leaves the block two
 ``core_clk`` edges after it enters, whatever the state of the slice's
@@ -140,25 +137,28 @@ block's own tree, which your chip's tree must allow for. The figures are
 the mean register clock arrival from the pin with no driver, in the
 session that writes each corner's Liberty view
 (``views/reports/views_CORNER.figures`` in the top's build folder), from
-the run of ``make signoff`` at commit ``eeae1a9``. They include the clock buffer
-that the release 1.1 ECO put near the ``core_clk`` pin (:doc:`top_layout`,
-section Release 1.1 ECO), which added 24.1 ps at SS and 13.3 ps at FF to
-the figures of release 1.0.
+the run of ``make signoff`` at commit ``2abd816``. They include the clock
+pin's buffer, which the clock tree stage places beside the pin
+(:doc:`top_layout`, section Banks). Against release 1.1 (368, 269 and
+212 ps) they rose 26 ps at SS and 18 ps at FF, because each bank's register
+tree now runs two buffers later so that its macros are clocked ahead of its
+registers (:doc:`bank_backend`, section Clock tree), and the top's tree
+reaches the banks that much earlier.
 
 ========  ===========================  ===================
 Corner    Mean register clock arrival  Register spread
 ========  ===========================  ===================
-SS        368 ps                       359 to 399 ps
-TT        269 ps                       258 to 288 ps
-FF        212 ps                       200 to 225 ps
+SS        394 ps                       387 to 404 ps
+TT        290 ps                       284 to 301 ps
+FF        230 ps                       222 to 240 ps
 ========  ===========================  ===================
 
 The top's tree reaches each bank's clock pin early by the bank's own
 insertion delay from its timing view, and the clock tree stage then delays
 each bank pin by one or two small buffers, whichever brings the bank's
 registers nearest the top's mean at SS and FF together. In that run the
-banks' registers are clocked -20.3 to +2.4 ps from the top's mean at SS and
--10.1 to +4.4 ps at FF.
+banks' registers are clocked -19.3 to -6.4 ps from the top's mean at SS and
+-6.9 to +7.4 ps at FF.
 
 Scan
 ----
@@ -314,30 +314,32 @@ behind one pin. The top's views hold delays without the on-chip derate, so
 derate them like any cell. Without the derate, the top's outputs read 34 ps
 better at SS than flat timing does.
 
-On the ECO'd top of release 1.1 the checks give the figures below, over
-every pin, as the view's slack less the flat one, in the run of ``make
-signoff`` at commit ``eeae1a9``. All four views pass. Before the ECO put a
-clock buffer near the ``core_clk`` pin, the top's SS view read its core
-ports up to 10.7 ps better than flat timing and failed: a Liberty pin
-carries the 22.4 fF of wire that the pin then drove as a lumped load, so
-the view timed the clock about 10 ps later than flat timing (run record
-"Hand-off Liberty views against flat timing", section "Clock pin of the
-top's SS view"). With a buffer in the row nearest the pin (the band's lowest,
-122 um up, since the banks fill the south edge) the pin drives 16.5 fF, and
-the top's views read at most 5.7 ps better.
+On release 1.2 the checks give the figures below, over every pin, as the
+view's slack less the flat one, in the run of ``make signoff`` at commit
+``2abd816``. All four views pass. Each cell gives the least and the most
+difference; a positive one reads better than flat timing.
 
-=============  ===========  ================  ================  =================  ================
-View           Corner       Input setup       Input hold        Output setup       Output hold
-=============  ===========  ================  ================  =================  ================
-``fis_slice``  SS           +5.7 ps           -18.1 ps          -15.5 ps           +5.5 ps
-``fis_slice``  FF           +4.5 ps           -7.7 ps           -10.3 ps           +4.6 ps
-``fis_bank``   SS           +0.9 ps           -9.9 ps           -2.9 ps            +1.9 ps
-``fis_bank``   FF           +0.8 ps           -5.4 ps           -1.8 ps            +1.3 ps
-=============  ===========  ================  ================  =================  ================
+=============  ======  ===============  ===============  ===============  ===============
+View           Corner  Input setup      Input hold       Output setup     Output hold
+=============  ======  ===============  ===============  ===============  ===============
+``fis_slice``  SS      -8.8 / +2.5 ps   -18.1 / +9.6 ps  -12.0 / +0.1 ps  -0.5 / +4.5 ps
+``fis_slice``  FF      -7.3 / +1.2 ps   -10.0 / +7.1 ps  -8.5 / +0.1 ps   -0.2 / +4.2 ps
+``fis_bank``   SS      +0.9 / +1.4 ps   -1.9 / -1.4 ps   -3.5 / -1.6 ps   +0.8 / +2.2 ps
+``fis_bank``   FF      +0.9 / +1.2 ps   -4.0 / -1.6 ps   -2.8 / -1.8 ps   +0.8 / +1.8 ps
+=============  ======  ===============  ===============  ===============  ===============
 
-Each cell gives the most positive difference for input setup and output
-hold, and the most negative one for input hold and output setup, which is
-the side where these views come closest to their limits.
+The closest pin to a limit is ``hdr_data[1]``, whose hold the top's SS view
+reads 9.6 ps better than flat timing. The south edge's ports reach their
+buffers in the band over 118 um or more of wire, which a Liberty pin
+carries as one load, so the view reads their edge sharper than the wire
+gives it. Those ports keep a buffer as the first cell on their wire, whose
+delay changes less with its input edge than a delay cell's; with a delay
+cell there the view read ``hdr_data[27]`` 11.3 ps better (run record *Hold
+repair at its causes*, section Top: the ports' wires and the Liberty
+view). In release 1.1 the clock pin drove 16.5 fF of wire to a buffer
+122 um up, which the view carried the same way, and the top's views read
+up to 5.7 ps better; with the buffer beside the pin the core ports now
+read at most 2.5 ps better for setup.
 
 Each line of a pin-order file gives one pin: its name, its edge, its layer,
 and the x and y of its centre in um from the block's lower left corner. The
@@ -381,18 +383,18 @@ stage also writes, and the hand-off LEF carries the M9 straps under the
 bumps. The static drop from the bumps to any cell is at most 3% of the
 supply per rail, 2.7% in the top and 0.3% in a bank, so the drop in the
 package and the bumps comes on top of it. The figures below come from the
-sign-off runs of ``make signoff`` at commit ``eeae1a9``.
+sign-off runs of ``make signoff`` at commit ``2abd816``.
 
 ==================================  ==============  ===================================
 Figure                              Value           Source
 ==================================  ==============  ===================================
-block, TT, workload activity        156.6 mW        ECO'd top sign-off, ``power``
-one bank, TT                        33.7 mW         bank sign-off, ``power``
+block, TT, workload activity        154.9 mW        top sign-off, ``power``
+one bank, TT                        33.4 mW         bank sign-off, ``power``
 one bank's 12 register files        25.7 mW         bank sign-off, ``power``
 one register file in a bank         2.14 mW         the line above / 12
-current per bank at 0.7 V           48.1 mA         the bank's power / 0.7 V
-static drop in the top, VDD / VSS   1.38% / 1.55%   ECO'd top sign-off, ``ir``
-static drop in a bank, VDD / VSS    0.15% / 0.17%   bank sign-off, ``ir``
+current per bank at 0.7 V           47.7 mA         the bank's power / 0.7 V
+static drop in the top, VDD / VSS   1.38% / 1.55%   top sign-off, ``ir``
+static drop in a bank, VDD / VSS    0.14% / 0.14%   bank sign-off, ``ir``
 ==================================  ==============  ===================================
 
 The specification assumes 1.2 mW for each register file. Sign-off adds the
@@ -405,14 +407,14 @@ Threshold voltages
 
 No cell of either level is SLVT. The mix of standard cells, taps, fill and
 decaps left out, is the same in the netlist, the DEF and the GDS (``make
-bank-vt-all``, and for the ECO'd top the hand-off's ``fis_slice.vt.txt``;
-run at commit ``eeae1a9``):
+bank-vt-all``, and for the top the hand-off's ``fis_slice.vt.txt``; run
+at commit ``2abd816``):
 
 =============  ===============  ===============  ===============
 Level          Standard cells   RVT              LVT
 =============  ===============  ===============  ===============
-``fis_bank``   13,187           12,927 (98.0%)   260 (2.0%)
-``fis_slice``  34,164           31,677 (92.7%)   2,487 (7.3%)
+``fis_bank``   12,195           11,878 (97.4%)   317 (2.6%)
+``fis_slice``  32,158           29,919 (93.0%)   2,239 (7.0%)
 =============  ===============  ===============  ===============
 
 Estimates
@@ -427,15 +429,15 @@ the register file has views at SS and FF.
 Status
 ------
 
-Release 1.1 is signed off: one ``make signoff`` from a clean checkout of
-``eeae1a9`` ended in SIGNOFF PASS for ``fis_bank``, ``fis_slice`` (the
-released base) and ``fis_slice_eco`` (the ECO'd top that ships), and every
-own step passed, the hand-off with all four of its Liberty views included
-(run record *Release 1.1*). These items are open:
+Release 1.2 is signed off: one ``make signoff`` from a clean checkout of
+``2abd816`` ended in SIGNOFF PASS for ``fis_bank`` and ``fis_slice``, and
+every own step passed, the hand-off with all four of its Liberty views
+included (run record *Release 1.2*). These items are open:
 
-- The bank's results leave 20 ps after its mean clock by its constraints,
-  while the top's merge registers need 22.3 ps (section Ports). Flat
-  timing covers it by 12.7 ps at FF; the next bank build takes the larger
-  figure.
+- The merge registers need the bank's results 26.8 ps after its mean
+  clock at SS, and the bank keeps them 29 ps (section Ports); the margin
+  is 2.2 ps at SS and 10.1 ps at FF.
+- The top's SS view reads the hold of ``hdr_data[1]`` 9.6 ps better than
+  flat timing, against a limit of 10 ps (section Hand-off views).
 - The register file has a typical view only, so every figure that rests on
   it is an estimate (section Estimates).
