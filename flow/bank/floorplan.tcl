@@ -55,8 +55,11 @@ if {$height < $min_height} {
   set height $min_height
   set width [expr {$core_area / $height}]
 }
-set core_width [snap [dbu $width] $site_width 0 up]
-set core_height [snap [dbu $height] $row_height 0 up]
+set derived_width [snap [dbu $width] $site_width 0 up]
+set derived_height [snap [dbu $height] $row_height 0 up]
+lassign $core_size held_width held_height
+set core_width [snap [dbu $held_width] $site_width 0 up]
+set core_height [snap [dbu $held_height] $row_height 0 up]
 
 # Keep the die width at an odd multiple of half the M5 pitch, so that the
 # top's mirrored copies (MY, R180) still have every pin on an M5 track.
@@ -81,11 +84,15 @@ puts [format "  macros                 %7d  %9.1f um2" $macro_count $macro_area]
 puts [format "  placed area                      %9.1f um2" $placed_area]
 puts [format "  core at %.0f%%                      %9.1f um2" [expr {100 * $utilization}] $core_area]
 puts [format "  macro stack            %d x %.2f + %d x %.3f = %.2f um" $rows_per_column $macro_height [expr {$rows_per_column - 1}] $macro_gap $stack_height]
-puts [format "  core                   %.3f x %.3f um (%d rows)" [um $core_width] [um $core_height] [expr {$core_height / $row_height}]]
+puts [format "  derived core           %.3f x %.3f um" [um $derived_width] [um $derived_height]]
+puts [format "  core (held)            %.3f x %.3f um (%d rows)" [um $core_width] [um $core_height] [expr {$core_height / $row_height}]]
 puts [format "  die                    %.3f x %.3f um" [um $die_ux] [um $die_uy]]
 puts [format "  central logic          %.2f um wide (4 columns, 2 channels of %.2f, 2 halos)" [expr {[um $core_width] - 4 * $macro_width - 2 * $macro_channel - 2 * $macro_halo}] $macro_channel]
 puts [format "  port strip             %.2f um high above the stack and its halo" [expr {[um $core_height] - $stack_height - $macro_halo}]]
 puts [format "  utilization            %.2f%% (target %.0f%% +/- %.0f)" $real_util [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
+if {abs($real_util - 100 * $utilization) > 100 * $utilization_tolerance} {
+  error "floorplan: the held core gives [format %.2f $real_util]% utilization, outside the target's tolerance"
+}
 
 initialize_floorplan \
   -die_area [list 0 0 [um $die_ux] [um $die_uy]] \

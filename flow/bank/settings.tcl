@@ -9,6 +9,12 @@ set aspect_ratio          1.0
 set die_margin            1.08
 set min_top_strip         10.0
 
+# Core held at release 1.2's size, so that the outline is the same at both
+# speed grades and the top's floorplan does not move with the bank's cell
+# area. The derivation below still sizes a core from the utilization, and
+# the floorplan stops if the held core misses its tolerance.
+set core_size {86.076 113.400}
+
 # Macros
 set macro_master  fakeregfile_128x64
 set macro_halo    2.0
