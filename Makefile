@@ -7,6 +7,7 @@ BUILD := build
 export ROOT BUILD
 
 include tools/tools.mk
+include flow/grade.mk
 -include flow/kit.mk
 -include flow/bank.mk
 -include flow/bank_route.mk

@@ -1,7 +1,15 @@
 # fis_bank, functional mode
 
+# Stop unless a speed grade's constraints (grade_893mhz.sdc or
+# grade_1ghz.sdc) were read first
+foreach name {core_period bank_request_top bank_result_top} {
+  if {![info exists ::$name]} {
+    error "fis_bank.func.sdc: $name is not set; read a speed grade's constraints first"
+  }
+}
+
 # Core clock (times in ps and loads in fF, as in the ASAP7 Liberty)
-create_clock -name core_clk -period 1120 [get_ports core_clk]
+create_clock -name core_clk -period $::core_period [get_ports core_clk]
 set_clock_uncertainty -setup 34 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -28,17 +36,20 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # Every bank port is registered on both sides of the boundary, and the two
-# sides of each path share one period less setup uncertainty, 1086 ps. The
-# delays below are the top's share, and the bank keeps the rest. Each side
-# gets its own estimated need at SS plus half of what is left:
+# sides of each path share one period less setup uncertainty (1086 ps at
+# 893 MHz, 966 ps at 1 GHz). The delays below are the top's share, and the
+# bank keeps the rest. Each side gets its own estimated need at SS plus half
+# of what is left:
 #
 #   request  top:  clk-to-Q 100 + 150 um buffered 200 + branch to four banks 50 = 350
 #            bank: port buffer 60 + 30 um and setup 40                           = 100
-#            spare 1086 - 450 = 636, so the top gets 350 + 318 = 668, the bank 418
+#            893 MHz: spare 1086 - 450 = 636, so the top gets 668, the bank 418
+#            1 GHz:   spare  966 - 450 = 516, so the top gets 608, the bank 358
 #   result   bank: clk-to-Q 100 + port buffer 60 + 10 um 10                      = 170
 #            top:  150 um buffered 200 + OR of two banks 45 + merge select 45
 #                  + setup 10                                                    = 300
-#            spare 1086 - 470 = 616, so the bank gets 170 + 308 = 478, the top 608
+#            893 MHz: spare 1086 - 470 = 616, so the bank gets 478, the top 608
+#            1 GHz:   spare  966 - 470 = 496, so the bank gets 418, the top 548
 
 # The minimum delays come from flat timing of the routed top at FF, in both
 # modes, with both sides of every net across the bank's edge. On the first
@@ -51,19 +62,20 @@ set core [at_mean_arrival core_clk]
 
 # Request, configuration and reset from the top's registers
 set request_ports [get_ports {core_rst_n req_valid req_data* cfg_window*}]
-set_input_delay {*}$core -max 668 $request_ports
+set_input_delay {*}$core -max $::bank_request_top $request_ports
 set_input_delay {*}$core -min -2 $request_ports
 
 # Result and status to the top's merge and status registers
 set result_ports [get_ports {rsp_valid rsp_verdict* rsp_exp_valid rsp_exp_data* init_done}]
-set_output_delay {*}$core -max 608 $result_ports
+set_output_delay {*}$core -max $::bank_result_top $result_ports
 set_output_delay {*}$core -min -29 $result_ports
 
 # Test ports at 40% of the period, as the top's scan ports. The top's last
 # scan flop launches into a bank 13.1 ps after the mean clock at FF at the
 # earliest, so their minimum stays 0.
+set test_budget [expr {0.40 * $::core_period}]
 set test_inputs [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$core -max 448 $test_inputs
+set_input_delay {*}$core -max $test_budget $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
-set_output_delay {*}$core -max 448 [get_ports scan_out*]
+set_output_delay {*}$core -max $test_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -2,7 +2,6 @@
 
 BANK_OUT       ?= $(BUILD)/fis_bank
 BANK_NETLIST   ?= $(BANK_OUT)/1_synth.v
-BANK_SDC       ?= constraints/fis_bank.func.sdc
 BANK_SHIFT_SDC ?= constraints/fis_bank.shift.sdc
 BANK_ABSTRACT_STAGE ?= 6_place
 

@@ -1,7 +1,6 @@
 # Bank layout from placement to GDS and the hand-off views
 
 BANK_OUT   ?= $(BUILD)/fis_bank
-BANK_SDC   ?= constraints/fis_bank.func.sdc
 BANK_VIEWS := $(BANK_OUT)/views
 
 BANK_ROUTE_SCRIPTS := flow/bank/backend.tcl flow/bank/settings.tcl flow/common/kit.tcl \

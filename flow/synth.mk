@@ -9,10 +9,10 @@ SYNTH_COMMON = libs "$(KIT_LIBS_SS)" \
                dont_use $(KIT_DONT_USE) rc $(KIT)/setRC.tcl
 
 # The bank alone, at two ways
-$(BUILD)/fis_bank/1_synth.v: $(BANK_RTL) constraints/fis_bank.func.sdc tools/synth.tcl $(KIT_STAMP)
+$(BUILD)/fis_bank/1_synth.v: $(BANK_RTL) $(BANK_SDC) tools/synth.tcl $(KIT_STAMP)
 	@mkdir -p $(BUILD)/fis_bank/1_synth
 	$(SYNTH_RUN) top fis_bank rtl "$(BANK_RTL)" params WAYS=2 resets core_rst_n \
-	  sdc constraints/fis_bank.func.sdc macro_libs "$(KIT_SRAM_LIB)" $(SYNTH_COMMON) \
+	  sdc $(BANK_SDC) macro_libs "$(KIT_SRAM_LIB)" $(SYNTH_COMMON) \
 	  netlist $@ reports $(BUILD)/fis_bank/1_synth \
 	  > $(BUILD)/fis_bank/1_synth/synth.log 2>&1 || (tail -40 $(BUILD)/fis_bank/1_synth/synth.log; exit 1)
 	@grep -h '^synth:' $(BUILD)/fis_bank/1_synth/synth.log
@@ -29,11 +29,11 @@ $(BUILD)/fis_slice/inputs/synth_bank_ss.lib.sha256: FORCE
 	@hash=$$(sha256sum $(BANK_LIB) 2>/dev/null | cut -d' ' -f1); \
 	  echo "$${hash:-none}" | cmp -s - $@ || echo "$${hash:-none}" > $@
 
-$(BUILD)/fis_slice/1_synth.v: $(TOP_RTL) constraints/fis_slice.func.sdc tools/synth.tcl $(KIT_STAMP) \
+$(BUILD)/fis_slice/1_synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(KIT_STAMP) \
     $(BUILD)/fis_slice/inputs/synth_bank_ss.lib.sha256
 	@mkdir -p $(BUILD)/fis_slice/1_synth
 	$(SYNTH_RUN) top fis_slice rtl "$(TOP_RTL)" blackboxes fis_bank resets "core_rst_n apb_presetn" \
-	  sdc constraints/fis_slice.func.sdc macro_libs "$(KIT_SRAM_LIB) $(wildcard $(BANK_LIB))" $(SYNTH_COMMON) \
+	  sdc $(TOP_SDC) macro_libs "$(KIT_SRAM_LIB) $(wildcard $(BANK_LIB))" $(SYNTH_COMMON) \
 	  netlist $@ reports $(BUILD)/fis_slice/1_synth \
 	  > $(BUILD)/fis_slice/1_synth/synth.log 2>&1 || (tail -40 $(BUILD)/fis_slice/1_synth/synth.log; exit 1)
 	@grep -h '^synth:' $(BUILD)/fis_slice/1_synth/synth.log

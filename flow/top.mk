@@ -2,7 +2,6 @@
 
 TOP_OUT       ?= $(BUILD)/fis_slice
 TOP_NETLIST   ?= $(TOP_OUT)/1_synth.v
-TOP_SDC       ?= constraints/fis_slice.func.sdc
 BANK_LEF      ?= $(BUILD)/fis_bank/fis_bank.lef
 BANK_LIB      ?= $(BUILD)/fis_bank/views/fis_bank_SS.lib
 BANK_LIB_TT   ?= $(BUILD)/fis_bank/views/fis_bank_TT.lib

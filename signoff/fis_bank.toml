@@ -10,7 +10,7 @@ gds = "build/fis_bank/10_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/fis_bank.func.sdc"]
+sdc = ["constraints/grade_893mhz.sdc", "constraints/fis_bank.func.sdc"]
 
 [[mode]]
 name = "shift"

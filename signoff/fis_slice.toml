@@ -10,7 +10,7 @@ gds = "build/fis_slice/10_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/fis_slice.func.sdc"]
+sdc = ["constraints/grade_893mhz.sdc", "constraints/fis_slice.func.sdc"]
 
 [[mode]]
 name = "shift"

@@ -81,11 +81,12 @@ CLOCK_SLEW_LIMIT  := $(if $(shell grep -l -e '-clock_path' constraints/*.sdc 2>/
 flat_timing = CORNER=$(1) MODE=$(2) LIBS="$(KIT_LIBS_$(1)) $(KIT_SRAM_LIB)" \
   TOP_NETLIST=$(TOP_TIMING_NETLIST) TOP_SPEF=$(TOP_TIMING_SPEF) PROPAGATED=$(if $(TOP_TIMING_SPEF),1,0) \
   BOUNDARY_SPEF=$(OWN_OUT)/flat/boundary.spef \
-  BANK_NETLIST=$(BANK_FINAL).v BANK_SPEF=$(BANK_FINAL).spef SDC=constraints/fis_slice.$(2).sdc \
+  BANK_NETLIST=$(BANK_FINAL).v BANK_SPEF=$(BANK_FINAL).spef \
+  SDC=$(if $(filter func,$(2)),$(GRADE_SDC_DIR)/$(GRADE)/fis_slice.func.sdc,constraints/fis_slice.$(2).sdc) \
   REPORT=$(OWN_OUT)/flat/$(1)_$(2).rpt CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
   sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl > $(OWN_OUT)/flat/$(1)_$(2).log 2>&1
 
-flat-timing:
+flat-timing: $(GRADE_SDCS)
 	@mkdir -p $(OWN_OUT)/flat
 	@test -n "$(TOP_TIMING_NETLIST)" || (echo "FAIL flat: the top has no netlist"; exit 1)
 	@echo "flat: top $(TOP_TIMING_NETLIST), banks $(BANK_FINAL).v"
