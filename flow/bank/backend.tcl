@@ -53,10 +53,17 @@ proc read_corners {corners} {
   }
 }
 
-# Open a saved stage with its constraints
-proc load_stage {odb corners {sdc ""}} {
+# Open a saved stage with its constraints, after its extracted wires where
+# given, since the port reference follows the clock arrivals that the
+# constraints read
+proc load_stage {odb corners {sdc ""} {spef ""}} {
   read_corners $corners
   read_db $odb
+  if {$spef ne ""} {
+    foreach corner $corners {
+      read_spef -corner $corner $spef
+    }
+  }
   if {$sdc eq ""} {
     set sdc $::env(BANK_SDC)
   }

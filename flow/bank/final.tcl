@@ -4,7 +4,6 @@ source $::env(ROOT)/flow/bank/backend.tcl
 
 set corners {slow typical fast}
 set clock_tree_built 1
-load_stage [file join $out 9_route.odb] $corners
 
 # Read the routed parasitics into every corner. The wires are those of the
 # route stage, and extracting again here would drop the router's patches.
@@ -12,9 +11,7 @@ load_stage [file join $out 9_route.odb] $corners
 set spef [file join $out 10_final.spef]
 file copy -force [file join $out 9_route.spef] $spef
 file mtime $spef [clock seconds]
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
+load_stage [file join $out 9_route.odb] $corners "" $spef
 report_stage 10_final_lvt $corners
 
 # Worst setup slack over an instance's outputs, in ps

@@ -55,11 +55,19 @@ proc read_corners {corners} {
   }
 }
 
-# Open a saved stage with its constraints and routing layers
-proc load_stage {stage corners} {
+# Open a saved stage with its constraints and routing layers. Once the tree
+# stands, the constraints take their port reference from the registers'
+# mean clock arrival as they read it, so a stage with extracted wires reads
+# them first, as sign-off does.
+proc load_stage {stage corners {spef ""}} {
   read_corners $corners
   read_lef $::env(BANK_LEF)
   read_db [file join $::out $stage.odb]
+  if {$spef ne ""} {
+    foreach corner $corners {
+      read_spef -corner $corner $spef
+    }
+  }
   read_sdc $::env(TOP_SDC)
   free_test_ports
   kit_wires_and_dont_use

@@ -5,10 +5,7 @@ source $::env(ROOT)/flow/top/backend.tcl
 set_thread_count $::env(THREADS)
 set corners {slow fast}
 set clock_tree_built 1
-load_stage 9_route $corners
-foreach corner $corners {
-  read_spef -corner $corner [file join $out 9_route.spef]
-}
+load_stage 9_route $corners [file join $out 9_route.spef]
 report_stage 9_eco_start $corners
 
 # Take the fillers out, so that new cells find room

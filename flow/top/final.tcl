@@ -5,7 +5,6 @@ source $::env(ROOT)/flow/top/backend.tcl
 set_thread_count $::env(THREADS)
 set corners {slow typical fast}
 set clock_tree_built 1
-load_stage 9_eco $corners
 
 # Read the routed parasitics into every corner. The wires are those of the
 # ECO stage, and extracting again here would drop the router's patches.
@@ -13,9 +12,7 @@ load_stage 9_eco $corners
 set spef [file join $out 10_final.spef]
 file copy -force [file join $out 9_eco.spef] $spef
 file mtime $spef [clock seconds]
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
+load_stage 9_eco $corners $spef
 
 # Check antennas once more on the final wires
 set antennas [check_antennas -report_file [file join $reports 10_final.antenna.rpt]]
