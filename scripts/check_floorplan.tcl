@@ -422,7 +422,42 @@ proc pin_rows_box {} {
   }
   set middle [expr {($west + $east) / 2}]
   set half [expr {[dbu $::pin_buffer_rows_width] / 2}]
-  return [list [expr {$middle - $half}] 0 [expr {$middle + $half}] [tcl::mathfunc::min {*}$bottom]]
+  set x0 [expr {$middle - $half}]
+  set x1 [expr {$middle + $half}]
+  foreach bterm [pin_buffer_bterms] {
+    set box [$bterm getBBox]
+    set x0 [expr {min($x0, [$box xMin] - [dbu $::pin_buffer_reach])}]
+    set x1 [expr {max($x1, [$box xMax] + [dbu $::pin_buffer_reach])}]
+  }
+  return [list $x0 0 $x1 [tcl::mathfunc::min {*}$bottom]]
+}
+
+# Ports whose buffers stand in the pin rows
+proc pin_buffer_bterms {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $::pin_buffer_ports {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend found $bterm
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# A buffer whose input is one of those ports
+proc pin_buffer {inst} {
+  set input [$inst findITerm A]
+  if {![string match BUF* [[$inst getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+    return 0
+  }
+  foreach bterm [[$input getNet] getBTerms] {
+    if {[lsearch -exact [pin_buffer_bterms] $bterm] >= 0} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # A box inside an area, give or take a tenth of a micron
@@ -599,7 +634,8 @@ proc check_band_cells {} {
     incr count
     set box [$inst getBBox]
     if {[$inst isPlaced] && [inside [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [pin_rows_box]]
-        && ([$inst getName] eq "clkbuf_pin_core_clk" || [[$inst getMaster] getName] eq $::kit_tap)} {
+        && ([$inst getName] eq "clkbuf_pin_core_clk" || [[$inst getMaster] getName] eq $::kit_tap
+            || [pin_buffer $inst])} {
       incr pin_cells
       continue
     }
@@ -610,7 +646,7 @@ proc check_band_cells {} {
   if {[llength $bad]} {
     fail band_cells "[llength $bad] of $count cells outside the band, first [lindex $bad 0]"
   } else {
-    pass band_cells "all $count cells in the band but $pin_cells taps and buffer in the clock pin's rows"
+    pass band_cells "all $count cells in the band but $pin_cells taps and pin buffers in the pin rows"
   }
 }
 

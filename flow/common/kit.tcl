@@ -132,3 +132,47 @@ proc report_placed {stage} {
   puts [format "$stage: %d instances, cells %.1f um2, utilization %.1f%%" \
     $cells $area [expr {100.0 * ($area + $macro_area) / $core_area}]]
 }
+
+# Close the free stretches of the rows whose names match a pattern to
+# placement, and leave the cells that stand in them outside every blockage
+proc block_free_row_stretches {pattern} {
+  set block [ord::get_db_block]
+  set rows [lmap row [$block getRows] {expr {[string match $pattern [$row getName]] ? $row : [continue]}}]
+  if {![llength $rows]} {
+    return 0
+  }
+  set y0 [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] yMin}]]
+  set y1 [tcl::mathfunc::max {*}[lmap row $rows {[$row getBBox] yMax}]]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+  set count 0
+  foreach row $rows {
+    set box [$row getBBox]
+    set spans {}
+    foreach inst [$block getInsts] {
+      set cell [$inst getBBox]
+      if {[$inst isPlaced] && [$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin]
+          && [$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax]} {
+        lappend spans [list [$cell xMin] [$cell xMax]]
+      }
+    }
+    set x [$box xMin]
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span left right
+      if {$left > $x} {
+        odb::dbBlockage_create $block $x [$box yMin] $left [$box yMax]
+        incr count
+      }
+      set x [expr {max($x, $right)}]
+    }
+    if {$x < [$box xMax]} {
+      odb::dbBlockage_create $block $x [$box yMin] [$box xMax] [$box yMax]
+      incr count
+    }
+  }
+  return $count
+}

@@ -212,18 +212,7 @@ set rows_y1 [tcl::mathfunc::max {*}[lmap box $pin_rows {$box yMax}]]
 if {[$pin_box xMin] < $rows_x0 || [$pin_box xMax] > $rows_x1 || [$pin_box yMax] > $rows_y1} {
   error "cts: the clock pin's buffer left its rows"
 }
-set tap_width [[[ord::get_db] findMaster $kit_tap] getWidth]
-set blocked [list \
-  [list [expr {$rows_x0 + $tap_width}] $rows_y0 [$pin_box xMin] $rows_y1] \
-  [list [$pin_box xMax] $rows_y0 [expr {$rows_x1 - $tap_width}] $rows_y1] \
-  [list [$pin_box xMin] $rows_y0 [$pin_box xMax] [$pin_box yMin]] \
-  [list [$pin_box xMin] [$pin_box yMax] [$pin_box xMax] $rows_y1]]
-foreach box $blocked {
-  lassign $box x0 y0 x1 y1
-  if {$x1 > $x0 && $y1 > $y0} {
-    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
-  }
-}
+block_free_row_stretches *_pin
 constrain_built_tree
 estimate_parasitics -placement
 

@@ -315,16 +315,36 @@ place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -
 # the banks' halo that only the memories' pins need. The row under the bank
 # is left out, since its rail would touch the bank's obstructions.
 set tap_master [[ord::get_db] findMaster $kit_tap]
-set pin_rows_sites [expr {[dbu $pin_buffer_rows_width] / [$site getWidth]}]
-set pin_rows_x0 [snap [expr {([$south_west xMax] + [$south_east xMin]) / 2 - [dbu $pin_buffer_rows_width] / 2}] \
-  [$site getWidth] 0 down]
+set pin_rows_x0 [expr {([$south_west xMax] + [$south_east xMin]) / 2 - [dbu $pin_buffer_rows_width] / 2}]
+set pin_rows_x1 [expr {$pin_rows_x0 + [dbu $pin_buffer_rows_width]}]
+
+# Stretch them over the pins whose buffers stand in them
+foreach bterm [$block getBTerms] {
+  foreach pattern $pin_buffer_ports {
+    if {[string match $pattern [$bterm getName]]} {
+      set box [$bterm getBBox]
+      set pin_rows_x0 [expr {min($pin_rows_x0, [$box xMin] - [dbu $pin_buffer_reach])}]
+      set pin_rows_x1 [expr {max($pin_rows_x1, [$box xMax] + [dbu $pin_buffer_reach])}]
+    }
+  }
+}
+set pin_rows_x0 [snap $pin_rows_x0 [$site getWidth] 0 down]
+set pin_rows_sites [expr {($pin_rows_x1 - $pin_rows_x0 + [$site getWidth] - 1) / [$site getWidth]}]
 set pin_rows_x1 [expr {$pin_rows_x0 + $pin_rows_sites * [$site getWidth]}]
+
+# Tap each row at both ends and at least every tap pitch between them
+set tap_steps [expr {int(ceil(double($pin_rows_x1 - $pin_rows_x0) / [dbu $pin_row_tap_pitch]))}]
+set tap_xs {}
+for {set step 0} {$step <= $tap_steps} {incr step} {
+  set x [expr {$pin_rows_x0 + $step * ($pin_rows_x1 - $pin_rows_x0 - [$tap_master getWidth]) / $tap_steps}]
+  lappend tap_xs [snap $x [$site getWidth] 0 down]
+}
 set margin_rows [lrange [lsort -integer -index 1 $margin_rows] 0 [expr {$pin_buffer_rows - 1}]]
 foreach item $margin_rows {
   lassign $item name y orient
   odb::dbRow_create $block ${name}_pin $site $pin_rows_x0 $y $orient HORIZONTAL $pin_rows_sites [$site getWidth]
-  foreach {end x} [list west $pin_rows_x0 east [expr {$pin_rows_x1 - [$tap_master getWidth]}]] {
-    set tap [odb::dbInst_create $block $tap_master PIN_ROW_TAP_${name}_$end]
+  foreach x $tap_xs {
+    set tap [odb::dbInst_create $block $tap_master PIN_ROW_TAP_${name}_[lsearch $tap_xs $x]]
     $tap setOrient $orient
     $tap setLocation $x $y
     $tap setPlacementStatus FIRM
@@ -333,12 +353,9 @@ foreach item $margin_rows {
 
 # Keep placement out of those rows, between their taps, until the clock tree
 # stage puts the pin's buffer there
-if {[llength $margin_rows]} {
-  set pin_rows_top [expr {[tcl::mathfunc::max {*}[lmap item $margin_rows {lindex $item 1}]] + [$site getHeight]}]
-  odb::dbBlockage_create $block [expr {$pin_rows_x0 + [$tap_master getWidth]}] 0 \
-    [expr {$pin_rows_x1 - [$tap_master getWidth]}] $pin_rows_top
-}
-puts "floorplan: [llength $margin_rows] rows of $pin_buffer_rows_width um under the south channel for the clock pin's buffer"
+block_free_row_stretches *_pin
+puts [format "floorplan: %d rows from %.3f to %.3f um under the south banks and channel for the buffers of the clock and header pins, %d taps a row" \
+  [llength $margin_rows] [um $pin_rows_x0] [um $pin_rows_x1] [llength $tap_xs]]
 
 write_db $::env(OUT)/2_floorplan.odb
 write_def $::env(OUT)/2_floorplan.def

@@ -78,3 +78,92 @@ proc join_port_cells {} {
     puts "open: $count cells on the $pattern nets held in the $side strip"
   }
 }
+
+# Stand the buffer of each listed input port in the rows under the south
+# banks, beside its pin, first row first, and fix it there. The stretch
+# around the clock pin stays free for the clock's own buffer.
+proc place_pin_buffers {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set rows {}
+  foreach row [$block getRows] {
+    if {[string match *_pin [$row getName]]} {
+      lappend rows [list [[$row getBBox] yMin] $row]
+    }
+  }
+  set rows [lmap item [lsort -integer -index 0 $rows] {lindex $item 1}]
+  set clock_box [[$block findBTerm core_clk] getBBox]
+  set clearance [expr {round($::pin_buffer_clearance * $micron)}]
+  set taken {}
+  foreach row $rows {
+    set spans {}
+    lappend spans [list [expr {[$clock_box xMin] - $clearance}] [expr {[$clock_box xMax] + $clearance}]]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$inst isFixed] && [$box yMin] == [[$row getBBox] yMin]} {
+        lappend spans [list [$box xMin] [$box xMax]]
+      }
+    }
+    lappend taken $spans
+  }
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set listed 0
+    foreach pattern $::pin_buffer_ports {
+      if {[string match $pattern [$bterm getName]]} {
+        set listed 1
+      }
+    }
+    if {!$listed || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads [lsearch -all -inline -not [lmap iterm [[$bterm getNet] getITerms] {$iterm getInst}] NULL]
+    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+      error "place: [$bterm getName] drives [llength $loads] cells, not one port buffer"
+    }
+    set buffer [lindex $loads 0]
+    set width [[$buffer getMaster] getWidth]
+    set pin [$bterm getBBox]
+    set want [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}]
+    set placed 0
+    for {set shift 0} {$shift < 200 && !$placed} {incr shift} {
+      foreach sign {1 -1} {
+        set x [expr {(($want + $sign * $shift * $site_width) / $site_width) * $site_width}]
+        for {set index 0} {$index < [llength $rows] && !$placed} {incr index} {
+          set row [lindex $rows $index]
+          set box [$row getBBox]
+          if {$x < [$box xMin] || $x + $width > [$box xMax]} {
+            continue
+          }
+          set free 1
+          foreach span [lindex $taken $index] {
+            if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+              set free 0
+              break
+            }
+          }
+          if {$free} {
+            $buffer setOrient [$row getOrient]
+            $buffer setLocation $x [$box yMin]
+            $buffer setPlacementStatus FIRM
+            set spans [lindex $taken $index]
+            lappend spans [list $x [expr {$x + $width}]]
+            lset taken $index $spans
+            set placed 1
+          }
+        }
+        if {$placed} {
+          break
+        }
+      }
+    }
+    if {!$placed} {
+      error "place: no room beside [$bterm getName] for its buffer"
+    }
+    incr count
+  }
+  block_free_row_stretches *_pin
+  puts "place: $count input buffers stand beside their pins under the south banks"
+}
+

@@ -12,6 +12,7 @@ estimate_parasitics -placement
 # of south and north ports settle at the band's edge
 buffer_ports
 join_port_cells
+place_pin_buffers
 
 # Give each tied pin its own tie cell beside it
 repair_tie_fanout -separation $tie_separation [join $kit_tie_high /]

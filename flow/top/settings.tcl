@@ -52,12 +52,19 @@ set pin_sides {
 set pin_channel_ports {core_clk}
 
 # Rows under the south channel, in the edge margin below the banks, for the
-# buffer of the clock pin, so that the pin drives a short wire. The margin
-# carries the south pins' wires to the channel, and the rows' rails take
-# its M1 and M2 tracks, so the stretch is kept to two rows of the least
-# width that the rows check allows.
-set pin_buffer_rows       2
+# buffer of the clock pin, so that the pin drives a short wire
+set pin_buffer_rows       4
 set pin_buffer_rows_width 14.1
+
+# The same rows run on under the south banks, over the header inputs'
+# pins, and each header input's buffer stands in them beside its pin.
+# Without it a header pin drove its 118 um wire north over the bank
+# itself, which a timing view carries as one lumped load, and the top's
+# SS view read the hold of hdr_data[1] 9.6 ps better than flat timing.
+set pin_buffer_ports      {hdr_valid hdr_data*}
+set pin_buffer_reach      1.0
+set pin_buffer_clearance  2.0
+set pin_row_tap_pitch     20.0
 set pin_layers_vertical   {M7}
 set pin_layers_horizontal {M4 M6}
 set pin_band_keepout 1.0
