@@ -3,7 +3,7 @@
 CI_OUT := $(BUILD)/ci
 
 CI_STEPS := model-test cases signoff-bank signoff-top bank-gpl stage-checks bank-equiv \
-            early-bank top-synth early-top bank-check
+            early-bank early-bank-1ghz top-synth early-top early-top-1ghz bank-check
 
 # Targets of other includes that a step needs; a step whose target is missing is skipped
 CI_NEEDS := model-test:model-test cases:cases
@@ -18,16 +18,16 @@ ci:
 	  need=""; \
 	  for pair in $(CI_NEEDS); do [ "$${pair%%:*}" = "$$step" ] && need=$${pair#*:}; done; \
 	  if [ -n "$$need" ] && ! echo "$$targets" | grep -qx "$$need"; then \
-	    printf '%-14s SKIP   no target %s\n' "$$step" "$$need"; continue; \
+	    printf '%-16s SKIP   no target %s\n' "$$step" "$$need"; continue; \
 	  fi; \
 	  log=$(CI_OUT)/$$step.log; \
 	  start=$$(date +%s.%N); \
 	  $(MAKE) --no-print-directory ci-$$step > $$log 2>&1 < /dev/null; status=$$?; \
 	  seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{printf "%.0f", $$2 - $$1}'); \
 	  if [ $$status -eq 0 ]; then \
-	    passed=$$((passed + 1)); printf '%-14s PASS %6s s\n' "$$step" "$$seconds"; \
+	    passed=$$((passed + 1)); printf '%-16s PASS %6s s\n' "$$step" "$$seconds"; \
 	  else \
-	    failed=$$((failed + 1)); printf '%-14s FAIL %6s s  (%s)\n' "$$step" "$$seconds" "$$log"; \
+	    failed=$$((failed + 1)); printf '%-16s FAIL %6s s  (%s)\n' "$$step" "$$seconds" "$$log"; \
 	    tail -n 30 $$log | sed 's/^/    /'; \
 	  fi; \
 	done; \
@@ -59,15 +59,21 @@ ci-stage-checks:
 ci-bank-equiv:
 	$(MAKE) bank-equiv
 
-# Constraints and taps of both levels before routing
+# Constraints and taps of both levels before routing, at each speed grade
 ci-early-bank:
 	$(SIGNOFF) run signoff/fis_bank.toml --early $(BANK_OUT)/5_gpl.def --out $(CI_OUT)/fis_bank.early
+
+ci-early-bank-1ghz:
+	$(SIGNOFF) run signoff/fis_bank_1ghz.toml --early $(BANK_OUT)/5_gpl.def --out $(CI_OUT)/fis_bank_1ghz.early
 
 ci-top-synth:
 	$(MAKE) top-synth
 
 ci-early-top:
 	$(SIGNOFF) run signoff/fis_slice.toml --early $(BUILD)/fis_slice/1_synth.v --out $(CI_OUT)/fis_slice.early
+
+ci-early-top-1ghz:
+	$(SIGNOFF) run signoff/fis_slice_1ghz.toml --early $(BUILD)/fis_slice/1_synth.v --out $(CI_OUT)/fis_slice_1ghz.early
 
 # Floorplan and scan targets of the placed bank
 ci-bank-check:
