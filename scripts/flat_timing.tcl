@@ -2,6 +2,12 @@
 
 set corner $env(CORNER)
 set mode $env(MODE)
+
+# Runs of the functional mode are named by their speed grade
+set run "$corner $mode"
+if {[info exists env(GRADE)] && $env(GRADE) ne ""} {
+  append run " at $env(GRADE)"
+}
 set failures {}
 set start [clock seconds]
 
@@ -25,7 +31,7 @@ proc need_file {path} {
 }
 
 # Read the corner's Liberty
-progress "$corner $mode, reading Liberty"
+progress "$run, reading Liberty"
 foreach lib $env(LIBS) {
   need_file $lib
   read_liberty $lib
@@ -108,7 +114,7 @@ report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
 set setup_ps [format %.1f [worst_slack -max]]
 set hold_ps [format %.1f [worst_slack -min]]
 set tns_ps [format %.1f [total_negative_slack -max]]
-puts "flat: $corner $mode setup WNS $setup_ps ps, TNS $tns_ps ps, hold WNS $hold_ps ps"
+puts "flat: $run setup WNS $setup_ps ps, TNS $tns_ps ps, hold WNS $hold_ps ps"
 puts "flat: paths in $report"
 if {$setup_ps < 0} { lappend failures "setup slack $setup_ps ps" }
 if {$hold_ps < 0} { lappend failures "hold slack $hold_ps ps" }
@@ -183,8 +189,8 @@ if {$env(CLOCK_SLEW_LIMIT)} {
 }
 
 if {[llength $failures]} {
-  foreach failure $failures { puts "FAIL flat: $corner $mode: $failure" }
+  foreach failure $failures { puts "FAIL flat: $run: $failure" }
   exit 1
 }
-puts "pass flat: $corner $mode"
+puts "pass flat: $run"
 exit 0

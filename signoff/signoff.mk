@@ -73,19 +73,26 @@ xcheck-bad:
 xcheck-slice-only:
 	$(call xcheck_run,xcheck_slice,$(SIM_RUN),$(XCHECK_SLICE_FILES))
 
-# Flat timing of the top with its banks, one session a corner and mode
+# Flat timing of the top with its banks, one session a corner and mode: the
+# functional mode at each speed grade, the shift mode once because its
+# constraints are the same at both
 TOP_TIMING_NETLIST = $(firstword $(wildcard $(TOP_DIR)/10_final.v $(TOP_DIR)/6_place.v))
 TOP_TIMING_SPEF    = $(wildcard $(TOP_DIR)/10_final.spef)
 CLOCK_SLEW_LIMIT  := $(if $(shell grep -l -e '-clock_path' constraints/*.sdc 2>/dev/null),1,0)
+FLAT_RUNS         := $(addprefix func_,$(GRADES)) shift
 
-flat_timing = CORNER=$(1) MODE=$(2) LIBS="$(KIT_LIBS_$(1)) $(KIT_SRAM_LIB)" \
+# One session of the run in the shell's $$run; its report and log are named by the run
+flat_timing = rm -f $(OWN_OUT)/flat/$(1)_$$run.log $(OWN_OUT)/flat/$(1)_$$run.rpt; \
+  CORNER=$(1) MODE=$$mode GRADE=$$grade LIBS="$(KIT_LIBS_$(1)) $(KIT_SRAM_LIB)" \
   TOP_NETLIST=$(TOP_TIMING_NETLIST) TOP_SPEF=$(TOP_TIMING_SPEF) PROPAGATED=$(if $(TOP_TIMING_SPEF),1,0) \
   BOUNDARY_SPEF=$(OWN_OUT)/flat/boundary.spef \
-  BANK_NETLIST=$(BANK_FINAL).v BANK_SPEF=$(BANK_FINAL).spef \
-  SDC=$(if $(filter func,$(2)),$(GRADE_SDC_DIR)/$(GRADE)/fis_slice.func.sdc,constraints/fis_slice.$(2).sdc) \
-  REPORT=$(OWN_OUT)/flat/$(1)_$(2).rpt CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
-  sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl > $(OWN_OUT)/flat/$(1)_$(2).log 2>&1
+  BANK_NETLIST=$(BANK_FINAL).v BANK_SPEF=$(BANK_FINAL).spef SDC=$$sdc \
+  REPORT=$(OWN_OUT)/flat/$(1)_$$run.rpt CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+  sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl > $(OWN_OUT)/flat/$(1)_$$run.log 2>&1
 
+# Both corners of a run side by side, then each session's verdict. A session
+# counts as passed only on its pass line with exit status 0, so one that
+# stopped early or never started fails.
 flat-timing: $(GRADE_SDCS)
 	@mkdir -p $(OWN_OUT)/flat
 	@test -n "$(TOP_TIMING_NETLIST)" || (echo "FAIL flat: the top has no netlist"; exit 1)
@@ -94,11 +101,24 @@ flat-timing: $(GRADE_SDCS)
 	  $(PYTHON) scripts/boundary_spef.py --top $(TOP_TIMING_SPEF) --block $(BANK_FINAL).spef \
 	    --master fis_bank --out $(OWN_OUT)/flat/boundary.spef || exit 1; fi
 	@failed=0; \
-	for mode in func shift; do \
-	  ( $(call flat_timing,SS,$$mode) ) & ( $(call flat_timing,FF,$$mode) ); wait; \
+	for run in $(FLAT_RUNS); do \
+	  mode=$${run%%_*}; grade=$${run#$$mode}; grade=$${grade#_}; \
+	  if [ $$mode = func ]; then sdc=$(GRADE_SDC_DIR)/$$grade/fis_slice.func.sdc; \
+	  else sdc=constraints/fis_slice.$$mode.sdc; fi; \
+	  echo "flat: $$mode$${grade:+ at $$grade} from $$sdc"; \
+	  ( $(call flat_timing,SS) ) & ss_pid=$$!; \
+	  ( $(call flat_timing,FF) ) & ff_pid=$$!; \
+	  wait $$ss_pid; status_SS=$$?; wait $$ff_pid; status_FF=$$?; \
 	  for corner in SS FF; do \
-	    grep -E '^(flat|pass|FAIL)' $(OWN_OUT)/flat/$${corner}_$$mode.log; \
-	    grep -q '^pass flat' $(OWN_OUT)/flat/$${corner}_$$mode.log || failed=1; \
+	    log=$(OWN_OUT)/flat/$${corner}_$$run.log; eval status=\$$status_$$corner; \
+	    grep -E '^(flat: [A-Z]{2} |pass|FAIL)' $$log 2>/dev/null; \
+	    if ! grep -q '^pass flat' $$log 2>/dev/null; then \
+	      failed=1; \
+	      grep -q '^FAIL flat' $$log 2>/dev/null || { grep -E '^Error' $$log 2>/dev/null | tail -3; \
+	        echo "FAIL flat: $$corner $$mode$${grade:+ at $$grade}: no verdict in $$log, exit status $$status"; }; \
+	    elif [ $$status -ne 0 ]; then \
+	      failed=1; echo "FAIL flat: $$corner $$mode$${grade:+ at $$grade}: exit status $$status after its pass line"; \
+	    fi; \
 	  done; \
 	done; \
 	test $$failed -eq 0
