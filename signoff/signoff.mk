@@ -143,19 +143,22 @@ added-cells:
 	$(PYTHON) scripts/added_cells.py --synth $(BUILD)/fis_bank/1_synth.v --final $(BANK_FINAL).v
 	$(PYTHON) scripts/added_cells.py --synth $(TOP_DIR)/1_synth.v --final $(TOP_DIR)/10_final.v --block fis_bank
 
-# Power of each level's sign-off run by group, the hold cells split out of
+# Power of each sign-off run by group, the hold cells split out of
 # sign-off's combinational group by their instance names
+SIGNOFF_CONFIGS := fis_bank fis_slice fis_bank_1ghz fis_slice_1ghz
+
 power-groups:
-	@for level in fis_bank fis_slice; do \
-	  echo "$$level"; \
-	  $(PYTHON) scripts/power_groups.py --report $(BUILD)/signoff/$$level/report.json \
-	    --instances $(BUILD)/signoff/$$level/power/instances.tsv || exit 1; \
+	@for config in $(SIGNOFF_CONFIGS); do \
+	  echo "$$config"; \
+	  $(PYTHON) scripts/power_groups.py --report $(BUILD)/signoff/$$config/report.json \
+	    --instances $(BUILD)/signoff/$$config/power/instances.tsv || exit 1; \
 	done
 
 # Every level from a clean checkout to GDS, then sign-off, the checks above
 # and the hand-off with its checks on bad copies. A level counts as passed
 # only on SIGNOFF PASS, because OPEN exits 0 too.
 SIGNOFF_STEPS := bank-final bank-gds bank-views top-final top-gds signoff-bank signoff-top \
+                 signoff-bank-1ghz signoff-top-1ghz \
                  model sim sim-random-start sim-ways sim-long mutant-proofs bank-check top-check \
                  bank-scan-sim top-scan-sim xcheck flat-timing bank-vt-all measures added-cells power-groups \
                  handoff handoff-bad
@@ -171,15 +174,24 @@ signoff-bank:
 signoff-top:
 	$(SIGNOFF) run signoff/fis_slice.toml $(SIGNOFF_RECORD)
 
-# The release bars on the databases of the last make signoff, one level at a time
+# The same databases at the 1 GHz grade. The top's run reads the bank's run
+# at that grade, so the bank goes first.
+signoff-bank-1ghz:
+	$(SIGNOFF) run signoff/fis_bank_1ghz.toml $(SIGNOFF_RECORD)
+
+signoff-top-1ghz:
+	$(SIGNOFF) run signoff/fis_slice_1ghz.toml $(SIGNOFF_RECORD)
+
+# The release bars on the databases of the last make signoff, one
+# configuration at a time
 release:
 	@mkdir -p $(OWN_OUT)/release
 	@failed=""; \
-	for level in fis_bank fis_slice; do \
-	  $(SIGNOFF) run signoff/$$level.toml --release --out $(OWN_OUT)/release/$$level \
-	    > $(OWN_OUT)/release_$$level.log 2>&1 < /dev/null; \
-	  verdict=$$(grep -E '^SIGNOFF ' $(OWN_OUT)/release_$$level.log | tail -n 1); \
-	  echo "$$level: $$verdict"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml --release --out $(OWN_OUT)/release/$$config \
+	    > $(OWN_OUT)/release_$$config.log 2>&1 < /dev/null; \
+	  verdict=$$(grep -E '^SIGNOFF ' $(OWN_OUT)/release_$$config.log | tail -n 1); \
+	  echo "$$config: $$verdict"; \
 	  [ "$$(echo $$verdict | cut -d' ' -f2)" = PASS ] || failed=1; \
 	done; \
 	test -z "$$failed"
@@ -196,8 +208,8 @@ signoff:
 	  case $$step in signoff-*) \
 	    verdict=$$(grep -E '^SIGNOFF ' $$log | tail -n 1); \
 	    [ "$${verdict%% *}" = SIGNOFF ] && [ "$$(echo $$verdict | cut -d' ' -f2)" = PASS ] || status=1;; esac; \
-	  if [ $$status -eq 0 ]; then printf '%-14s pass %6s s  %s\n' $$step $$seconds "$$verdict"; \
-	  else failed="$$failed $$step"; printf '%-14s FAIL %6s s  %s (%s)\n' $$step $$seconds "$$verdict" $$log; fi; \
+	  if [ $$status -eq 0 ]; then printf '%-17s pass %6s s  %s\n' $$step $$seconds "$$verdict"; \
+	  else failed="$$failed $$step"; printf '%-17s FAIL %6s s  %s (%s)\n' $$step $$seconds "$$verdict" $$log; fi; \
 	  case $$step in bank-final|bank-gds|bank-views|top-final|top-gds) \
 	    [ $$status -eq 0 ] || { echo "signoff: stopped, the layout did not build"; exit 1; };; esac; \
 	done; \
@@ -205,7 +217,8 @@ signoff:
 	echo "signoff: every step passed"
 
 .PHONY: bank-scan-sim top-scan-sim bank-scan-sim-bad xcheck xcheck-bad xcheck-slice-only flat-timing \
-  bank-vt-all top-vt-all measures added-cells power-groups signoff signoff-bank signoff-top release
+  bank-vt-all top-vt-all measures added-cells power-groups signoff signoff-bank signoff-top \
+  signoff-bank-1ghz signoff-top-1ghz release
 
 # Proofs of sign-off's surviving mutants, and the proof seen to fail on a caught one
 signoff-mutant-proofs: mutant-proofs mutant-proof-bad
