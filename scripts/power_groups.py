@@ -25,11 +25,15 @@ def main():
     # Hold cells within the combinational group, by the repair's instance names
     hold = 0.0
     cells = 0
-    with open(arguments.instances) as file:
-        for row in csv.DictReader(file, delimiter="\t"):
-            if row["instance"].split("/")[-1].startswith("hold"):
-                hold += float(row["total_w"]) * 1e3
-                cells += 1
+    try:
+        with open(arguments.instances) as file:
+            for row in csv.DictReader(file, delimiter="\t"):
+                if row["instance"].split("/")[-1].startswith("hold"):
+                    hold += float(row["total_w"]) * 1e3
+                    cells += 1
+    except (OSError, KeyError, ValueError) as error:
+        print(f"FAIL power_groups: {arguments.instances}: {error}")
+        return 1
     if cells == 0:
         print("FAIL power_groups: no hold cell in the instance table")
         return 1
