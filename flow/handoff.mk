@@ -8,11 +8,13 @@ HANDOFF_LEVELS := fis_slice fis_bank
 
 # Copy constraints without set_driving_cell, joining continued lines first.
 # The hand-off SDCs and the Liberty views leave the port driver to the chip.
-view_sdc = @mkdir -p $(@D) && \
-  awk '{ line = $$0; while (line ~ /\\$$/ && (getline more) > 0) line = substr(line, 1, length(line) - 1) " " more; \
-    if (line !~ /^[ \t]*set_driving_cell/) print line }' $< > $@.tmp && \
-  ! grep -q set_driving_cell $@.tmp && grep -q '^create_clock' $@.tmp && mv $@.tmp $@ && \
-  echo "views: $@ from $< without set_driving_cell"
+sdc_view = awk '{ line = $$0; while (line ~ /\\$$/ && (getline more) > 0) line = substr(line, 1, length(line) - 1) " " more; \
+    if (line !~ /^[ \t]*set_driving_cell/) print line }' $(1) > $(2).tmp && \
+  { ! grep -q set_driving_cell $(2).tmp || { echo "FAIL views: $(2) still sets a driving cell"; false; }; } && \
+  { grep -q '^create_clock' $(2).tmp || { echo "FAIL views: $(1) creates no clock"; false; }; } && \
+  mv $(2).tmp $(2) && echo "views: $(2) from $(1) without set_driving_cell"
+
+view_sdc = @mkdir -p $(@D) && $(call sdc_view,$<,$@)
 
 $(TOP_VIEWS)/fis_slice.sdc: $(TOP_SDC)
 	$(view_sdc)
@@ -126,8 +128,11 @@ handoff-lef-bad:
 	$(call handoff_bad,$(call lef_def,$(HANDOFF_WORK)/bad/low_pin.lef,$(TOP_OUT)/10_final.def,$(TOP_LEF_LAYERS)),top-lef-low-pin,^FAIL)
 
 # Liberty views against flat timing of the routed top with its banks, at SS
-# and FF. Each corner has three sessions: flat, the top with each bank as its
-# view, and the top's own view in a frame of its ports.
+# and FF, once for each speed grade's functional SDC. The views are written
+# once, because the period does not enter them, but the boundary slacks move
+# with the period and the budgets. Each corner and grade has three sessions:
+# flat, the top with each bank as its view, and the top's own view in a
+# frame of its ports.
 # Every pin that both sessions time is judged, for setup and hold. A view
 # that reads a pin better than flat timing hides misses from the chip, so
 # its limit (10 ps) is half that for reading worse (20 ps), which only costs
@@ -136,15 +141,15 @@ LIBERTY_OPTIMISTIC_PS  ?= 10
 LIBERTY_PESSIMISTIC_PS ?= 20
 LIBERTY_SHOWN        := ^(FAIL|liberty_flat: fis|  )
 
-liberty_session = CORNER=$(1) SESSION=$(2) LIBS="$(KIT_LIBS_$(1)) $(KIT_SRAM_LIB)" \
+liberty_session = CORNER=$(1) SESSION=$(2) GRADE=$(6) LIBS="$(KIT_LIBS_$(1)) $(KIT_SRAM_LIB)" \
   TOP_NETLIST=$(TOP_OUT)/10_final.v BANK_NETLIST=$(BANK_OUT)/10_final.v \
   TOP_SPEF=$(TOP_OUT)/10_final.spef BANK_SPEF=$(BANK_OUT)/10_final.spef BOUNDARY_SPEF=$(HANDOFF_WORK)/liberty/boundary.spef \
-  BANK_LIB=$(3) TOP_LIB=$(4) SDC=$(TOP_SDC) OUT=$(5) \
+  BANK_LIB=$(3) TOP_LIB=$(4) SDC=$(GRADE_SDC_DIR)/$(6)/fis_slice.func.sdc OUT=$(5) \
   sta -no_init -no_splash -threads 2 -exit scripts/liberty_vs_flat.tcl > $(basename $(5)).log 2>&1 \
   || (grep -E '^(FAIL|Error)' $(basename $(5)).log; exit 1); grep '^liberty_flat: [0-9]* boundary' $(basename $(5)).log
 
 LIBERTY_INPUTS = $(TOP_OUT)/10_final.v $(BANK_OUT)/10_final.v $(TOP_OUT)/10_final.spef $(BANK_OUT)/10_final.spef \
-                 $(TOP_SDC) scripts/liberty_vs_flat.tcl
+                 scripts/liberty_vs_flat.tcl
 
 # The nets across the banks' edges with both sides of each joined, which
 # flat timing otherwise takes from the top's side alone
@@ -153,51 +158,68 @@ $(HANDOFF_WORK)/liberty/boundary.spef: $(TOP_OUT)/10_final.spef $(BANK_OUT)/10_f
 	$(PYTHON) scripts/boundary_spef.py --top $(TOP_OUT)/10_final.spef --block $(BANK_OUT)/10_final.spef \
 	  --master fis_bank --out $@
 
-$(HANDOFF_WORK)/liberty/%_flat.tsv: $(LIBERTY_INPUTS) $(HANDOFF_WORK)/liberty/boundary.spef
-	@mkdir -p $(@D)
-	@$(call liberty_session,$*,flat,,,$@)
-
-$(HANDOFF_WORK)/liberty/%_bank.tsv: $(BANK_VIEWS)/fis_bank_%.lib $(LIBERTY_INPUTS)
-	@mkdir -p $(@D)
-	@$(call liberty_session,$*,bank,$<,,$@)
-
-$(HANDOFF_WORK)/liberty/%_top.tsv: $(TOP_VIEWS)/fis_slice_%.lib $(LIBERTY_INPUTS)
-	@mkdir -p $(@D)
-	@$(call liberty_session,$*,top,,$<,$@)
-
 liberty_compare = $(PYTHON) scripts/liberty_vs_flat.py --flat $(1) --view $(2) --level $(3) --corner $(4) \
   --optimistic $(LIBERTY_OPTIMISTIC_PS) --pessimistic $(LIBERTY_PESSIMISTIC_PS)
 
-$(HANDOFF)/fis_bank/checks/liberty_%.rpt: $(HANDOFF_WORK)/liberty/%_flat.tsv $(HANDOFF_WORK)/liberty/%_bank.tsv \
-    scripts/liberty_vs_flat.py
-	$(call handoff_check,$(call liberty_compare,$<,$(word 2,$^),fis_bank,$*),fis_bank/liberty_$*,$(LIBERTY_SHOWN))
+# Sessions and reports of one grade, each report named by corner and grade
+define liberty_grade
+$(HANDOFF_WORK)/liberty/$(1)/%_flat.tsv: $(LIBERTY_INPUTS) $(GRADE_SDC_DIR)/$(1)/fis_slice.func.sdc \
+    $(HANDOFF_WORK)/liberty/boundary.spef
+	@mkdir -p $$(@D)
+	@$$(call liberty_session,$$*,flat,,,$$@,$(1))
 
-$(HANDOFF)/fis_slice/checks/liberty_%.rpt: $(HANDOFF_WORK)/liberty/%_flat.tsv $(HANDOFF_WORK)/liberty/%_top.tsv \
-    scripts/liberty_vs_flat.py
-	$(call handoff_check,$(call liberty_compare,$<,$(word 2,$^),fis_slice,$*),fis_slice/liberty_$*,$(LIBERTY_SHOWN))
+$(HANDOFF_WORK)/liberty/$(1)/%_bank.tsv: $(BANK_VIEWS)/fis_bank_%.lib $(LIBERTY_INPUTS) $(GRADE_SDC_DIR)/$(1)/fis_slice.func.sdc
+	@mkdir -p $$(@D)
+	@$$(call liberty_session,$$*,bank,$$<,,$$@,$(1))
 
-.PRECIOUS: $(HANDOFF_WORK)/liberty/%_flat.tsv $(HANDOFF_WORK)/liberty/%_bank.tsv $(HANDOFF_WORK)/liberty/%_top.tsv
+$(HANDOFF_WORK)/liberty/$(1)/%_top.tsv: $(TOP_VIEWS)/fis_slice_%.lib $(LIBERTY_INPUTS) $(GRADE_SDC_DIR)/$(1)/fis_slice.func.sdc
+	@mkdir -p $$(@D)
+	@$$(call liberty_session,$$*,top,,$$<,$$@,$(1))
 
-# Two bad views. The top's at SS has every clock-to-output 60 ps short. The
-# bank's at FF has it 15 ps short at one output alone, which passes
-# the limits on every other pin and was missed while only the worst paths
-# were judged.
+$(HANDOFF)/fis_bank/checks/liberty_%_$(1).rpt: $(HANDOFF_WORK)/liberty/$(1)/%_flat.tsv \
+    $(HANDOFF_WORK)/liberty/$(1)/%_bank.tsv scripts/liberty_vs_flat.py
+	$$(call handoff_check,$$(call liberty_compare,$$<,$$(word 2,$$^),fis_bank,$$*_$(1)),fis_bank/liberty_$$*_$(1),$$(LIBERTY_SHOWN))
+
+$(HANDOFF)/fis_slice/checks/liberty_%_$(1).rpt: $(HANDOFF_WORK)/liberty/$(1)/%_flat.tsv \
+    $(HANDOFF_WORK)/liberty/$(1)/%_top.tsv scripts/liberty_vs_flat.py
+	$$(call handoff_check,$$(call liberty_compare,$$<,$$(word 2,$$^),fis_slice,$$*_$(1)),fis_slice/liberty_$$*_$(1),$$(LIBERTY_SHOWN))
+
+.PRECIOUS: $(HANDOFF_WORK)/liberty/$(1)/%_flat.tsv $(HANDOFF_WORK)/liberty/$(1)/%_bank.tsv \
+  $(HANDOFF_WORK)/liberty/$(1)/%_top.tsv
+endef
+$(foreach grade,$(GRADES),$(eval $(call liberty_grade,$(grade))))
+
+LIBERTY_REPORTS = $(foreach corner,SS FF,$(foreach grade,$(GRADES),liberty_$(corner)_$(grade).rpt))
+
+# Two bad views, each judged at every grade. The top's at SS has every
+# clock-to-output 60 ps short. The bank's at FF has it 15 ps short at one
+# output alone, which passes the limits on every other pin and was missed
+# while only the worst paths were judged.
 LIBERTY_BAD_PIN := rsp_exp_data[7]
 
 liberty_shift = perl -pe '$$pin = $$1 if /^\s*pin\("([^"]+)"\)/; \
   $$table = 1 if /cell_(rise|fall)\(/ && $(1); $$table = 0 if /^\s*}/; \
   s/(-?\d+(\.\d+)?)/sprintf("%.2f", $$1 - $(2))/ge if $$table && /^\s*(values\()?"/'
 
-handoff-liberty-bad: $(HANDOFF_WORK)/liberty/SS_flat.tsv $(HANDOFF_WORK)/liberty/FF_flat.tsv
+handoff-liberty-bad-views:
 	@mkdir -p $(HANDOFF_WORK)/bad
 	$(call liberty_shift,1,60) $(TOP_VIEWS)/fis_slice_SS.lib > $(HANDOFF_WORK)/bad/fis_slice_SS.lib
 	$(call liberty_shift,$$pin eq "$(LIBERTY_BAD_PIN)",15) $(BANK_VIEWS)/fis_bank_FF.lib > $(HANDOFF_WORK)/bad/fis_bank_FF.lib
 	@! cmp -s $(TOP_VIEWS)/fis_slice_SS.lib $(HANDOFF_WORK)/bad/fis_slice_SS.lib
 	@! cmp -s $(BANK_VIEWS)/fis_bank_FF.lib $(HANDOFF_WORK)/bad/fis_bank_FF.lib
-	@$(call liberty_session,SS,top,,$(HANDOFF_WORK)/bad/fis_slice_SS.lib,$(HANDOFF_WORK)/bad/SS_top.tsv)
-	@$(call liberty_session,FF,bank,$(HANDOFF_WORK)/bad/fis_bank_FF.lib,,$(HANDOFF_WORK)/bad/FF_bank.tsv)
-	$(call handoff_bad,$(call liberty_compare,$<,$(HANDOFF_WORK)/bad/SS_top.tsv,fis_slice,SS),top-liberty-bad,^(FAIL|  ))
-	$(call handoff_bad,$(call liberty_compare,$(word 2,$^),$(HANDOFF_WORK)/bad/FF_bank.tsv,fis_bank,FF),bank-liberty-one-pin,^FAIL)
+
+define liberty_bad
+handoff-liberty-bad-$(1): handoff-liberty-bad-views $(HANDOFF_WORK)/liberty/$(1)/SS_flat.tsv \
+    $(HANDOFF_WORK)/liberty/$(1)/FF_flat.tsv
+	@mkdir -p $(HANDOFF_WORK)/bad/$(1)
+	@$$(call liberty_session,SS,top,,$(HANDOFF_WORK)/bad/fis_slice_SS.lib,$(HANDOFF_WORK)/bad/$(1)/SS_top.tsv,$(1))
+	@$$(call liberty_session,FF,bank,$(HANDOFF_WORK)/bad/fis_bank_FF.lib,,$(HANDOFF_WORK)/bad/$(1)/FF_bank.tsv,$(1))
+	$$(call handoff_bad,$$(call liberty_compare,$(HANDOFF_WORK)/liberty/$(1)/SS_flat.tsv,$(HANDOFF_WORK)/bad/$(1)/SS_top.tsv,fis_slice,SS_$(1)),top-liberty-bad-$(1),^(FAIL|  ))
+	$$(call handoff_bad,$$(call liberty_compare,$(HANDOFF_WORK)/liberty/$(1)/FF_flat.tsv,$(HANDOFF_WORK)/bad/$(1)/FF_bank.tsv,fis_bank,FF_$(1)),bank-liberty-one-pin-$(1),^FAIL)
+endef
+$(foreach grade,$(GRADES),$(eval $(call liberty_bad,$(grade))))
+
+handoff-liberty-bad: $(addprefix handoff-liberty-bad-,$(GRADES))
 
 # Bank copies with one SLVT inverter in the netlist and the DEF, a GDS whose
 # INVx1 cell is renamed SLVT, and a DEF whose RVT logic cells are all LVT
@@ -216,9 +238,7 @@ handoff-vt-bad:
 	$(call handoff_bad,$(PYTHON) scripts/vt_report.py $(HANDOFF_WORK)/bad/lvt.def,vt-rvt-share,$(VT_SHOWN))
 
 handoff-checks: $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/checks/, \
-                  equiv.rpt lef_def.rpt liberty_SS.rpt liberty_FF.rpt))
-
-handoff-bad: handoff-equiv-bad handoff-lef-bad handoff-liberty-bad handoff-vt-bad
+                  equiv.rpt lef_def.rpt $(LIBERTY_REPORTS)))
 
 # Sources of each level's hand-off: layout, abstract, netlist and parasitics
 handoff_sources = \
@@ -226,7 +246,6 @@ handoff_sources = \
   $(HANDOFF)/$(1)/$(1).spef:$(2)/10_final.spef \
   $(HANDOFF)/$(1)/$(1).lef:$(3)/$(1).lef \
   $(HANDOFF)/$(1)/$(1).v:$(3)/$(1).v \
-  $(HANDOFF)/$(1)/$(1).func.sdc:$(3)/$(1).sdc \
   $(foreach corner,SS TT FF,$(HANDOFF)/$(1)/$(1)_$(corner).lib:$(3)/$(1)_$(corner).lib)
 
 HANDOFF_COPIES := $(call handoff_sources,fis_slice,$(TOP_OUT),$(TOP_VIEWS)) \
@@ -254,7 +273,15 @@ $(foreach level,$(HANDOFF_LEVELS), \
   $(eval $(HANDOFF)/$(level)/$(level).gds: $(HANDOFF)/$(level)/$(level).vt.txt) \
   $(eval $(HANDOFF)/$(level)/$(level).lef: $(HANDOFF)/$(level)/checks/lef_def.rpt) \
   $(eval $(HANDOFF)/$(level)/$(level).pins.txt: $(HANDOFF)/$(level)/checks/lef_def.rpt) \
-  $(foreach corner,SS FF,$(eval $(HANDOFF)/$(level)/$(level)_$(corner).lib: $(HANDOFF)/$(level)/checks/liberty_$(corner).rpt)))
+  $(foreach corner,SS FF,$(eval $(HANDOFF)/$(level)/$(level)_$(corner).lib: \
+    $(foreach grade,$(GRADES),$(HANDOFF)/$(level)/checks/liberty_$(corner)_$(grade).rpt))))
+
+# Each grade's functional SDC of each level, from the grade's joined copy
+define handoff_grade_sdc
+$(HANDOFF)/$(2)/$(2).func_$(1).sdc: $(GRADE_SDC_DIR)/$(1)/$(2).func.sdc
+	$$(view_sdc)
+endef
+$(foreach grade,$(GRADES),$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_grade_sdc,$(grade),$(level)))))
 
 # The bank's views hold no shift constraints, so its copy is written here
 $(HANDOFF)/fis_bank/fis_bank.shift.sdc: $(BANK_SHIFT_SDC)
@@ -271,12 +298,13 @@ $(HANDOFF)/fis_bank/fis_bank.pins.txt: $(BANK_OUT)/10_final.def scripts/handoff.
 
 HANDOFF_FILES := $(foreach pair,$(HANDOFF_COPIES),$(firstword $(subst :, ,$(pair)))) \
                  $(HANDOFF)/fis_bank/fis_bank.shift.sdc \
+                 $(foreach grade,$(GRADES),$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).func_$(grade).sdc)) \
                  $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).pins.txt $(HANDOFF)/$(level)/$(level).vt.txt)
 
 # Check every level's folder and print what it holds, for the top in TOP_OUT
 handoff-level: $(HANDOFF_FILES)
 	@status=0; for level in $(HANDOFF_LEVELS); do \
-	  $(PYTHON) scripts/handoff.py check --level $$level --dir $(HANDOFF)/$$level || status=1; \
+	  $(PYTHON) scripts/handoff.py check --level $$level --dir $(HANDOFF)/$$level --grades $(GRADES) || status=1; \
 	done; exit $$status
 
 # Every view and check is made even where one fails (-k), so that the step
@@ -284,5 +312,7 @@ handoff-level: $(HANDOFF_FILES)
 handoff:
 	$(MAKE) -k --no-print-directory handoff-level
 
+handoff-bad: handoff-equiv-bad handoff-lef-bad handoff-liberty-bad handoff-vt-bad
+
 .PHONY: top-views handoff handoff-level handoff-checks handoff-bad handoff-equiv-bad handoff-lef-bad handoff-liberty-bad \
-  handoff-vt-bad
+  handoff-liberty-bad-views $(addprefix handoff-liberty-bad-,$(GRADES)) handoff-vt-bad

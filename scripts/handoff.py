@@ -12,6 +12,7 @@ EDGES = ("south", "north", "west", "east")
 CORNERS = ("SS", "TT", "FF")
 INSTANCE = re.compile(r"^ \S+ \S+\s+\(", re.M)
 CLOCK = re.compile(r"^create_clock -name (\S+)", re.M)
+PERIOD = re.compile(r"^set ::core_period (\S+)", re.M)
 RVT_SHARE = re.compile(r"RVT \d+ \(([\d.]+%)\)")
 SLVT_COUNT = re.compile(r"SLVT instances: (\d+)")
 
@@ -37,6 +38,7 @@ def parse_args():
     check = commands.add_parser("check", help="check a level's hand-off folder and print its table")
     check.add_argument("--level", required=True)
     check.add_argument("--dir", required=True)
+    check.add_argument("--grades", nargs="+", required=True, help="speed grades, each with its own functional SDC")
     return parser.parse_args()
 
 
@@ -147,9 +149,16 @@ def lef_signal_pins(text):
     return [name for name, body in pins if not re.search(r"USE\s+(POWER|GROUND)", body)]
 
 
+def sdc_summary(text):
+    periods = PERIOD.findall(text)
+    summary = f"clocks {' '.join(CLOCK.findall(text))}"
+    return summary + (f", core period {periods[-1]} ps" if periods else "")
+
+
 class Check:
-    def __init__(self, level, folder):
+    def __init__(self, level, folder, grades):
         self.level = level
+        self.grades = grades
         self.folder = Path(folder)
         self.rows = []
         self.faults = []
@@ -216,11 +225,22 @@ class Check:
                   lambda text: f"module {level}, {len(INSTANCE.findall(text))} instances")
         self.text(f"{level}.spef", rf'^\*DESIGN "{level}"',
                   lambda text: f"{text.count('*D_NET')} nets")
-        for mode in ("func", "shift"):
-            name = f"{level}.{mode}.sdc"
-            text = self.text(name, r"^create_clock", lambda text: f"clocks {' '.join(CLOCK.findall(text))}")
-            if text is not None and re.search(r"^\s*set_driving_cell", text, re.M):
+        # Constraints of the shift mode, and of the functional mode at each grade
+        periods = {}
+        for name in [f"{level}.func_{grade}.sdc" for grade in self.grades] + [f"{level}.shift.sdc"]:
+            text = self.text(name, r"^create_clock", sdc_summary)
+            if text is None:
+                continue
+            if re.search(r"^\s*set_driving_cell", text, re.M):
                 self.faults.append(f"{name} still sets a driving cell")
+            if ".func_" in name:
+                found = PERIOD.findall(text)
+                if not found:
+                    self.faults.append(f"{name} sets no core period")
+                else:
+                    periods[name] = found[-1]
+        if len(set(periods.values())) < len(periods):
+            self.faults.append("two grades have the same core period")
 
         pins = self.text(f"{level}.pins.txt", rf"^# {level} pin order",
                          lambda text: f"{sum(1 for line in text.splitlines() if line and line[0] != '#')} pins")
@@ -233,14 +253,16 @@ class Check:
         self.text(f"{level}.vt.txt", r"^vt_report: 3 passed, 0 failed$",
                   lambda text: f"RVT {', '.join(RVT_SHARE.findall(text))} in netlist, DEF and GDS, "
                                f"SLVT {sum(int(count) for count in SLVT_COUNT.findall(text))}")
-        for check, passed in (("equiv", r"^equiv: PASS"), ("lef_def", r"^lef_def: PASS"),
-                              ("liberty_SS", rf"^liberty_flat: {level} SS: PASS"),
-                              ("liberty_FF", rf"^liberty_flat: {level} FF: PASS")):
+        checks = [("equiv", r"^equiv: PASS"), ("lef_def", r"^lef_def: PASS")]
+        for corner in ("SS", "FF"):
+            for grade in self.grades:
+                checks.append((f"liberty_{corner}_{grade}", rf"^liberty_flat: {level} {corner}_{grade}: PASS$"))
+        for check, passed in checks:
             self.text(f"checks/{check}.rpt", passed, lambda text: "passed")
 
         print(f"{level}: {self.folder}")
         for name, size, content in self.rows:
-            print(f"  {name:<22} {size / 1000:>9,.0f} kB  {content}")
+            print(f"  {name:<28} {size / 1000:>9,.0f} kB  {content}")
         for fault in self.faults:
             print(f"FAIL handoff: {level}: {fault}")
         return not self.faults
@@ -251,7 +273,7 @@ def main():
     if args.command == "pins":
         write_pin_order(args.def_file, args.out)
         return 0
-    return 0 if Check(args.level, args.dir).run() else 1
+    return 0 if Check(args.level, args.dir, args.grades).run() else 1
 
 
 if __name__ == "__main__":

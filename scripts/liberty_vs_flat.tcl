@@ -2,10 +2,11 @@
 
 set corner $env(CORNER)
 set session $env(SESSION)
+set grade $env(GRADE)
 set start [clock seconds]
 
 proc progress {text} {
-  puts "liberty_flat: [expr {[clock seconds] - $::start}] s, $::corner $::session, $text"
+  puts "liberty_flat: [expr {[clock seconds] - $::start}] s, $::corner $::session at $::grade, $text"
   flush stdout
 }
 
@@ -209,7 +210,7 @@ if {$session ne "top"} {
 progress "timing"
 report_checks -path_delay max -digits 1 -format end > /dev/null
 set table [open $env(OUT).tmp w]
-puts $table "# $corner $session: object direction setup_ps hold_ps"
+puts $table "# $corner $session at $grade: object direction setup_ps hold_ps"
 set timed 0
 foreach port [get_ports *] {
   set name [get_full_name $port]
