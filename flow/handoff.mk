@@ -312,7 +312,28 @@ handoff-level: $(HANDOFF_FILES)
 handoff:
 	$(MAKE) -k --no-print-directory handoff-level
 
-handoff-bad: handoff-equiv-bad handoff-lef-bad handoff-liberty-bad handoff-vt-bad
+# The 1 GHz copy of the top's functional SDC without its clocks, and two
+# copies of the top's hand-off folder, one without the Liberty report of
+# that grade at FF and one with that SDC in place of its own. The copies
+# link to the files of the folder, which must be complete.
+BAD_GRADE := 1ghz
+
+handoff-grade-bad: $(filter $(HANDOFF)/fis_slice/%,$(HANDOFF_FILES))
+	@mkdir -p $(HANDOFF_WORK)/bad
+	sed '/^create_clock/d' $(GRADE_SDC_DIR)/$(BAD_GRADE)/fis_slice.func.sdc > $(HANDOFF_WORK)/bad/no_clock.sdc
+	@! cmp -s $(GRADE_SDC_DIR)/$(BAD_GRADE)/fis_slice.func.sdc $(HANDOFF_WORK)/bad/no_clock.sdc
+	$(call handoff_bad,$(call sdc_view,$(HANDOFF_WORK)/bad/no_clock.sdc,$(HANDOFF_WORK)/bad/no_clock.view.sdc),top-sdc-no-clock-$(BAD_GRADE),^FAIL)
+	rm -rf $(HANDOFF_WORK)/bad/no_liberty $(HANDOFF_WORK)/bad/no_clock
+	cp -as $(abspath $(HANDOFF)/fis_slice) $(HANDOFF_WORK)/bad/no_liberty
+	cp -as $(abspath $(HANDOFF)/fis_slice) $(HANDOFF_WORK)/bad/no_clock
+	rm $(HANDOFF_WORK)/bad/no_liberty/checks/liberty_FF_$(BAD_GRADE).rpt
+	ln -sfn $(abspath $(HANDOFF_WORK)/bad/no_clock.sdc) $(HANDOFF_WORK)/bad/no_clock/fis_slice.func_$(BAD_GRADE).sdc
+	$(call handoff_bad,$(PYTHON) scripts/handoff.py check --level fis_slice --dir $(HANDOFF_WORK)/bad/no_liberty \
+	  --grades $(GRADES),top-folder-no-liberty-$(BAD_GRADE),^FAIL)
+	$(call handoff_bad,$(PYTHON) scripts/handoff.py check --level fis_slice --dir $(HANDOFF_WORK)/bad/no_clock \
+	  --grades $(GRADES),top-folder-no-clock-$(BAD_GRADE),^FAIL)
+
+handoff-bad: handoff-equiv-bad handoff-lef-bad handoff-liberty-bad handoff-vt-bad handoff-grade-bad
 
 .PHONY: top-views handoff handoff-level handoff-checks handoff-bad handoff-equiv-bad handoff-lef-bad handoff-liberty-bad \
-  handoff-liberty-bad-views $(addprefix handoff-liberty-bad-,$(GRADES)) handoff-vt-bad
+  handoff-liberty-bad-views $(addprefix handoff-liberty-bad-,$(GRADES)) handoff-vt-bad handoff-grade-bad
