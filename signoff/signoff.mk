@@ -81,7 +81,7 @@ TOP_TIMING_SPEF    = $(wildcard $(TOP_DIR)/10_final.spef)
 CLOCK_SLEW_LIMIT  := $(if $(shell grep -l -e '-clock_path' constraints/*.sdc 2>/dev/null),1,0)
 FLAT_RUNS         := $(addprefix func_,$(GRADES)) shift
 
-# One session of the run in the shell's $$run; its report and log are named by the run
+# One session of the run named in the shell, its report and log named after the run
 flat_timing = rm -f $(OWN_OUT)/flat/$(1)_$$run.log $(OWN_OUT)/flat/$(1)_$$run.rpt; \
   CORNER=$(1) MODE=$$mode GRADE=$$grade LIBS="$(KIT_LIBS_$(1)) $(KIT_SRAM_LIB)" \
   TOP_NETLIST=$(TOP_TIMING_NETLIST) TOP_SPEF=$(TOP_TIMING_SPEF) PROPAGATED=$(if $(TOP_TIMING_SPEF),1,0) \
