@@ -24,3 +24,6 @@ EQUIV_RUN = $(PYTHON) $(ROOT)/tools/equiv.py --threads $(TOOL_THREADS)
 # Lines of an equivalence log that a make rule shows: the wrapper's verdict
 # and the checker's own verdict or first difference
 EQUIV_SHOWN = ^equiv: (PASS|FAIL|reference findings|eqcheck exit)|\[eqcheck\] (Verdict|Found difference)
+# The line of an equivalence log that shows a difference found, which a
+# bad-input run must reach: an undecided proof does not show the check failing
+EQUIV_FOUND = ^equiv: eqcheck exit 1 
