@@ -80,8 +80,10 @@ proc join_port_cells {} {
 }
 
 # Stand the buffer of each listed input port in the rows under the south
-# banks, beside its pin, first row first, and fix it there. The stretch
-# around the clock pin stays free for the clock's own buffer.
+# banks, beside its pin, first row first, and fix it there. It gets the
+# drive for the wire north over the bank, where a BUFx2 gave edges of
+# 290 ps at SS. The stretch around
+# the clock pin stays free for the clock's own buffer.
 proc place_pin_buffers {} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
@@ -123,6 +125,7 @@ proc place_pin_buffers {} {
       error "place: [$bterm getName] drives [llength $loads] cells, not one port buffer"
     }
     set buffer [lindex $loads 0]
+    $buffer swapMaster [[ord::get_db] findMaster $::pin_buffer_master]
     set width [[$buffer getMaster] getWidth]
     set pin [$bterm getBBox]
     set want [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}]
@@ -166,4 +169,3 @@ proc place_pin_buffers {} {
   block_free_row_stretches *_pin
   puts "place: $count input buffers stand beside their pins under the south banks"
 }
-

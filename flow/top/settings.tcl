@@ -62,6 +62,7 @@ set pin_buffer_rows_width 14.1
 # itself, which a timing view carries as one lumped load, and the top's
 # SS view read the hold of hdr_data[1] 9.6 ps better than flat timing.
 set pin_buffer_ports      {hdr_valid hdr_data*}
+set pin_buffer_master     BUFx4_ASAP7_75t_R
 set pin_buffer_reach      1.0
 set pin_buffer_clearance  2.0
 set pin_row_tap_pitch     20.0
