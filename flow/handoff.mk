@@ -60,11 +60,14 @@ handoff_check = @mkdir -p $(@D) $(dir $(HANDOFF_WORK)/$(2)) && rm -f $@ && \
   grep -E '$(3)' $(HANDOFF_WORK)/$(2).log | cut -c1-160; \
   test $$status -eq 0 && cp $(HANDOFF_WORK)/$(2).log $@
 
-# A bad-input run passes only when its check fails
+# A bad-input run passes only when its check fails, and, where a fourth
+# argument is given, only when its log shows that line of a fault found
 handoff_bad = @mkdir -p $(HANDOFF_WORK)/bad && \
   if ( $(1) ) > $(HANDOFF_WORK)/bad/$(2).log 2>&1; then \
     echo "FAIL $(2): the check passed a bad input"; exit 1; fi; \
   grep -E '$(3)' $(HANDOFF_WORK)/bad/$(2).log | head -6 | cut -c1-160; \
+  if [ -n '$(4)' ] && ! grep -qE '$(4)' $(HANDOFF_WORK)/bad/$(2).log; then \
+    echo "FAIL $(2): the check stopped without finding the fault"; exit 1; fi; \
   echo "pass $(2): the check failed as it must"
 
 # Equivalence of each level's netlist with its RTL, scan held off. The top
@@ -88,14 +91,18 @@ $(HANDOFF)/fis_bank/checks/equiv.rpt: $(BANK_VIEWS)/fis_bank.v $(BANK_RTL) $(BAN
 $(HANDOFF)/fis_slice/checks/equiv.rpt: $(TOP_VIEWS)/fis_slice.v $(TOP_RTL) $(TOP_OUT)/1_synth.v tools/equiv.py
 	$(call handoff_check,$(call top_equiv,$<,$(HANDOFF_WORK)/fis_slice/equiv),fis_slice/equiv,$(EQUIV_SHOWN))
 
-# Each level's netlist with its first AND2x2 turned into an OR2x2
+# Each level's netlist with one AND2x2 turned into an OR2x2: the bank's
+# first, and the top's in its APB reset logic. With the top's first
+# AND2x2 of all, and with its first in the merge logic, on one 1 GHz
+# layout, the checker saw registers differ but traced the difference to
+# no port, and had no answer after 800 and 420 s.
 handoff-equiv-bad:
 	@mkdir -p $(HANDOFF_WORK)/bad
 	sed '0,/AND2x2_ASAP7_75t_R /s//OR2x2_ASAP7_75t_R /' $(BANK_VIEWS)/fis_bank.v > $(HANDOFF_WORK)/bad/fis_bank.v
-	sed '0,/AND2x2_ASAP7_75t_R /s//OR2x2_ASAP7_75t_R /' $(TOP_VIEWS)/fis_slice.v > $(HANDOFF_WORK)/bad/fis_slice.v
+	sed '0,/AND2x2_ASAP7_75t_R \\u_apb_reset\./s//OR2x2_ASAP7_75t_R \\u_apb_reset./' $(TOP_VIEWS)/fis_slice.v > $(HANDOFF_WORK)/bad/fis_slice.v
 	@! cmp -s $(BANK_VIEWS)/fis_bank.v $(HANDOFF_WORK)/bad/fis_bank.v && ! cmp -s $(TOP_VIEWS)/fis_slice.v $(HANDOFF_WORK)/bad/fis_slice.v
-	$(call handoff_bad,$(call bank_equiv,$(HANDOFF_WORK)/bad/fis_bank.v,$(HANDOFF_WORK)/bad/equiv_bank),bank-equiv-bad,$(EQUIV_SHOWN))
-	$(call handoff_bad,$(call top_equiv,$(HANDOFF_WORK)/bad/fis_slice.v,$(HANDOFF_WORK)/bad/equiv_top),top-equiv-bad,$(EQUIV_SHOWN))
+	$(call handoff_bad,$(call bank_equiv,$(HANDOFF_WORK)/bad/fis_bank.v,$(HANDOFF_WORK)/bad/equiv_bank),bank-equiv-bad,$(EQUIV_SHOWN),$(EQUIV_FOUND))
+	$(call handoff_bad,$(call top_equiv,$(HANDOFF_WORK)/bad/fis_slice.v,$(HANDOFF_WORK)/bad/equiv_top),top-equiv-bad,$(EQUIV_SHOWN),$(EQUIV_FOUND))
 
 # Abstract against the routed layout: every pin by name, layer and place, and
 # the whole outline blocked on each routed layer. The top's M8 and M9 carry
