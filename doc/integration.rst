@@ -10,43 +10,47 @@ is given in :doc:`interface`.
 Ports
 -----
 
-The budgets are the specification's. In ``func`` mode the SDC sets each input delay and each
-output delay to the budget of its interface, counted from the mean clock
-arrival at the block's registers, with a hold-side delay of 0. In ``shift``
-mode every port has 40% of its clock's period (4 ns). Every input is
-assumed to be driven by ``BUFx4_ASAP7_75t_R``, and every output drives
-5 fF.
+The block comes in two speed grades of one layout, 893 MHz (the
+specification's) and 1 GHz, which differ only in the core period and the
+budgets that follow it (:doc:`specification`, section Timing budgets). The
+budgets are the specification's. In ``func`` mode the SDC sets each input
+delay and each output delay to the budget of its interface, counted from
+the mean clock arrival at the block's registers, with a hold-side delay
+of 0. In ``shift`` mode every port has 40% of its clock's period (4 ns) at
+both grades. Every input is assumed to be driven by ``BUFx4_ASAP7_75t_R``,
+and every output drives 5 fF.
 
-=================  ==========================================  =====  ============  ==========
-Interface          Ports                                       Edge   Clock         Budget
-=================  ==========================================  =====  ============  ==========
-Header             ``hdr_valid``, ``hdr_ready``,               south  ``core_clk``  504 ps
+=================  ==========================================  =====  ============  ==========  ==========
+Interface          Ports                                       Edge   Clock         893 MHz     1 GHz
+=================  ==========================================  =====  ============  ==========  ==========
+Header             ``hdr_valid``, ``hdr_ready``,               south  ``core_clk``  504 ps      450 ps
                    ``hdr_data[255:0]``
-Verdict            ``vrd_valid``, ``vrd_ready``,               north  ``core_clk``  448 ps
+Verdict            ``vrd_valid``, ``vrd_ready``,               north  ``core_clk``  448 ps      400 ps
                    ``vrd_data[63:0]``
-Export             ``exp_valid``, ``exp_ready``,               north  ``core_clk``  392 ps
+Export             ``exp_valid``, ``exp_ready``,               north  ``core_clk``  392 ps      350 ps
                    ``exp_data[383:0]``
-Pass-through in    ``pt_in_data[511:0]``,                      west   ``core_clk``  560 ps
+Pass-through in    ``pt_in_data[511:0]``,                      west   ``core_clk``  560 ps      500 ps
                    ``pt_in_side[63:0]``
-Pass-through out   ``pt_out_data[511:0]``,                     east   ``core_clk``  560 ps
+Pass-through out   ``pt_out_data[511:0]``,                     east   ``core_clk``  560 ps      500 ps
                    ``pt_out_side[63:0]``
-APB                ``apb_psel``, ``apb_penable``,              south  ``apb_clk``   4 ns
+APB                ``apb_psel``, ``apb_penable``,              south  ``apb_clk``   4 ns        4 ns
                    ``apb_pwrite``, ``apb_paddr[11:0]``,
                    ``apb_pwdata[31:0]``,
                    ``apb_prdata[31:0]``,
                    ``apb_pready``, ``apb_pslverr``
-Test               ``scan_en``, ``test_mode``,                 south  either        40% of the
-                   ``scan_in[47:0]``, ``scan_out[47:0]``                            period
+Test               ``scan_en``, ``test_mode``,                 south  either        448 ps      400 ps
+                   ``scan_in[47:0]``, ``scan_out[47:0]``                            (40%)       (40%)
 Clocks, resets     ``core_clk``, ``core_rst_n``,               south
                    ``apb_pclk``, ``apb_presetn``
-=================  ==========================================  =====  ============  ==========
+=================  ==========================================  =====  ============  ==========  ==========
 
 The budgets of the block's own ports come from the specification. Inside
 the block, each path from the top's registers into a bank and back is
 split at the bank's pins. One period less setup uncertainty leaves
-1,086 ps, and each side gets its estimated need at SS plus half of what
-remains, which gives the bank's inputs 668 ps of external delay and its
-outputs 608 ps (:doc:`specification`, section Timing budgets). The minimum
+1,086 ps at 893 MHz and 966 ps at 1 GHz, and each side gets its estimated
+need at SS plus half of what remains, which gives the bank's inputs 668 ps
+(1 GHz: 608 ps) of external delay and its outputs 608 ps (1 GHz: 548 ps)
+(:doc:`specification`, section Timing budgets). The minimum
 delays at the bank's pins come from flat timing of the routed top at FF,
 with about 7 ps of margin: on the first layout of release 1.2 requests
 reached a bank 4.7 ps after its mean register clock at the earliest, and
@@ -107,7 +111,8 @@ Clocks and resets
 =================  ===========  ===========  ============================================
 Port               ``func``     ``shift``    Notes
 =================  ===========  ===========  ============================================
-``core_clk``       893 MHz      100 MHz      1.120 ns at SS, 0.63 V, 100 C
+``core_clk``       893 MHz or   100 MHz      1.120 ns or 1.000 ns at SS, 0.63 V, 100 C
+                   1 GHz
 ``apb_pclk``       100 MHz      100 MHz      asynchronous to ``core_clk``
 ``core_rst_n``     active low   active low   at least 8 ``core_clk`` cycles
 ``apb_presetn``    active low   active low   at least 8 ``apb_pclk`` cycles
@@ -226,8 +231,11 @@ File                     Made from                           Checked
                                                              on M8 and M9 (``checks/lef_def.rpt``).
 ``fis_slice_SS.lib``,    ``views/``, each corner written in  Boundary slacks with the view in place of the
 ``fis_slice_FF.lib``     a session of its own from the       level's netlist agree with flat timing within the
-                         functional SDC without              limits below (``checks/liberty_SS.rpt``,
-                         ``set_driving_cell``                ``checks/liberty_FF.rpt``).
+                         functional SDC without              limits below, under each grade's SDC
+                         ``set_driving_cell``                (``checks/liberty_SS_893mhz.rpt``,
+                                                             ``checks/liberty_FF_893mhz.rpt``,
+                                                             ``checks/liberty_SS_1ghz.rpt``,
+                                                             ``checks/liberty_FF_1ghz.rpt``).
 ``fis_slice_TT.lib``     as above                            Names the level and differs from the other
                                                              corners. It is not compared with flat timing.
 ``fis_slice.v``          ``views/fis_slice.v``, the final    Proved equal to the RTL by the equivalence
@@ -238,8 +246,11 @@ File                     Made from                           Checked
                                                              share as for the GDS.
 ``fis_slice.spef``       ``10_final.spef``, one extraction   Names the level. It is read by the flat sessions
                          for every corner                    of the Liberty check, but not checked on its own.
-``fis_slice.func.sdc``,  ``views/``, the project's SDC       Sets clocks and no driving cell.
-``fis_slice.shift.sdc``  without ``set_driving_cell``
+``fis_slice.*.sdc``      each grade's functional SDC (the    Sets clocks and no driving cell, and each grade's
+                         grade's settings ahead of the       file has its own core period. The files are
+                         level's file) and the shift SDC,    ``fis_slice.func_893mhz.sdc``,
+                         without ``set_driving_cell``        ``fis_slice.func_1ghz.sdc`` and
+                                                             ``fis_slice.shift.sdc``.
 ``fis_slice.pins.txt``   written from ``10_final.def``       Lists the same signal pins as the LEF, every pin
                                                              on an edge of the die.
 ``fis_slice.vt.txt``     the Vt report of ``10_final.v``,    No SLVT instance, and RVT at least 30% of the
@@ -247,8 +258,10 @@ File                     Made from                           Checked
                          ``10_final.gds``                    in each of the three files.
 =======================  ==================================  ==================================================
 
-Each Liberty view is written in a session with its corner alone, from the
-functional SDC without ``set_driving_cell``, so that no corner's
+Each Liberty view is written once, in a session with its corner alone,
+from the 1 GHz grade's functional SDC without ``set_driving_cell``. The
+period does not enter the view's arcs, and the check against flat timing
+runs under each grade's SDC, so that no corner's
 clock-to-output leaks into another and the driver of the clock port is not
 counted into every arc. A setup arc is the data delay less the capture
 clock's latency inside the block, which the SDC's bound on ``core_rst_n``
@@ -264,8 +277,13 @@ black boxes in every view, because the kit has no GDS for them.
 that each of them fails on a broken copy: a netlist with one ``AND2x2``
 turned into an ``OR2x2``, a LEF with a pin moved by one track, with its M6
 obstruction left out or with a pin on the wrong layer, a top Liberty view
-whose clock-to-output arcs are 60 ps short, and netlist, DEF and GDS copies
-with an SLVT cell or with no RVT cell at all. To check views outside
+whose clock-to-output arcs are 60 ps short, a bank Liberty view with one
+output 15 ps short (both judged at each grade), netlist, DEF and GDS copies
+with an SLVT cell or with no RVT cell at all, a 1 GHz SDC without its
+``create_clock``, and hand-off folders without the 1 GHz FF Liberty report
+or with that SDC left out. An equivalence run on a broken netlist counts
+only when the checker reports the difference, not when it stops without
+an answer. To check views outside
 ``build/``, give ``BANK_OUT``, ``TOP_OUT``, ``BANK_VIEWS``, ``TOP_VIEWS``,
 ``HANDOFF`` and ``HANDOFF_WORK`` on make's command line.
 
@@ -306,7 +324,7 @@ nets), and ``make flat-timing`` reads the same joined SPEF.
 
 A view may read at most 10 ps better and at most 20 ps worse than flat
 timing. A view that reads better hides delay from your timing, so that side
-is held to about 1% of the 1,120 ps period, under the 34 ps setup
+is held to about 1% of the period, under the 34 ps setup
 uncertainty of the constraints. A view that reads worse only costs you
 margin. Its limit allows for the coarse steps of the view's tables in clock
 transition and output load, and for arcs that each stand for many paths

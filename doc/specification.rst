@@ -16,7 +16,8 @@ west to east in two register stages.
 The slice runs at 893 MHz (1.120 ns at SS, 0.63 V, 100 C) on ASAP7 with RVT
 and LVT cells only, because the product has no SLVT implant mask. It
 sustains one header per cycle (893 Mpps, 1.5 times a port's minimum-frame
-rate) for any flow mix, one flow on every cycle included.
+rate) for any flow mix, one flow on every cycle included. A faster grade
+of the same layout runs at 1 GHz (section Timing budgets).
 
 Everything that you can see at the ports and in the registers is specified
 in :doc:`interface`. This document describes how the design meets it, with
@@ -54,9 +55,11 @@ Clocks and modes
 =============  ============  ==========  ==========  ======================================
 SDC clock      Port          ``func``    ``shift``   Domain
 =============  ============  ==========  ==========  ======================================
-``core_clk``   ``core_clk``  1.120 ns    10 ns       everything except the APB interface
+``core_clk``   ``core_clk``  1.120 ns *  10 ns       everything except the APB interface
 ``apb_clk``    ``apb_pclk``  10 ns       10 ns       APB slave and its register copies
 =============  ============  ==========  ==========  ======================================
+
+\* 1.000 ns at the 1 GHz grade (section Timing budgets).
 
 The two clocks are asynchronous. Every clock in every mode has 34 ps setup
 and 8 ps hold uncertainty, with 5% OCV on cells and nets. The bank has only
@@ -70,6 +73,63 @@ Every value that crosses between the domains goes through a four-phase
 request and acknowledge handshake whose data word is held in a register of
 the sending domain while the request is up. The request, the acknowledge and
 the resets are sampled by ``fis_sync``, two plain flops.
+
+Timing budgets
+--------------
+
+Each level has one layout, closed at the faster grade's core period and
+signed off at both grades. The grades differ only in the core period and in
+the port budgets that follow it. The APB clock, the shift mode, the
+uncertainty and OCV, the outlines, the flavours and every other limit are
+the same.
+
+=====================  ==============  ==============
+Figure                 893 MHz grade   1 GHz grade
+=====================  ==============  ==============
+``core_clk`` period    1.120 ns        1.000 ns
+Headers (45%)          504 ps          450 ps
+Verdicts (40%)         448 ps          400 ps
+Export records (35%)   392 ps          350 ps
+Pass-through (50%)     560 ps          500 ps
+Test ports (40%)       448 ps          400 ps
+APB                    4 ns            4 ns
+Bank requests          top 668 ps,     top 608 ps,
+                       bank 418 ps     bank 358 ps
+Bank results           bank 478 ps,    bank 418 ps,
+                       top 608 ps      top 548 ps
+Register file power    1.2 mW          1.344 mW
+Sign-off               ``fis_bank``,   ``fis_bank_1ghz``,
+                       ``fis_slice``   ``fis_slice_1ghz``
+=====================  ==============  ==============
+
+The port budgets are maximum delays outside the block, counted from the
+mean clock arrival at the registers of the port's domain. Their minimum
+delays are 0 at both grades. The 1 GHz grade keeps each port group at the
+specification's share of the period, so that a chip built at either grade
+gives its own logic the same share.
+
+Every bank port is registered on both sides of the boundary. One period
+less setup uncertainty leaves 1,086 ps at 893 MHz and 966 ps at 1 GHz, and
+each side of a boundary path gets its estimated need at SS plus half of
+what remains:
+
+=======  ==========================================================  ======
+Path     Need at SS                                                  ps
+=======  ==========================================================  ======
+Request  top: clock-to-output 100, 150 um buffered 200, branch to    350
+         the four banks 50
+Request  bank: port buffer 60, 30 um and setup 40                    100
+Result   bank: clock-to-output 100, port buffer 60, 10 um 10         170
+Result   top: 150 um buffered 200, OR of two banks 45, merge         300
+         select 45, setup 10
+=======  ==========================================================  ======
+
+The SRAM's power estimate scales with the clock, from 1.2 mW at 893 MHz to
+1.344 mW at 1 GHz. The grade's period and the top's share of the bank paths
+are set in ``constraints/grade_893mhz.sdc`` and ``constraints/grade_1ghz.sdc``,
+and each level's functional-mode constraints read one of them first. The
+flow synthesizes, places and repairs both levels against the 1 GHz grade,
+so the 893 MHz grade has 120 ps more on every path between registers.
 
 Resets
 ------

@@ -175,11 +175,12 @@ Aimed at 0 ps, its repair of the routed slews put two ``BUFx3`` in a row,
 with fanouts of 11 and 9, on a net of the core reset's fan-out in the
 export queue, and the worst path fell from +71.7 to +33.3 ps at SS.
 
-The clock pin's two rows under the south channel (:doc:`top_layout`,
-section Banks) keep placement blockages around the pin's buffer from the
-tree stage through this repair. Open, they drew 51 repair buffers of the
-south edge's ports, up to 100 um from their pins. After the repair the
-blockages come off and fillers close every row.
+The pin rows under the south banks and channel (:doc:`top_layout`,
+section Banks) keep placement blockages over their free stretches, around
+the header inputs' buffers and the clock pin's buffer, from the tree stage
+through this repair. Open, they drew 51 repair buffers of the south edge's
+ports, up to 100 um from their pins. After the repair the blockages come
+off and fillers close every row.
 
 Final database
 --------------

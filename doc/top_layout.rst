@@ -108,18 +108,28 @@ the channels stay plain and no top cell can be placed over a bank. Rows are
 cut 2 um around the CUSUM macros, pieces shorter than 14 um are dropped, and
 taps stand every 25 um.
 
-One exception holds the ``core_clk`` pin's buffer. Under the middle of the
-south channel, in the 2.16 um edge margin below the south banks, the
-floorplan keeps the two lowest rows over 14.1 um (the least width that the
-rows check allows), with a tap at each end. A placement blockage keeps
-other cells out of them. The clock tree stage places the buffer there,
-beside the pin, and lays the blockage again around it until the last
-repair, after which fillers close the rows (:doc:`top_backend`, section
-Repair on the extracted wires). The margin carries the south pins' wires to the channel,
-and the rows' rails take its M1 and M2 tracks, so more rows or wider ones
-left the global route with up to 95 tracks of overflow in trials. The rows
-are added after the pins are placed, because the pin placer otherwise moved
-pins out from under them, one as far as the die's corner.
+Two exceptions stand in the 2.16 um edge margin below the south banks,
+where the floorplan keeps the four lowest rows from 42.5 to 144.0 um, over
+the header pins and under the south channel, with a tap at each end and
+at most 20 um apart. The ``core_clk`` pin's buffer stands there beside its
+pin, and so does the buffer of each header input (``hdr_valid`` and
+``hdr_data``), which the placement stage puts beside its pin, nearest
+row first, and fixes. Without them a south pin drove its wire north over
+the bank, 118 um or more to its first buffer in the band. A timing view
+carries a port as one lumped load, so the top's SS view read the hold of
+``hdr_data[1]`` 9.6 ps better than flat timing in release 1.2, against the
+hand-off's 10 ps limit. With the header buffers at their pins the header
+ports read at most 0.5 ps apart (run record *1 GHz grade*).
+
+Placement blockages close the free stretches of these rows to every other
+cell. The clock tree stage lays them again around the pin's buffer, and
+they stay until the last repair, after which fillers close the rows
+(:doc:`top_backend`, section Repair on the extracted wires). Open, the
+rows drew repair buffers of other south ports up to 100 um from their
+pins. The rows are added after the pins are placed, because the pin placer
+otherwise moved pins out from under them, one as far as the die's corner.
+The rails of the rows under the banks reach the grid through the rows
+under the channel, where the M5 straps run down to the die's edge.
 
 CUSUM macros
 ------------
