@@ -128,8 +128,8 @@ they stay until the last repair, after which fillers close the rows
 rows drew repair buffers of other south ports up to 100 um from their
 pins. The rows are added after the pins are placed, because the pin placer
 otherwise moved pins out from under them, one as far as the die's corner.
-The rails of the rows under the banks reach the grid through the rows
-under the channel, where the M5 straps run down to the die's edge.
+Sign-off's grid, routing, LVS and DRC checks pass with these rows on the
+first layout that had them (run record *1 GHz grade*).
 
 CUSUM macros
 ------------
