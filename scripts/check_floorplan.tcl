@@ -610,13 +610,13 @@ proc check_band {} {
       incr pin_rows
       continue
     }
-    lappend bad "row [$row getName] outside the band and the clock pin's rows"
+    lappend bad "row [$row getName] outside the band and the pin rows"
     break
   }
   if {[llength $bad]} {
     fail band [join $bad "; "]
   } else {
-    pass band [format "band %s um for %d wires that need %.2f um, every row in it but %d for the clock pin's buffer" \
+    pass band [format "band %s um for %d wires that need %.2f um, every row in it but %d pin rows" \
       $height $wires $need $pin_rows]
   }
 }

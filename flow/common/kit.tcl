@@ -133,8 +133,10 @@ proc report_placed {stage} {
     $cells $area [expr {100.0 * ($area + $macro_area) / $core_area}]]
 }
 
-# Close the free stretches of the rows whose names match a pattern to
-# placement, and leave the cells that stand in them outside every blockage
+# Close the rows whose names match a pattern to placement, all but the
+# cells fixed in them. Movable cells there are left to legalization, which
+# takes them out: the port buffers of the other south pins start at their
+# pins, in these rows.
 proc block_free_row_stretches {pattern} {
   set block [ord::get_db_block]
   set rows [lmap row [$block getRows] {expr {[string match $pattern [$row getName]] ? $row : [continue]}}]
@@ -155,7 +157,7 @@ proc block_free_row_stretches {pattern} {
     set spans {}
     foreach inst [$block getInsts] {
       set cell [$inst getBBox]
-      if {[$inst isPlaced] && [$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin]
+      if {[$inst isFixed] && [$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin]
           && [$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax]} {
         lappend spans [list [$cell xMin] [$cell xMax]]
       }
