@@ -5,11 +5,11 @@ The architecture of the slice has been reviewed twice against its
 requirements, the first time before any design work by reviewers who had no
 part in it. Each fault below was shown with a concrete failing case. Rows 1
 to 10 come from the first review and rows 11 to 13 from the second. Rows 14
-to 16 are changes that the layout made to the architecture, each shown by
-the run named in it, and row 17 is a fault that a later testbench run
-found. The design has been changed for rows 1 to 16 in release 1.0, and
+to 16 and row 18 are changes that the layout made to the architecture,
+each shown by the run named in it, and row 17 is a fault that a later
+testbench run found. The design has been changed for rows 1 to 16 in release 1.0, and
 for row 17 in release 1.1 by a functional ECO on the released top; release
-1.2 builds row 17's change from the RTL. Every test and run named in rows
+1.2 builds row 17's change from the RTL, and release 1.3 makes row 18's. Every test and run named in rows
 1 to 16 is a step of ``make signoff`` or part of its sign-off runs, and
 passed in the clean-checkout run recorded in *Release 1.0*
 (``runs/release.rst``). The runs named in row 17 are recorded in *Release
@@ -242,3 +242,20 @@ and ``make sim-long`` are its longer runs outside sign-off. A case of
        the top's sign-off (the ECO'd top's in release 1.1, the top's own
        in release 1.2). Fifteen
        mutants of the new logic are caught (``make mutant-sims-status``).
+   * - 18
+     - Each south header pin drives its wire north over the bank, 118 um or
+       more, to its first buffer in the band. A Liberty view carries a port
+       as one lumped load, so the top's SS view read the hold of
+       ``hdr_data[1]`` 9.6 ps better than flat timing in release 1.2, and
+       8.1 ps (``hdr_data[34]``) on the first 1 GHz layout, against the
+       hand-off's limit of 10 ps.
+     - moderate
+     - Release 1.3 keeps four rows in the edge margin under the south banks
+       and channel, over the header pins, and stands each header input's
+       ``BUFx4`` beside its pin there (:doc:`top_layout`, section Banks).
+       The rows hold only those buffers, the clock pin's buffer and taps.
+     - The hand-off's Liberty checks at SS and FF under each grade's SDC
+       (``make handoff``), where the header inputs read at most 0.5 ps
+       apart on the first layout with the buffers (run record *1 GHz
+       grade*), and ``make top-check`` (band_cells, which fails with any
+       other cell in the rows).

@@ -44,6 +44,14 @@ Record                       Level      Stage reached        WNS     TNS    Hold
 ``release_1_2.rst``          top        sign-off (PASS)      +82.6   0      +8.3    0         0        32,158 cells
 ``release_1_2.rst``          both       flat timing          +26.0   0      +9.8    n/a       n/a      n/a
 ``release_1_2.rst``          both       hand-off views       n/a     n/a    n/a     n/a       n/a      top SS +9.6
+``grade_1ghz.rst``, 1.2      bank       sign-off at 1 GHz    -84.9   n/a    +10.7   0         0        1,886 um2
+``grade_1ghz.rst``, 1.2      top        sign-off at 1 GHz    -37.4   n/a    +8.3    0         0        5,541 um2
+``grade_1ghz.rst``           bank       sign-off at 1 GHz    +20.9   0      +8.2    0         n/a      674 hold
+``grade_1ghz.rst``, first    top        sign-off at 1 GHz    +61.6   0      +11.2   0         n/a      2,328 hold
+``grade_1ghz.rst``, SPEF     top        sign-off at 1 GHz    +58.5   0      +12.7   0         n/a      2,177 hold
+``grade_1ghz.rst``, rows     top        sign-off at 1 GHz    +29.0   0      +11.6   0         0        1,693 hold
+``grade_1ghz.rst``, BUFx4    top        sign-off at 1 GHz    +31.6   0      +12.5   0         n/a      1,753 hold
+``grade_1ghz.rst``, rows     top        hand-off views       n/a     n/a    n/a     n/a       n/a      top SS +7.2
 ===========================  =========  ===================  ======  =====  ======  ========  =======  ============
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
