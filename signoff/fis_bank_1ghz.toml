@@ -9,6 +9,11 @@ synth = "build/fis_bank/1_synth.v"
 def = "build/fis_bank/10_final.def"
 gds = "build/fis_bank/10_final.gds"
 
+# Workload for power and drop at the grade's period: the sign-off bench's
+# workload run with its core clock at 1 ns
+[power]
+workload = "+test=workload +seed=1 +period_ns=1.0"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/grade_1ghz.sdc", "constraints/fis_bank.func.sdc"]
