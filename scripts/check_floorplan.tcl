@@ -405,6 +405,9 @@ proc band_span {} {
 # The stretch under the south channel, below the banks, that holds the clock
 # pin's buffer: {x0 y0 x1 y1}
 proc pin_rows_box {} {
+  if {[info exists ::pin_rows_box]} {
+    return $::pin_rows_box
+  }
   set west {}
   set east {}
   set bottom {}
@@ -429,11 +432,15 @@ proc pin_rows_box {} {
     set x0 [expr {min($x0, [$box xMin] - [dbu $::pin_buffer_reach])}]
     set x1 [expr {max($x1, [$box xMax] + [dbu $::pin_buffer_reach])}]
   }
-  return [list $x0 0 $x1 [tcl::mathfunc::min {*}$bottom]]
+  set ::pin_rows_box [list $x0 0 $x1 [tcl::mathfunc::min {*}$bottom]]
+  return $::pin_rows_box
 }
 
 # Ports whose buffers stand in the pin rows
 proc pin_buffer_bterms {} {
+  if {[info exists ::pin_buffer_bterms]} {
+    return $::pin_buffer_bterms
+  }
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     foreach pattern $::pin_buffer_ports {
@@ -443,6 +450,7 @@ proc pin_buffer_bterms {} {
       }
     }
   }
+  set ::pin_buffer_bterms $found
   return $found
 }
 
