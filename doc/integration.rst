@@ -59,13 +59,17 @@ each result 22.2 ps after that clock, and the bank holds its results for at
 least 29 ps. Flat timing across both levels (``make flat-timing``) checks
 that every boundary path meets hold with these figures.
 
-On the release 1.2 top (run record *Release 1.2*, section Bank budgets
-against the new top) requests reach a bank 17.0 ps after its mean register
-clock at the earliest at FF, and the merge registers need each result
-18.9 ps after it at FF and 26.8 ps at SS, 2.2 ps inside the bank's 29 ps
-at SS. In release 1.1 the bank counted on 10 ps and held its results for
-20 ps, 2.3 ps short of the 22.3 ps that the released top needed; release
-1.2 builds the bank with the new figures.
+On the release 1.3 candidate's top (run record *Release 1.3 candidate
+run*, section Figures against release 1.2), flat timing gives the same
+boundary figures at both grades: requests reach a bank 7.7 ps after its
+mean register clock at the earliest at FF, 9.7 ps inside the bank's
+assumption, and the merge registers need each result 9.5 ps after it at
+FF and 33.3 ps at SS. At SS that is 4.3 ps more than the bank's 29 ps
+(release 1.2: 26.8 ps, 2.2 ps inside), because the north banks are clocked
+about 18 ps before the top's mean at SS on that layout. Flat timing still
+meets hold at every boundary path at both corners, since the bank holds
+its results longer than it promises, but the budget between the levels
+does not cover the SS figure.
 
 The pass-through is the neighbour's 576-bit bus. It leaves the block two
 ``core_clk`` edges after it enters, whatever the state of the slice's
