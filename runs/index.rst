@@ -52,6 +52,12 @@ Record                       Level      Stage reached        WNS     TNS    Hold
 ``grade_1ghz.rst``, rows     top        sign-off at 1 GHz    +29.0   0      +11.6   0         0        1,693 hold
 ``grade_1ghz.rst``, BUFx4    top        sign-off at 1 GHz    +31.6   0      +12.5   0         n/a      1,753 hold
 ``grade_1ghz.rst``, rows     top        hand-off views       n/a     n/a    n/a     n/a       n/a      top SS +7.2
+``release_1_3.rst``          bank       sign-off (PASS)      +80.9   0      +8.2    0         0        12,426 cells
+``release_1_3.rst``          top        sign-off (PASS)      +114.1  0      +12.4   0         0        32,328 cells
+``release_1_3.rst``, 1 GHz   bank       sign-off (PASS)      +20.9   0      +8.2    0         0        12,426 cells
+``release_1_3.rst``, 1 GHz   top        sign-off (PASS)      +48.1   0      +12.4   0         0        32,328 cells
+``release_1_3.rst``          both       flat timing          +109.6  0      +11.5   n/a       n/a      n/a
+``release_1_3.rst``, 1 GHz   both       flat timing          +20.8   0      +11.5   n/a       n/a      n/a
 ===========================  =========  ===================  ======  =====  ======  ========  =======  ============
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and

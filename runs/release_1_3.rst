@@ -88,7 +88,13 @@ Commit ``eece6fc`` gives both 1 GHz configurations the bench's own
 
   signoff run signoff/fis_bank_1ghz.toml --record
     SIGNOFF PASS fis_bank_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    ir           VDD 0.161%, VSS 0.188% (at most 0.3)
     figures      setup 20.857 ps, hold 8.213 ps, power 37.07 mW
+
+  signoff run signoff/fis_slice_1ghz.toml --record
+    SIGNOFF PASS fis_slice_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    ir           VDD 1.525%, VSS 1.711% (at most 2.7)
+    figures      setup 48.087 ps, hold 12.373 ps, power 172.13 mW
 
 The clone was brought to ``eece6fc`` for these runs; between ``84bebe8``
 and ``eece6fc`` only documents and the two 1 GHz configurations changed.
@@ -134,7 +140,7 @@ power at TT, 893 MHz workload           33.40 mW      33.37 mW      154.86 mW   
   macros                                25.66 mW      25.65 mW      139.03 mW     138.91 mW
   combinational                         2.34 mW       2.37 mW       7.01 mW       7.35 mW
 leakage at TT                           1.549 mW      1.550 mW      0.266 mW      0.267 mW
-power at TT, 1 GHz workload             n/a           37.07 mW      n/a           not read
+power at TT, 1 GHz workload             n/a           37.07 mW      n/a           172.13 mW
 static drop, worst rail, 893 MHz        0.14%         0.17%         1.55%         1.54%
 insertion, SS (view)                    183.3 ps      185.4 ps      393.5 ps      not read
 register spread, SS (view)              11.7 ps       16.4 ps       17.2 ps       not read
@@ -151,13 +157,16 @@ with LVT cells on the critical logic: the bank's RVT share fell from
 with leakage at TT unchanged within 0.1% at both levels (1.550 and
 0.267 mW), because the register files and the top's RVT logic dominate
 it. Cell area rose 0.4% in the bank and fell 0.2% at the top. Power at
-893 MHz is unchanged within 0.1%; at 1 GHz the bank draws 37.07 mW.
+893 MHz is unchanged within 0.1%. At 1 GHz the bank draws 37.07 mW and
+the top 172.13 mW (macros 28.47 and 154.30 mW, with the register file's
+1.344 mW estimate), and the worst static drop is 0.19% and 1.71%.
 
 The bank's worst setup path at 1 GHz is now a port path, the core reset
 from its pin to the macros' clock gates (+20.9 ps, with the bank's 358 ps
 share of the request budget); the compare stage's forward of the previous
 update into its decision, 84.9 ps short in release 1.2, is met with LVT
-logic.
+logic. The top's worst path at 1 GHz is the header's ``hdr_valid`` into
+``u_header_input.ready_q`` (+48.1 ps).
 
 Hold-repair cells stay within release 1.2's targets: 674 a bank against at
 most 700, 1,733 at the top against at most 2,200. The bank's rose from 471
@@ -204,9 +213,11 @@ between the levels no longer covers it at SS. The cause is the north
 banks' clock, about 18 ps before the top's mean at SS on this layout (1.2:
 6 to 8 ps). This is listed as open.
 
-The remaining steps (``measures``, ``added-cells``, ``power-groups``,
-``handoff``, ``handoff-bad``) and the 1 GHz top's second sign-off had not
-ended when this record was written.
+The remaining steps of the run (``measures``, ``added-cells``,
+``power-groups``, ``handoff``, ``handoff-bad``) had not ended when this
+record was written. ``power-groups`` reads all four sign-off reports, and
+the 1 GHz ones were being rewritten by their second runs, so it is
+expected to fail in this run.
 
 What was not run
 ----------------
