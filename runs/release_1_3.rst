@@ -8,8 +8,8 @@ first ``make signoff`` of that flow from a fresh clone of commit
 ``84bebe8`` with an empty build folder (a link to
 ``/var/cache/fis-rel14``), with ``--record``. Release 1.3 is not made yet:
 the run's two 1 GHz sign-offs failed on a configuration fault, fixed at
-``eece6fc`` and passed again on the same build, and ``make release`` has
-not run.
+``eece6fc`` and passed again on the same build, the run was stopped in
+its ``measures`` step, and ``make release`` has not run.
 
 Whole make signoff
 ------------------
@@ -213,16 +213,24 @@ between the levels no longer covers it at SS. The cause is the north
 banks' clock, about 18 ps before the top's mean at SS on this layout (1.2:
 6 to 8 ps). This is listed as open.
 
-The remaining steps of the run (``measures``, ``added-cells``,
-``power-groups``, ``handoff``, ``handoff-bad``) had not ended when this
-record was written. ``power-groups`` reads all four sign-off reports, and
-the 1 GHz ones were being rewritten by their second runs, so it is
-expected to fail in this run.
+The run then passed ``flat-timing`` (977 s) and ``bank-vt-all`` (4 s) and
+was stopped at 23:23 UTC in ``measures``, after 70 minutes in the top's
+channel measure. That measure runs the floorplan check, whose per-cell
+work on the pin rows' box made ``top-check`` take 514 s in this run
+(fixed at ``4630d74``), and in the slower layout viewer that ``measures``
+uses it had not ended. ``measures``, ``added-cells``, ``power-groups``,
+``handoff`` and ``handoff-bad`` therefore did not run on the candidate.
+The hold-repair cells above were counted with ``make added-cells`` on the
+candidate's build outside the run. The hand-off at both grades was run on
+a 1 GHz work build before the header pin buffers (every check passed,
+every bad input failed), and the top's SS Liberty check under the 1 GHz
+SDC on the first build with the buffers (run record *1 GHz grade*); it
+has not run on the candidate.
 
 What was not run
 ----------------
 
-``make release`` did not run on this build. ``.ci/run`` did not run on
+The candidate's last five steps and ``make release`` did not run. ``.ci/run`` did not run on
 these commits. ``make mutant-sims-status`` did not run. Release 1.3 needs
 one ``make signoff`` from a fresh clone of a commit at or after
-``eece6fc`` with every step passing, then ``make release``.
+``4630d74`` with every step passing, then ``make release``.
