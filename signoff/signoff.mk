@@ -123,6 +123,23 @@ flat-timing: $(GRADE_SDCS)
 	done; \
 	test $$failed -eq 0
 
+# How long the routed bank keeps its results after its mean register clock,
+# at SS and FF, against what its constraints promise the top (the minimum
+# output delay on its result ports). Flat timing's boundary figures give
+# what the top's merge registers need. Hold does not depend on the period,
+# so the 893 MHz constraints serve both grades.
+RESULT_HOLD_SDC ?= $(GRADE_SDC_DIR)/893mhz/fis_bank.func.sdc
+result_hold = log=$(OWN_OUT)/result_hold/$(1).log; \
+  CORNER=$(1) LIBS="$(KIT_LIBS_$(1)) $(KIT_SRAM_LIB)" NETLIST=$(BANK_FINAL).v SPEF=$(BANK_FINAL).spef \
+    SDC=$(RESULT_HOLD_SDC) sta -no_init -no_splash -threads 2 -exit scripts/result_hold.tcl > $$log 2>&1; status=$$?; \
+  grep -E '^(result_hold|FAIL)' $$log; \
+  if [ $$status -ne 0 ] || ! grep -q '^result_hold: .*promises' $$log; then failed=1; \
+    grep -q '^FAIL' $$log || echo "FAIL result_hold: $(1): no figures in $$log, exit status $$status"; fi
+
+result-hold: $(RESULT_HOLD_SDC)
+	@mkdir -p $(OWN_OUT)/result_hold
+	@failed=0; $(call result_hold,SS); $(call result_hold,FF); test $$failed -eq 0
+
 # Flavours of each level's netlist, DEF and GDS, reported into its hand-off
 # folder. The top's count stops at the banks, and its GDS must define no
 # SLVT cell at any depth.
@@ -216,7 +233,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-.PHONY: bank-scan-sim top-scan-sim bank-scan-sim-bad xcheck xcheck-bad xcheck-slice-only flat-timing \
+.PHONY: bank-scan-sim top-scan-sim bank-scan-sim-bad xcheck xcheck-bad xcheck-slice-only flat-timing result-hold \
   bank-vt-all top-vt-all measures added-cells power-groups signoff signoff-bank signoff-top \
   signoff-bank-1ghz signoff-top-1ghz release
 
