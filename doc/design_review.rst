@@ -17,7 +17,9 @@ passed in the clean-checkout run recorded in *Release 1.0*
 signoff`` passed every test and run of rows 1 to 17 again on the ECO'd
 top. The clean-checkout run of release 1.2 (*Release 1.2*,
 ``runs/release_1_2.rst``) passed every test and run of rows 1 to 17 again
-on the new build of both levels.
+on the new build of both levels, and that of release 1.3 (run record
+*Release 1.3*) passed every test and run of rows 1 to 18 on the 1 GHz
+build of both levels, at both grades.
 
 A run named ``test=NAME`` is a run of the top-level testbench
 (``tb/fis_slice_tb.sv``), and ``make sim-ways``, ``make sim-random-start``
@@ -257,5 +259,6 @@ and ``make sim-long`` are its longer runs outside sign-off. A case of
      - The hand-off's Liberty checks at SS and FF under each grade's SDC
        (``make handoff``), where the header inputs read at most 0.5 ps
        apart on the first layout with the buffers (run record *1 GHz
-       grade*), and ``make top-check`` (band_cells, which fails with any
-       other cell in the rows).
+       grade*) and every input's hold at most 2.4 ps better in the top's
+       SS view in the release 1.3 run, and ``make top-check`` (band_cells,
+       which fails with any other cell in the rows).

@@ -58,6 +58,7 @@ Record                       Level      Stage reached        WNS     TNS    Hold
 ``release_1_3.rst``, 1 GHz   top        sign-off (PASS)      +48.1   0      +12.4   0         0        32,328 cells
 ``release_1_3.rst``          both       flat timing          +109.6  0      +11.5   n/a       n/a      n/a
 ``release_1_3.rst``, 1 GHz   both       flat timing          +20.8   0      +11.5   n/a       n/a      n/a
+``release_1_3.rst``          both       hand-off views       n/a     n/a    n/a     n/a       n/a      top SS +4.9
 ===========================  =========  ===================  ======  =====  ======  ========  =======  ============
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -85,3 +86,12 @@ final figure.
 The ``release_1_2.rst`` rows are the clean-checkout run at ``2abd816``.
 The last column of its hand-off row is the most that any pin of the top's
 SS view reads better than flat timing (``hdr_data[1]``, input hold).
+
+The ``grade_1ghz.rst`` rows marked 1.2 are release 1.2's databases timed
+under the 1 GHz configurations; the other rows of that record are 1 GHz
+work builds, judged at the 1 GHz grade, whose last column counts the
+top's or the bank's hold-repair cells (``make added-cells``). The
+``release_1_3.rst`` rows are the clean-checkout run at ``3bc0c5e``; the
+rows marked 1 GHz are the same databases under the 1 GHz configurations.
+The last column of its hand-off row is the most that any pin of the top's
+SS view reads better than flat timing (an output's hold).
