@@ -236,7 +236,11 @@ share fell from 97.4% to 84.1% and the top's from 93.0% to
 89.6%, at least 30% at both, with leakage at TT unchanged within 0.1% at
 both levels (1.550 and 0.267 mW), because the register files and the top's
 RVT logic dominate it. Cell area rose 0.4% in the bank and fell 0.2% at
-the top. Power at 893 MHz is unchanged within 0.1%. At 1 GHz the bank
+the top. Power at 893 MHz is unchanged within 0.1%. What the LVT cells and
+the small rise in the bank's area bought is the 1 GHz grade itself (setup
+from -84.9 to +20.9 ps in the bank and from -37.4 to +48.1 ps at the top)
+and, at 893 MHz, 45.8 ps more setup margin in the bank and 31.5 ps more at
+the top. At 1 GHz the bank
 draws 37.07 mW and the top 172.13 mW (macros 28.47 and 154.30 mW, with the
 register file's 1.344 mW estimate), and the worst static drop is 0.19% and
 1.71%.
@@ -356,7 +360,9 @@ no decided proof), the top 30 of 30 and 19 of 20 (mutant 101 survives);
 the interface specification says what it leaves free for each.
 
 The script of ``make result-hold`` ran on the release build's bank after
-the release, with the figures above.
+the release, with the figures above. The target was seen to fail on a
+missing netlist and on the top's constraints, which make the bank no
+promise, on a copy of the candidate build.
 
 The candidate run
 -----------------
