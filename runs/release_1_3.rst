@@ -389,7 +389,7 @@ What was not run
 ----------------
 
 ``.ci/run`` on the release clone; it passed on a fresh clone of
-``ea8348c`` (this record's commit, the release's files plus records and
+``ea8348c`` (the release's files with its records and
 ``make result-hold``) with an empty ``HOME``: 13 of 13 steps. Sign-off's
 other random draws (mutants at another seed). The register file has a typical view only, so its
 timing, its power and the static drop are estimates.
