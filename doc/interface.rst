@@ -16,7 +16,8 @@ Ports of ``fis_slice``
 Every link uses valid/ready: a transfer completes at a rising ``core_clk`` edge
 at which both valid and ready are high. A valid output, once high, stays high
 with stable data until its transfer completes, except when the core reset
-takes it down (see Resets).
+takes it down (see Resets). ``hdr_valid`` and ``hdr_data`` may change at any
+edge without a transfer, and only transfers count.
 
 =====================  =====  =====  ==========  ===========================================
 Port                   Dir    Width  Clock       Use
@@ -217,17 +218,21 @@ Throughput, latency and backpressure
 ------------------------------------
 
 With ``vrd_ready`` and ``exp_ready`` high, ``hdr_ready`` stays high after the
-initial table clear, so one header is accepted every cycle. A header's verdict
-is offered from the eighth edge after its accepting edge, so the verdict
-transfer completes at the ninth edge after the accepting edge when
-``vrd_ready`` is high (latency 9). The export record, if any, is offered
-in the same cycle as the verdict.
+initial table clear, so one header is accepted every cycle. Each queue offers
+an entry from the later of the eighth edge after its header's accepting edge
+and the edge that transfers the entry ahead of it. With both readies high, a
+header's verdict and its export record, if any, are therefore offered from
+the eighth edge after the accepting edge, and the verdict transfer completes
+at the ninth (latency 9).
 
 Each queue holds 12 entries, so at most 12 verdicts and at most 12 export
-records are held or offered at a time. ``hdr_ready`` is low whenever an
-accepted header might not find room in either queue, so no verdict or export
-record is ever lost. Headers are never dropped while the slice is out of
-reset.
+records are held or offered at a time. ``hdr_ready`` is high in the cycle
+after an edge exactly when the tables are clear and, after that edge, fewer
+than 12 accepted headers are without their verdict's transfer and fewer than
+12 without their export record's transfer. A header without an export record
+counts in the second figure until its verdict enters the queue, at the eighth
+edge after its accepting edge. No verdict or export record is therefore ever
+lost, and headers are never dropped while the slice is out of reset.
 
 ``hdr_ready`` is driven from registers, so it never depends on ``vrd_ready``,
 ``exp_ready`` or ``hdr_valid`` in the same cycle. ``vrd_valid`` and
@@ -280,9 +285,10 @@ group and computes the statistic at the end of ``n``: ``y`` itself when
 A group whose statistic exceeds CUSUM_THRESHOLD raises its alarm bit. The
 sweep reads group ``g`` at counter value ``(n+1)*P + 16 + g``, and all alarm
 bits that it finds are set at the edge that ends the cycle with counter value
-``(n+1)*P + 160``. Headers of interval ``n + 1`` may close ``n`` for a group
-before or after the sweep reads it; both give the same statistic, so the
-order is free.
+``(n+1)*P + 160``. A DRIFT or THRESHOLD change that arrives during a sweep may
+apply to some of its groups and not to others. Headers of interval ``n + 1``
+may close ``n`` for a group before or after the sweep reads it; both give the
+same statistic, so the order is free.
 
 The alarm map has 128 sticky bits, cleared only by reset and by
 CTRL.ALARM_CLEAR. A verdict's alarm bit is its group's map bit including
@@ -310,11 +316,15 @@ Offset      Name                   Type  Reset         Content
 ``0x004``   CTRL                   RW    0             bit 0 ALARM_CLEAR: write 1 to clear the whole
                                                        alarm map; reads 1 until the clear has reached
                                                        the core domain, at most 20 APB cycles after
-                                                       the write or, for a write during a core
-                                                       reset, after the core's release. Other bits
+                                                       the write or, for a write during a core reset,
+                                                       in the 20 APB cycles before one, or while
+                                                       ``core_clk`` is stopped, after the core's
+                                                       release or the clock's restart. Other bits
                                                        read 0.
 ``0x008``   STATUS                 RO    0             bit 0 INIT_DONE: the core domain is out of reset
-                                                       and has cleared its tables
+                                                       and has cleared its tables. It is 1 in every
+                                                       word taken from the edge at which
+                                                       ``hdr_ready`` rises after the reset.
 ``0x010``   WINDOW                 RW    0xFFFF        ``[15:0]`` window given to new flows, in bytes
 ``0x014``   CUSUM_DRIFT            RW    0x0040        ``[15:0]`` drift per interval
 ``0x018``   CUSUM_THRESHOLD        RW    0x001000      ``[23:0]`` alarm threshold
@@ -333,7 +343,8 @@ Unused bits of RW registers read 0 and ignore writes.
 
 The RW registers live in the APB domain. The core domain uses a copy that a
 four-phase handshake refreshes continuously, so a write takes effect in the
-core domain within 10 APB cycles of its transfer. The copy is taken whole,
+core domain within 10 APB cycles of its transfer, or of the restart of
+``core_clk`` for a write made while it is stopped. The copy is taken whole,
 so every header sees either all the old values or all the new ones. Which
 header first sees a new value is free. The RO registers STATUS, ALARM0 to
 ALARM3, HEADERS, EXPORTS and INTERVAL are a copy that the same kind of
@@ -361,15 +372,18 @@ INTERVAL. Their copy in the APB domain is in one of three states:
   reset or its clock is stopped. A read returns the reset value of each
   status register (0, so INIT_DONE reads 0) at once.
 
+Ages and counts of the status copy are in ``apb_pclk`` cycles, so the first
+reads after a stop of ``apb_pclk`` may return the word taken before it.
+
 The copy leaves the down state with the next word. A read therefore waits
 at most 20 APB cycles after the later of the rise of ``apb_pready`` and the
 copy's last word: at most 40 APB cycles after ``apb_pready`` rises at the
 end of an APB reset if the core domain is running, and after the core's
-release from a reset that had taken the copy down, up to 20 APB cycles
-after the first word that follows. With the core domain
-running at 893 MHz and ``apb_pclk`` at 100 MHz, a word arrives about every 7
-APB cycles, so the copy is never down and a read after an APB reset waits
-about 8 APB cycles.
+release from a reset, or the restart of ``core_clk`` after a stop, that had
+taken the copy down, up to 20 APB cycles after the first word that follows.
+With the core domain running at 893 MHz and ``apb_pclk`` at 100 MHz, a word
+arrives about every 7 APB cycles, so the copy is never down and a read after
+an APB reset waits about 8 APB cycles.
 
 Resets
 ------

@@ -687,7 +687,7 @@ The following points are settled in :doc:`interface`:
 - The reset synchronizers synchronize assertion as well as release.
 - The APB registers reach the core domain, and the status registers reach
   the APB domain, as whole copies through four-phase handshakes, within 10
-  APB cycles.
+  APB cycles while ``core_clk`` runs.
 
 Model checking
 --------------
