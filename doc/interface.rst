@@ -254,34 +254,45 @@ ends on time whether or not headers arrive. The counter is 0 in the first
 cycle in which ``hdr_ready`` is high after the core reset, and interval *k*
 covers counter values ``k*P`` to ``(k+1)*P - 1`` with ``P = 1024 * L``, where
 ``L`` is the CUSUM_INTERVAL register (0 is taken as 1). A header belongs to the
-interval of the cycle in which it is accepted. The interval number is 16 bits
-and wraps.
+interval of the cycle in which it is accepted. The rules below count
+intervals in full, and the INTERVAL register shows the low 16 bits of the
+interval number.
 
 A header is counted when it has SYN, FIN or RST set, whatever its flags'
 legality and its bank outcome. Its net contribution is ``+1`` for SYN, minus
 1 when FIN or RST is set (so SYN with FIN counts 0).
 
-Each group has a word ``{y[23:0], net[23:0], tag[15:0]}`` (``tag`` in
-``[15:0]``): ``tag`` the interval that ``net`` belongs to, ``net`` a signed
-count saturating at +/-8,388,607, and ``y`` the statistic at the start of
-interval ``tag``, saturating at 16,777,215. After reset every word is zero.
+Each group has a word ``(tag, net, y)``: ``tag`` the interval that ``net``
+belongs to, ``net`` a signed count saturating at +/-8,388,607, and ``y`` the
+statistic at the start of interval ``tag``, saturating at 16,777,215. After
+reset every word is zero.
 
 A counted header of interval ``c`` on a word ``(tag, net, y)``:
 
 - when ``tag == c``: ``net = sat(net + delta)``;
-- otherwise, with ``gap = (c - tag) mod 2^16``: ``y = clamp(y + net - gap * DRIFT, 0, 2^24 - 1)``,
+- otherwise, with ``gap = c - tag``: ``y = clamp(y + net - gap * DRIFT, 0, 2^24 - 1)``,
   ``net = delta``, ``tag = c``.
 
 This closes the interval ``tag`` and accounts for the idle intervals since.
-The largest L (8,191) gives 8,387,584 cycles, so ``net`` cannot saturate within
-one interval. A group idle for 65,536 intervals or more is closed as if the
-gap were its count modulo 65,536, because the tag wraps; at the shortest
-interval this needs 75 ms without a counted header to that group.
+The gap is counted in full, so the statistic of an idle group only decays,
+however long the group stays idle. The largest L (8,191) gives 8,387,584
+cycles, so ``net`` cannot saturate within one interval.
+
+The table keeps the low 16 bits of ``tag``. So that every gap stays exact,
+the sweep (below) rewrites the word of a group that has had no counted header
+for 16,384 intervals or more, with the same statistic closed to the start of
+the interval that has just ended, and no tag falls 65,536 intervals behind.
+A rewrite waits for a cycle in which no counted header writes the table, and
+a counted header to its group drops it. The rule above therefore holds for
+any idle length as long as every interval has a cycle in which no counted
+header is accepted. A rewrite closes the word with the DRIFT of its sweep,
+so for a group idle that long a later DRIFT change applies only to the
+intervals since its last rewrite.
 
 At the end of interval ``n`` (counter value ``(n+1)*P``) a sweep reads every
 group and computes the statistic at the end of ``n``: ``y`` itself when
 ``tag == n + 1``, else ``clamp(y + net - gap * DRIFT, 0, 2^24 - 1)`` with
-``gap = (n - tag + 1) mod 2^16``, as for a header.
+``gap = n - tag + 1``, as for a header.
 A group whose statistic exceeds CUSUM_THRESHOLD raises its alarm bit. The
 sweep reads group ``g`` at counter value ``(n+1)*P + 16 + g``, and all alarm
 bits that it finds are set at the edge that ends the cycle with counter value

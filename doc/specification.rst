@@ -300,7 +300,7 @@ The detector sits at the top. Its count table and a copy of it are two
 group's word in the count table, with the same forwarding as the bank for
 headers to one group on consecutive cycles, and every write goes to both
 tables at the same address. The interval sweep reads only the copy, so it
-never competes with headers for a port.
+never competes with headers for a read port.
 
 ================  =====  ==================================================
 Field             Bits   Content
@@ -321,11 +321,23 @@ even at one header per cycle. The reset value L = 977 gives
 
 The first counted header of a group in a new interval closes the stored
 interval lazily, y = max(0, y + net - gap x DRIFT), where gap counts the
-intervals since ``tag`` and so accounts for intervals in which the group saw
-no header. The 16-bit tag wraps after 65,536 intervals. A group that is
-idle for that long is closed as if the gap were taken modulo 65,536. At the
-shortest interval this needs 65,536 x 1,024 x 1.12 ns = 75 ms without a
-counted header to that group.
+intervals since ``tag`` in full and so accounts for intervals in which the
+group saw no header. The word holds 16 bits of the tag, so a gap of 65,536
+intervals or more would be ambiguous. At the shortest interval that is
+65,536 x 1,024 x 1.12 ns = 75 ms without a counted header to the group. The
+sweep therefore rewrites the word of every group whose tag is 16,384
+intervals or more behind, closed to the start of the interval that has just
+ended, with ``tag`` set to that interval and y + net equal to the closed
+sum. A sum above 2^24 - 1 keeps its excess in ``net``, so that the later
+close saturates exactly as the rule does. The rewrite waits in one
+register for a cycle without a header's write to the tables, and a header's
+write to the same group after the sweep's read drops it, because the word
+read is then out of date. One free cycle per interval writes a rewrite
+every interval or two, so 128 groups are rewritten within 256 intervals,
+far inside the 49,152 intervals between the 16,384 that start a rewrite and
+the 65,536 that would make it late. The rewrite closes with the DRIFT of
+its sweep, so for a group idle 16,384 intervals or more a later DRIFT
+change reaches back only to its last rewrite.
 
 At the end of every interval the sweep reads all 128 groups from the copy,
 completes each statistic that is still open and sets the alarm bit of each
@@ -683,7 +695,8 @@ The following points are settled in :doc:`interface`:
 - CUSUM intervals are timed in core cycles (1,024 x CUSUM_INTERVAL), not in
   the headers' coarse time, so the sweep runs at every interval end with or
   without traffic.
-- The CUSUM tag is 16 bits, ``net`` and ``y`` are 24 bits each.
+- The CUSUM tag is 16 bits, ``net`` and ``y`` are 24 bits each, and the
+  sweep rewrites a word before its tag falls 65,536 intervals behind.
 - The reset synchronizers synchronize assertion as well as release.
 - The APB registers reach the core domain, and the status registers reach
   the APB domain, as whole copies through four-phase handshakes, within 10

@@ -288,13 +288,14 @@ class Cusum:
             value -= 1
         return value
 
+    # Intervals are counted in full, so an idle group's statistic only decays
     def count(self, group, interval, flags, drift):
         tag, net, y = self.words[group]
         delta = self.delta(flags)
         if tag == interval:
             net = max(-NET_LIMIT, min(NET_LIMIT, net + delta))
         else:
-            gap = (interval - tag) & MASK16
+            gap = interval - tag
             y = max(0, min(Y_LIMIT, y + net - gap * drift))
             net = delta
             tag = interval
@@ -302,13 +303,13 @@ class Cusum:
 
     def statistic(self, group, interval, drift):
         tag, net, y = self.words[group]
-        if tag == (interval + 1) & MASK16:
+        if tag == interval + 1:
             return y
-        gap = (interval - tag + 1) & MASK16
+        gap = interval - tag + 1
         return max(0, min(Y_LIMIT, y + net - gap * drift))
 
     def sweep(self, period, drift, threshold):
-        interval = self.swept & MASK16
+        interval = self.swept
         found = 0
         for group in range(GROUPS):
             if self.statistic(group, interval, drift) > threshold:
@@ -323,7 +324,7 @@ class Cusum:
 
     def word(self, group):
         tag, net, y = self.words[group]
-        return tag | (net & 0xFFFFFF) << 16 | y << 40
+        return (tag & MASK16) | (net & 0xFFFFFF) << 16 | y << 40
 
 
 # APB register map: offset -> (name, access, reset value, writable bits)
@@ -416,7 +417,7 @@ class Slice:
         bank_index, set_index = steer(header.key)
         group = group_of(header.key)
         if header.flags & (SYN | FIN | RST):
-            interval = (cycle // self.period) & MASK16
+            interval = cycle // self.period
             self.cusum.count(group, interval, header.flags, self.config[0x014])
 
         code, way, record, export = self.banks[bank_index].process(

@@ -322,6 +322,26 @@ def test_idle_group_statistic_at_sweep():
     assert model.cusum.statistic(group, 0, 2) == 7
 
 
+def test_idle_group_across_interval_wrap():
+    cusum = m.Cusum()
+    for interval in range(3):
+        for _ in range(100):
+            cusum.count(9, interval, m.SYN, 1)
+    assert cusum.words[9] == (2, 100, 198)
+    assert cusum.statistic(9, 2, 1) == 297
+
+    # the statistic only decays, also after the 16-bit interval number wraps
+    assert cusum.statistic(9, 299, 1) == 0
+    assert cusum.statistic(9, 65537, 1) == 0
+    assert cusum.statistic(9, 65538, 1) == 0
+
+    # a header after the wrap closes the full gap of 65,537 intervals
+    cusum.count(9, 65539, m.SYN, 1)
+    assert cusum.words[9] == (65539, 1, 0)
+    assert cusum.word(9) == 0x000000_000001_0003
+    assert cusum.statistic(9, 65539, 1) == 0
+
+
 # registers
 
 def test_register_reset_values():

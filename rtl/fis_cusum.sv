@@ -37,10 +37,13 @@ module fis_cusum (
   localparam logic [23:0] NET_MIN = 24'h800001;
   localparam logic [22:0] SWEEP_END = 23'd160;
 
-  // y + net - product, clamped to 0 .. 2^24 - 1
-  function automatic logic [23:0] close_statistic(input logic [23:0] y, input logic [23:0] net, input logic [31:0] product);
-    logic [34:0] sum;
-    sum = {11'd0, y} + {{11{net[23]}}, net} - {3'd0, product};
+  // y + net - product
+  function automatic logic [34:0] close_sum(input logic [23:0] y, input logic [23:0] net, input logic [31:0] product);
+    return {11'd0, y} + {{11{net[23]}}, net} - {3'd0, product};
+  endfunction
+
+  // Sum clamped to 0 .. 2^24 - 1
+  function automatic logic [23:0] clamp_statistic(input logic [34:0] sum);
     if (sum[34]) begin
       return 24'd0;
     end else if (sum[33:24] != 10'd0) begin
@@ -249,7 +252,7 @@ module fis_cusum (
 
   assign result_word.tag = stage3_interval_q;
   assign result_word.net = same_interval ? net_sum : delta;
-  assign result_word.y = same_interval ? base_y : close_statistic(base_y, base_net, product);
+  assign result_word.y = same_interval ? base_y : clamp_statistic(close_sum(base_y, base_net, product));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -286,9 +289,27 @@ module fis_cusum (
   logic [6:0]  sweep_group;
   word_t       copy_read;
 
-  assign write_enable = clearing_q | result_q.valid;
-  assign write_address = clearing_q ? clear_q : result_q.group;
-  assign write_data = clearing_q ? 64'd0 : result_q.word;
+  logic        refresh_valid_q;
+  logic [6:0]  refresh_group_q;
+  word_t       refresh_word_q;
+  logic        refresh_write;
+
+  // A rewrite takes the write port only in a cycle without a header's write
+  assign refresh_write = refresh_valid_q & ~clearing_q & ~result_q.valid;
+  assign write_enable = clearing_q | result_q.valid | refresh_write;
+
+  always_comb begin
+    if (clearing_q) begin
+      write_address = clear_q;
+      write_data = 64'd0;
+    end else if (result_q.valid) begin
+      write_address = result_q.group;
+      write_data = result_q.word;
+    end else begin
+      write_address = refresh_group_q;
+      write_data = refresh_word_q;
+    end
+  end
 
   fis_sram_128x64 u_count (
     .clk           (clk),
@@ -318,36 +339,66 @@ module fis_cusum (
   assign sweep_read = closed_q & (phase_q[22:8] == 15'd0) & (phase_q[7:0] >= 8'd16) & (phase_q[7:0] < 8'd144);
   assign sweep_group = phase_q[6:0] - 7'd16;
 
+  // The sweep also rewrites the word of a group idle for 16,384 intervals or more, closed
+  // to the start of the interval that has just ended, so that no tag falls 65,536 intervals
+  // behind and every gap stays exact. A header's write to the group after the copy read
+  // drops the rewrite, because the word read is then out of date.
+  logic header_write;
+
+  assign header_write = result_q.valid;
+
   // Sweep stage 1: copy read returns
   logic        sweep1_valid_q;
   logic [6:0]  sweep1_group_q;
+  logic        sweep1_cancel_q;
 
   // Sweep stage 2: gap to the current interval
   logic        sweep2_valid_q;
   logic [6:0]  sweep2_group_q;
+  logic        sweep2_cancel_q;
   logic [23:0] sweep2_y_q;
   logic [23:0] sweep2_net_q;
   logic [15:0] sweep2_gap_q;
   logic        sweep2_same_q;
+  logic [15:0] sweep2_tag_q;
 
   // Sweep stage 3: gap times drift
   logic        sweep3_valid_q;
   logic [6:0]  sweep3_group_q;
+  logic        sweep3_cancel_q;
   logic [23:0] sweep3_y_q;
   logic [23:0] sweep3_net_q;
   logic        sweep3_same_q;
+  logic        sweep3_old_q;
+  logic [15:0] sweep3_tag_q;
+  logic [15:0] sweep3_drift_q;
   logic [23:0] sweep3_low_q;
   logic [23:0] sweep3_high_q;
 
   // Sweep stage 4: statistic at the end of the interval
   logic        sweep4_valid_q;
   logic [6:0]  sweep4_group_q;
+  logic        sweep4_cancel_q;
   logic [23:0] sweep4_statistic_q;
+  logic        sweep4_old_q;
+  logic [15:0] sweep4_tag_q;
+  logic [15:0] sweep4_drift_q;
+  logic [34:0] sweep4_sum_q;
 
-  logic [31:0] sweep_product;
+  // Sweep stage 5: sum up to the start of the interval that has just ended
+  logic        sweep5_valid_q;
+  logic [6:0]  sweep5_group_q;
+  logic        sweep5_cancel_q;
+  logic        sweep5_old_q;
+  logic [15:0] sweep5_tag_q;
+  logic [34:0] sweep5_sum_q;
+
+  logic [31:0]  sweep_product;
+  logic [34:0]  sweep_sum;
   logic [127:0] pending_q;
 
   assign sweep_product = {8'd0, sweep3_low_q} + {sweep3_high_q, 8'd0};
+  assign sweep_sum = close_sum(sweep3_y_q, sweep3_net_q, sweep_product);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -355,29 +406,89 @@ module fis_cusum (
       sweep2_valid_q <= 1'b0;
       sweep3_valid_q <= 1'b0;
       sweep4_valid_q <= 1'b0;
+      sweep5_valid_q <= 1'b0;
     end else begin
       sweep1_valid_q <= sweep_read;
       sweep2_valid_q <= sweep1_valid_q;
       sweep3_valid_q <= sweep2_valid_q;
       sweep4_valid_q <= sweep3_valid_q;
+      sweep5_valid_q <= sweep4_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
     sweep1_group_q <= sweep_group;
+    sweep1_cancel_q <= header_write & (result_q.group == sweep_group);
     sweep2_group_q <= sweep1_group_q;
+    sweep2_cancel_q <= sweep1_cancel_q | (header_write & (result_q.group == sweep1_group_q));
     sweep2_y_q <= copy_read.y;
     sweep2_net_q <= copy_read.net;
     sweep2_gap_q <= interval_q - copy_read.tag;
     sweep2_same_q <= (copy_read.tag == interval_q);
+    sweep2_tag_q <= interval_q - 16'd1;
     sweep3_group_q <= sweep2_group_q;
+    sweep3_cancel_q <= sweep2_cancel_q | (header_write & (result_q.group == sweep2_group_q));
     sweep3_y_q <= sweep2_y_q;
     sweep3_net_q <= sweep2_net_q;
     sweep3_same_q <= sweep2_same_q;
+    sweep3_old_q <= (sweep2_gap_q[15:14] != 2'd0);
+    sweep3_tag_q <= sweep2_tag_q;
+    sweep3_drift_q <= drift;
     sweep3_low_q <= sweep2_gap_q * drift[7:0];
     sweep3_high_q <= sweep2_gap_q * drift[15:8];
     sweep4_group_q <= sweep3_group_q;
-    sweep4_statistic_q <= sweep3_same_q ? sweep3_y_q : close_statistic(sweep3_y_q, sweep3_net_q, sweep_product);
+    sweep4_cancel_q <= sweep3_cancel_q | (header_write & (result_q.group == sweep3_group_q));
+    sweep4_statistic_q <= sweep3_same_q ? sweep3_y_q : clamp_statistic(sweep_sum);
+    sweep4_old_q <= sweep3_old_q;
+    sweep4_tag_q <= sweep3_tag_q;
+    sweep4_drift_q <= sweep3_drift_q;
+    sweep4_sum_q <= sweep_sum;
+    sweep5_group_q <= sweep4_group_q;
+    sweep5_cancel_q <= sweep4_cancel_q | (header_write & (result_q.group == sweep4_group_q));
+    sweep5_old_q <= sweep4_old_q;
+    sweep5_tag_q <= sweep4_tag_q;
+    sweep5_sum_q <= sweep4_sum_q + {19'd0, sweep4_drift_q};
+  end
+
+  // Rewritten word: tag the interval that has just ended and y + net the sum up to its
+  // start, so that a later close gives the same statistic as the old word. A sum above
+  // 2^24 - 1 keeps its excess in net rather than saturating y early.
+  logic  refresh_take;
+  word_t refresh_word;
+
+  assign refresh_take = sweep5_valid_q & sweep5_old_q & ~sweep5_cancel_q & ~refresh_valid_q &
+                        ~(header_write & (result_q.group == sweep5_group_q));
+
+  always_comb begin
+    refresh_word.tag = sweep5_tag_q;
+    if (sweep5_sum_q[34]) begin
+      refresh_word.y = 24'd0;
+      refresh_word.net = 24'd0;
+    end else if (sweep5_sum_q[33:24] != 10'd0) begin
+      refresh_word.y = 24'hFFFFFF;
+      refresh_word.net = sweep5_sum_q[23:0] + 24'd1;
+    end else begin
+      refresh_word.y = sweep5_sum_q[23:0];
+      refresh_word.net = 24'd0;
+    end
+  end
+
+  // Hold one rewrite until the write port is free
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refresh_valid_q <= 1'b0;
+    end else if (refresh_take) begin
+      refresh_valid_q <= 1'b1;
+    end else if (refresh_write || (header_write && result_q.group == refresh_group_q)) begin
+      refresh_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refresh_take) begin
+      refresh_group_q <= sweep5_group_q;
+      refresh_word_q <= refresh_word;
+    end
   end
 
   // Collect alarms, then set them all at phase 160

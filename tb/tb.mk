@@ -78,7 +78,11 @@ sim-random-start: $(TB_DIR)/files.f
 sim-long: $(TB_DIR)/files.f
 	$(call tb_runs,long:%test=long$(comma)%long_intervals=3,$(SIM_RUN) $(TB_TOP) -f $(TB_DIR)/files.f)
 
-.PHONY: sim sim-misses sim-verilator sim-misses-verilator sim-ways sim-random-start sim-long
+# A group idle across the wrap of the 16-bit interval number, about 67 million cycles
+sim-idle-wrap: $(TB_DIR)/files.f
+	$(call tb_runs,idle_wrap:%test=idle_wrap$(comma)%seed=$(TB_SEED),$(SIM_RUN) $(TB_TOP) -f $(TB_DIR)/files.f)
+
+.PHONY: sim sim-misses sim-verilator sim-misses-verilator sim-ways sim-random-start sim-long sim-idle-wrap
 
 # Sign-off's surviving mutants, each kept in tb/mutants as a patch of the RTL
 # A mutant of a register file's clock gate is proved against the register file unit that holds
