@@ -262,3 +262,24 @@ and ``make sim-long`` are its longer runs outside sign-off. A case of
        grade*) and every input's hold at most 2.4 ps better in the top's
        SS view in the release 1.3 run, and ``make top-check`` (band_cells,
        which fails with any other cell in the rows).
+   * - 19
+     - A group without counted headers keeps its word, whose 16-bit tag
+       falls behind the interval number without bound. From 65,536 idle
+       intervals on, the sweep and the next header take the gap modulo
+       65,536. A group idle since interval 2 at DRIFT 1, whose statistic
+       of 297 has decayed to 0 by interval 300, reads 198 at the sweep
+       that ends interval 65,536 and raises its alarm again after every
+       clear for about 300 intervals. A header after such a gap brings the
+       old statistic back. At the reset interval length this is a false
+       SYN-flood alarm 73 s after the group's last counted header.
+     - moderate
+     - Release 1.4. The sweep rewrites the word of a group idle for 16,384
+       intervals or more, closed to the start of the interval that has
+       just ended, in a cycle without a header's write to the tables, so
+       no tag falls 65,536 intervals behind (:doc:`specification`,
+       section CUSUM detector).
+     - ``test=idle_wrap`` (``make sim-idle-wrap``, which failed on release
+       1.3 at interval 65,539), the CUSUM unit testbench
+       (``make sim-cusum`` and ``make sim-cusum-long``), which preloads
+       old tags and contends for the write port, and the model test of an
+       idle group across the interval wrap (``make model-test``).

@@ -176,7 +176,8 @@ power-groups:
 # only on SIGNOFF PASS, because OPEN exits 0 too.
 SIGNOFF_STEPS := bank-final bank-gds bank-views top-final top-gds signoff-bank signoff-top \
                  signoff-bank-1ghz signoff-top-1ghz \
-                 model sim sim-random-start sim-ways sim-long mutant-proofs bank-check top-check \
+                 model sim sim-random-start sim-ways sim-long sim-idle-wrap sim-cusum sim-cusum-long sim-cusum-bad \
+                 mutant-sims-cusum mutant-proofs bank-check top-check \
                  bank-scan-sim top-scan-sim xcheck flat-timing bank-vt-all measures added-cells power-groups \
                  handoff handoff-bad
 

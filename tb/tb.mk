@@ -82,7 +82,57 @@ sim-long: $(TB_DIR)/files.f
 sim-idle-wrap: $(TB_DIR)/files.f
 	$(call tb_runs,idle_wrap:%test=idle_wrap$(comma)%seed=$(TB_SEED),$(SIM_RUN) $(TB_TOP) -f $(TB_DIR)/files.f)
 
-.PHONY: sim sim-misses sim-verilator sim-misses-verilator sim-ways sim-random-start sim-long sim-idle-wrap
+# CUSUM detector on its own, with table words preloaded by back door
+CUSUM_DIR   := $(BUILD)/cusum
+CUSUM_TOP   := cusum_tb
+CUSUM_FILES := rtl/fis_pkg.sv rtl/fis_cusum.sv rtl/fis_sram_128x64.sv rtl/fis_clock_gate.sv \
+               $(sort $(wildcard sim/*.sv)) tb/cusum_tb.sv
+CUSUM_RUNS  := preload:%test=preload contention:%test=contention idle_short:%test=idle_short \
+               idle_short_drift0:%test=idle_short$(comma)%drift=0
+CUSUM_BAD   := $(CUSUM_DIR)/bad
+
+$(CUSUM_DIR)/files.f: $(CUSUM_FILES)
+	@mkdir -p $(CUSUM_DIR)
+	@printf '%s\n' $(CUSUM_FILES) > $@
+
+sim-cusum: TB_DIR := $(CUSUM_DIR)
+sim-cusum: $(CUSUM_DIR)/files.f
+	$(call tb_runs,$(foreach r,$(CUSUM_RUNS),$(r)$(comma)%seed=$(TB_SEED)),$(SIM_RUN) $(CUSUM_TOP) -f $(CUSUM_DIR)/files.f)
+
+# Idle past the wrap of the interval number, about 67 million cycles a run
+sim-cusum-long: TB_DIR := $(CUSUM_DIR)
+sim-cusum-long: $(CUSUM_DIR)/files.f
+	$(call tb_runs,idle:%test=idle$(comma)%seed=$(TB_SEED) idle_drift0:%test=idle$(comma)%drift=0$(comma)%seed=$(TB_SEED), \
+	  $(SIM_RUN) $(CUSUM_TOP) -f $(CUSUM_DIR)/files.f)
+
+# Copies of the detector that the bench must fail: one never rewrites an idle group's
+# word, as before the rewrite was added, and one never lets a header cancel a rewrite
+$(CUSUM_BAD)/no_rewrite/files.f: $(CUSUM_FILES)
+	@mkdir -p $(@D)
+	@sed "s/sweep3_old_q <= (sweep2_gap_q\[15:14\] != 2'd0);/sweep3_old_q <= 1'b0;/" rtl/fis_cusum.sv > $(@D)/fis_cusum.sv
+	@grep -q "sweep3_old_q <= 1'b0;" $(@D)/fis_cusum.sv
+	@printf '%s\n' $(patsubst rtl/fis_cusum.sv,$(@D)/fis_cusum.sv,$(CUSUM_FILES)) > $@
+
+$(CUSUM_BAD)/no_cancel/files.f: $(CUSUM_FILES)
+	@mkdir -p $(@D)
+	@sed "s/assign header_write = result_q.valid;/assign header_write = 1'b0;/" rtl/fis_cusum.sv > $(@D)/fis_cusum.sv
+	@grep -q "assign header_write = 1'b0;" $(@D)/fis_cusum.sv
+	@printf '%s\n' $(patsubst rtl/fis_cusum.sv,$(@D)/fis_cusum.sv,$(CUSUM_FILES)) > $@
+
+# Passes only when the bench fails on both copies
+sim-cusum-bad: $(CUSUM_BAD)/no_rewrite/files.f $(CUSUM_BAD)/no_cancel/files.f
+	@mkdir -p $(CUSUM_BAD)/logs; missed=""; \
+	for run in no_rewrite:idle_short no_cancel:contention; do \
+	  copy=$${run%%:*}; test=$${run#*:}; log=$(CUSUM_BAD)/logs/$$copy.log; \
+	  $(SIM_RUN) $(CUSUM_TOP) -f $(CUSUM_BAD)/$$copy/files.f +test=$$test +seed=$(TB_SEED) > $$log 2>&1; \
+	  result=$$(grep '^BENCH' $$log | head -n 1); \
+	  if grep -q '^BENCH FAIL' $$log; then echo "$$copy $$test: caught, $$result"; \
+	  else echo "$$copy $$test: not caught, $${result:-no BENCH line}"; missed="$$missed $$copy"; fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "bad copies not caught:$$missed"; exit 1; fi
+
+.PHONY: sim sim-misses sim-verilator sim-misses-verilator sim-ways sim-random-start sim-long sim-idle-wrap \
+        sim-cusum sim-cusum-long sim-cusum-bad
 
 # Sign-off's surviving mutants, each kept in tb/mutants as a patch of the RTL
 # A mutant of a register file's clock gate is proved against the register file unit that holds
@@ -195,4 +245,29 @@ mutant-sims-status:
 	if [ -n "$$failed" ]; then echo "mutants of the status copy not caught:$$failed"; exit 1; fi; \
 	echo "mutants of the status copy: all $(words $(MUTANTS_STATUS)) caught"
 
-.PHONY: mutant-proofs mutant-proof-bad tb-runs-on mutant-sims-status
+# Mutants of the CUSUM rewrite (tb/mutants/cusum), which only the CUSUM unit
+# testbench reaches. Some run must catch each.
+MUTANTS_CUSUM := $(sort $(basename $(notdir $(wildcard tb/mutants/cusum/*.patch))))
+
+mutant-sim-cusum-%: TB_DIR = $(MUTANT_WORK)/cusum/$*
+mutant-sim-cusum-%: $(MUTANT_WORK)/cusum/%/rtl/applied
+	@printf '%s\n' $(patsubst rtl/%,$(MUTANT_WORK)/cusum/$*/rtl/%,$(CUSUM_FILES)) > $(MUTANT_WORK)/cusum/$*/files.f
+	$(call tb_runs,$(foreach r,$(CUSUM_RUNS),$(r)$(comma)%seed=$(TB_SEED)),$(SIM_RUN) $(CUSUM_TOP) -f $(MUTANT_WORK)/cusum/$*/files.f)
+
+mutant-sims-cusum:
+	@mkdir -p $(MUTANT_WORK)/cusum; failed=""; \
+	for m in $(MUTANTS_CUSUM); do \
+	  log=$(MUTANT_WORK)/cusum/$$m.log; \
+	  if $(MAKE) --no-print-directory mutant-sim-cusum-$$m > $$log 2>&1; then \
+	    echo "mutant cusum/$$m: survives"; failed="$$failed $$m"; \
+	  elif grep -q '^failed:' $$log; then \
+	    echo "mutant cusum/$$m: caught by$$(sed -n 's/^failed://p' $$log)"; \
+	  else \
+	    echo "mutant cusum/$$m: did not run, see $$log"; failed="$$failed $$m"; \
+	  fi; \
+	done; \
+	if [ -z "$(MUTANTS_CUSUM)" ]; then echo "mutants of the CUSUM rewrite: no patch found"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "mutants of the CUSUM rewrite not caught:$$failed"; exit 1; fi; \
+	echo "mutants of the CUSUM rewrite: all $(words $(MUTANTS_CUSUM)) caught"
+
+.PHONY: mutant-proofs mutant-proof-bad tb-runs-on mutant-sims-status mutant-sims-cusum
