@@ -146,3 +146,11 @@ proof at the bank's ports. The bank-level proof of mutant 5 did not finish,
 and no proof was run on mutant 101, which is known to differ. The mutant
 check draws its mutants from the RTL, so the reset runs that sign-off does
 not run were never judged against mutants.
+
+Release 1.4's change to the CUSUM detector moves the top's draw. The
+quiet-period mutant is number 102 there (its patch is now
+``tb/mutants/102.patch``, run by ``make mutant-sim-102``), and mutant 93,
+the load of the waiting rewrite's group inverted, is new. The top-level
+bench cannot reach the rewrite in its short runs, so 93 survives sign-off
+(control 18 of 20, all 30 of 30), and ``make mutant-sims-cusum`` shows the
+CUSUM unit testbench catching it (run record *Release 1.4*).

@@ -140,7 +140,7 @@ sim-cusum-bad: $(CUSUM_BAD)/no_rewrite/files.f $(CUSUM_BAD)/no_cancel/files.f
 # either. Mutant 104, which the bench catches, must fail its proof.
 MUTANT_WORK     := $(BUILD)/tbwork/mutants
 MUTANTS_PROVED  := 1 9 20 91 98 105 107
-MUTANTS_OPEN    := 5 101
+MUTANTS_OPEN    := 5 93 102
 MUTANT_BAD      := 104
 MUTANT_LIB_DIR  := $(MUTANT_WORK)/libs
 MUTANT_CELLS    := asap7sc7p5t_SEQ_RVT_SS_nldm_220123 asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120 \
