@@ -1,0 +1,11 @@
+--- a/rtl/fis_apb.sv
++++ b/rtl/fis_apb.sv
+@@ -80,7 +80,7 @@
+       status_idle_q <= 5'd0;
+     end else if (status_updated) begin
+       status_seen_q <= 1'b1;
+-      status_fresh_q <= status_fresh_q | status_seen_q;
++      status_fresh_q <= 1'b1;
+       status_idle_q <= 5'd0;
+     end else if (!status_down) begin
+       status_idle_q <= status_idle_q + 5'd1;
