@@ -6,10 +6,11 @@ requirements, the first time before any design work by reviewers who had no
 part in it. Each fault below was shown with a concrete failing case. Rows 1
 to 10 come from the first review and rows 11 to 13 from the second. Rows 14
 to 16 and row 18 are changes that the layout made to the architecture,
-each shown by the run named in it, and row 17 is a fault that a later
-testbench run found. The design has been changed for rows 1 to 16 in release 1.0, and
+each shown by the run named in it, and rows 17 and 19 are faults that later
+testbench runs found. The design has been changed for rows 1 to 16 in release 1.0, and
 for row 17 in release 1.1 by a functional ECO on the released top; release
-1.2 builds row 17's change from the RTL, and release 1.3 makes row 18's. Every test and run named in rows
+1.2 builds row 17's change from the RTL, release 1.3 makes row 18's and
+release 1.4 row 19's. Every test and run named in rows
 1 to 16 is a step of ``make signoff`` or part of its sign-off runs, and
 passed in the clean-checkout run recorded in *Release 1.0*
 (``runs/release.rst``). The runs named in row 17 are recorded in *Release
@@ -22,8 +23,9 @@ on the new build of both levels, and that of release 1.3 (run record
 build of both levels, at both grades.
 
 A run named ``test=NAME`` is a run of the top-level testbench
-(``tb/fis_slice_tb.sv``), and ``make sim-ways``, ``make sim-random-start``
-and ``make sim-long`` are its longer runs outside sign-off. A case of
+(``tb/fis_slice_tb.sv``), and ``make sim-ways``, ``make sim-random-start``,
+``make sim-long`` and ``make sim-idle-wrap`` are its longer runs outside
+sign-off. A case of
 ``test=vectors`` is a directed case in ``tests/cases``, written by
 ``model/gen_cases.py``. The sign-off checks named below (``power``, ``ir``,
 ``routing``, ``lvs``, ``drc``) are those of ``signoff run``.

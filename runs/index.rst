@@ -59,6 +59,13 @@ Record                       Level      Stage reached        WNS     TNS    Hold
 ``release_1_3.rst``          both       flat timing          +109.6  0      +11.5   n/a       n/a      n/a
 ``release_1_3.rst``, 1 GHz   both       flat timing          +20.8   0      +11.5   n/a       n/a      n/a
 ``release_1_3.rst``          both       hand-off views       n/a     n/a    n/a     n/a       n/a      top SS +4.9
+``release_1_4.rst``          bank       sign-off (PASS)      +80.9   0      +8.2    0         0        12,426 cells
+``release_1_4.rst``          top        sign-off (PASS)      +124.5  0      +10.7   0         0        33,233 cells
+``release_1_4.rst``, 1 GHz   bank       sign-off (PASS)      +20.9   0      +8.2    0         0        12,426 cells
+``release_1_4.rst``, 1 GHz   top        sign-off (PASS)      +58.5   0      +10.7   0         0        33,233 cells
+``release_1_4.rst``          both       flat timing          +113.2  0      +10.8   n/a       n/a      n/a
+``release_1_4.rst``, 1 GHz   both       flat timing          +20.8   0      +10.8   n/a       n/a      n/a
+``release_1_4.rst``          both       hand-off views       n/a     n/a    n/a     n/a       n/a      top SS +4.5
 ===========================  =========  ===================  ======  =====  ======  ========  =======  ============
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -95,3 +102,5 @@ top's or the bank's hold-repair cells (``make added-cells``). The
 rows marked 1 GHz are the same databases under the 1 GHz configurations.
 The last column of its hand-off row is the most that any pin of the top's
 SS view reads better than flat timing (an output's hold).
+The ``release_1_4.rst`` rows are the clean-checkout run at ``bbeb2c8``,
+read the same way.
