@@ -335,9 +335,8 @@ write to the same group after the sweep's read drops it, because the word
 read is then out of date. One free cycle per interval writes a rewrite
 every interval or two, so 128 groups are rewritten within 256 intervals,
 far inside the 49,152 intervals between the 16,384 that start a rewrite and
-the 65,536 that would make it late. The rewrite closes with the DRIFT of
-its sweep, so for a group idle 16,384 intervals or more a later DRIFT
-change reaches back only to its last rewrite.
+the 65,536 that would make it late. What the rewrite means for a DRIFT
+change is given in :doc:`interface`, section CUSUM detector.
 
 At the end of every interval the sweep reads all 128 groups from the copy,
 completes each statistic that is still open and sets the alarm bit of each
