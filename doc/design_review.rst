@@ -20,7 +20,10 @@ top. The clean-checkout run of release 1.2 (*Release 1.2*,
 ``runs/release_1_2.rst``) passed every test and run of rows 1 to 17 again
 on the new build of both levels, and that of release 1.3 (run record
 *Release 1.3*) passed every test and run of rows 1 to 18 on the 1 GHz
-build of both levels, at both grades.
+build of both levels, at both grades. The clean-checkout run of release
+1.4 (run record *Release 1.4*) passed every test and run of rows 1 to 19
+on the new build of both levels, at both grades, and the model test of
+row 19 passed in CI.
 
 A run named ``test=NAME`` is a run of the top-level testbench
 (``tb/fis_slice_tb.sv``), and ``make sim-ways``, ``make sim-random-start``,
