@@ -463,8 +463,9 @@ Status
 Release 1.4 is signed off at both grades: one ``make signoff`` from a
 clean checkout of ``bbeb2c8`` ended in SIGNOFF PASS for ``fis_bank`` and
 ``fis_slice`` at 893 MHz and for ``fis_bank_1ghz`` and ``fis_slice_1ghz``
-at 1 GHz, and every own step passed, the hand-off of both grades with its
-eight Liberty checks included (run record *Release 1.4*). Either grade's
+at 1 GHz, every own step passed, the hand-off of both grades with its
+eight Liberty checks included, and ``make release`` passed all four
+configurations (run record *Release 1.4*). Either grade's
 SDC and Liberty views describe the same layout. These items are open:
 
 - In shift mode the bank takes its scan inputs' data no earlier than its
