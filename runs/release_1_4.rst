@@ -253,7 +253,16 @@ DRC
 Sign-off's DRC passed at both levels at its default draw, with no judged
 marker. The unjudged markers lie in rules that stock blocks break too:
 26,346 in the bank (release 1.3: 26,346) and 145,168 in the top (release
-1.3: 145,627).
+1.3: 145,627). On the release databases, with ``signoff run ... --only
+drc --seed 31`` and an output folder of its own at each level, after
+``make release``:
+
+::
+
+  fis_bank   PASS  drc  3 of 3 items passed, 110 s   (36 of 108 windows; 25,743 markers in 12 rules that stock blocks break too)
+  fis_slice  PASS  drc  3 of 3 items passed, 440 s   (132 of 660 windows; 142,283 markers in 13 rules that stock blocks break too)
+
+No judged marker was found at either draw.
 
 Figures against release 1.3
 ---------------------------
