@@ -275,19 +275,9 @@ A counted header of interval ``c`` on a word ``(tag, net, y)``:
 
 This closes the interval ``tag`` and accounts for the idle intervals since.
 The gap is counted in full, so the statistic of an idle group only decays,
-however long the group stays idle. The largest L (8,191) gives 8,387,584
-cycles, so ``net`` cannot saturate within one interval.
-
-The table keeps the low 16 bits of ``tag``. So that every gap stays exact,
-the sweep (below) rewrites the word of a group that has had no counted header
-for 16,384 intervals or more, with the same statistic closed to the start of
-the interval that has just ended, and no tag falls 65,536 intervals behind.
-A rewrite waits for a cycle in which no counted header writes the table, and
-a counted header to its group drops it. The rule above therefore holds for
-any idle length as long as every interval has a cycle in which no counted
-header is accepted. A rewrite closes the word with the DRIFT of its sweep,
-so for a group idle that long a later DRIFT change applies only to the
-intervals since its last rewrite.
+however long the group stays idle and whatever headers the other groups
+receive. The largest L (8,191) gives 8,387,584 cycles, so ``net`` cannot
+saturate within one interval.
 
 At the end of interval ``n`` (counter value ``(n+1)*P``) a sweep reads every
 group and computes the statistic at the end of ``n``: ``y`` itself when

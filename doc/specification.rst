@@ -305,7 +305,8 @@ never competes with headers for a read port.
 ================  =====  ==================================================
 Field             Bits   Content
 ================  =====  ==================================================
-``tag``           16     the interval that ``net`` belongs to
+``tag``           16     the low bits of the interval that ``net`` belongs
+                         to
 ``net``           24     SYN minus FIN and RST, signed, saturating
 ``y``             24     the CUSUM statistic at the start of ``tag``,
                          saturating
@@ -322,21 +323,22 @@ even at one header per cycle. The reset value L = 977 gives
 The first counted header of a group in a new interval closes the stored
 interval lazily, y = max(0, y + net - gap x DRIFT), where gap counts the
 intervals since ``tag`` in full and so accounts for intervals in which the
-group saw no header. The word holds 16 bits of the tag, so a gap of 65,536
-intervals or more would be ambiguous. At the shortest interval that is
-65,536 x 1,024 x 1.12 ns = 75 ms without a counted header to the group. The
-sweep therefore rewrites the word of every group whose tag is 16,384
-intervals or more behind, closed to the start of the interval that has just
-ended, with ``tag`` set to that interval and y + net equal to the closed
-sum. A sum above 2^24 - 1 keeps its excess in ``net``, so that the later
-close saturates exactly as the rule does. The rewrite waits in one
-register for a cycle without a header's write to the tables, and a header's
-write to the same group after the sweep's read drops it, because the word
-read is then out of date. One free cycle per interval writes a rewrite
-every interval or two, so 128 groups are rewritten within 256 intervals,
-far inside the 49,152 intervals between the 16,384 that start a rewrite and
-the 65,536 that would make it late. What the rewrite means for a DRIFT
-change is given in :doc:`interface`, section CUSUM detector.
+group saw no header. The tag has 25 bits. The word holds the low 16, and
+flops beside the tables hold bits 16 to 24 of each group's tag (128 x 9
+flops), written with every write of the word. A header takes the gap from
+both parts, so every gap below 2^25 intervals is exact.
+
+An idle group's tag would still fall 2^25 intervals behind, which at the
+shortest interval takes 2^25 x 1,024 x 1.12 ns = 38 s. The sweep therefore
+adds 1 to the high part of a group whose gap has reached 2^25 - 2^16 =
+33,488,896 intervals, which moves the tag on by 65,536 intervals and keeps
+every gap below 2^25. Both gaps exceed the largest y + net, 16,777,215 +
+8,388,607 = 25,165,822, so with a DRIFT of 1 or more either gives a
+statistic of 0, and with a DRIFT of 0 the gap does not count. The move
+changes no statistic. It writes only the flops, so it needs no cycle of
+the tables' write port and runs with a header in every cycle. A header's
+write to the same group after the sweep's read drops the move, because the
+tag read is then out of date.
 
 At the end of every interval the sweep reads all 128 groups from the copy,
 completes each statistic that is still open and sets the alarm bit of each
@@ -694,8 +696,9 @@ The following points are settled in :doc:`interface`:
 - CUSUM intervals are timed in core cycles (1,024 x CUSUM_INTERVAL), not in
   the headers' coarse time, so the sweep runs at every interval end with or
   without traffic.
-- The CUSUM tag is 16 bits, ``net`` and ``y`` are 24 bits each, and the
-  sweep rewrites a word before its tag falls 65,536 intervals behind.
+- The CUSUM tag is 25 bits, 16 in the table word and 9 in flops, ``net``
+  and ``y`` are 24 bits each, and the sweep moves an idle group's tag on
+  before its gap reaches 2^25 intervals.
 - The reset synchronizers synchronize assertion as well as release.
 - The APB registers reach the core domain, and the status registers reach
   the APB domain, as whole copies through four-phase handshakes, within 10

@@ -33,13 +33,30 @@ module fis_cusum (
   } written_t;
 
   localparam int HISTORY = 3;
+  localparam int GROUPS = 128;
   localparam logic [23:0] NET_MAX = 24'h7FFFFF;
   localparam logic [23:0] NET_MIN = 24'h800001;
   localparam logic [22:0] SWEEP_END = 23'd160;
 
   // y + net - product
-  function automatic logic [34:0] close_sum(input logic [23:0] y, input logic [23:0] net, input logic [31:0] product);
-    return {11'd0, y} + {{11{net[23]}}, net} - {3'd0, product};
+  function automatic logic [34:0] close_sum(input logic [23:0] y, input logic [23:0] net, input logic [32:0] product);
+    return {11'd0, y} + {{11{net[23]}}, net} - {2'd0, product};
+  endfunction
+
+  // Gap bits 16 to 24 times drift, held at 512 once the product reaches it. At that
+  // point gap * drift is at least 2^25, more than y + net can reach.
+  function automatic logic [9:0] high_product(input logic [8:0] gap_high, input logic [15:0] rate);
+    logic [17:0] low_part;
+    low_part = gap_high * rate[8:0];
+    if (((gap_high != 9'd0) && (rate[15:9] != 7'd0)) || (low_part[17:9] != 9'd0)) begin
+      return 10'd512;
+    end
+    return {1'b0, low_part[8:0]};
+  endfunction
+
+  // Gap times drift from its three partial products
+  function automatic logic [32:0] gap_product(input logic [23:0] low, input logic [23:0] high, input logic [9:0] top);
+    return {9'd0, low} + {1'd0, high, 8'd0} + {7'd0, top, 16'd0};
   endfunction
 
   // Sum clamped to 0 .. 2^24 - 1
@@ -54,7 +71,7 @@ module fis_cusum (
 
   // Interval timer
   logic [22:0] phase_q;
-  logic [15:0] interval_q;
+  logic [24:0] interval_q;
   logic        running_q;
   logic        closed_q;
   logic        counting;
@@ -68,7 +85,7 @@ module fis_cusum (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase_q <= 23'd0;
-      interval_q <= 16'd0;
+      interval_q <= 25'd0;
       running_q <= 1'b0;
       closed_q <= 1'b0;
     end else begin
@@ -76,7 +93,7 @@ module fis_cusum (
       if (counting) begin
         if (interval_last) begin
           phase_q <= 23'd0;
-          interval_q <= interval_q + 16'd1;
+          interval_q <= interval_q + 25'd1;
           closed_q <= 1'b1;
         end else begin
           phase_q <= phase_q + 23'd1;
@@ -85,7 +102,7 @@ module fis_cusum (
     end
   end
 
-  assign interval = interval_q;
+  assign interval = interval_q[15:0];
 
   // Table clear after reset
   logic [6:0] clear_q;
@@ -103,6 +120,34 @@ module fis_cusum (
 
   assign clear_done = ~clearing_q;
 
+  // High tag bits
+  // The table holds bits 0 to 15 of each group's tag and these flops bits 16 to 24,
+  // so that the sweep can move an idle group's tag on without a cycle of the tables'
+  // write port.
+  logic [8:0] tag_high_q [GROUPS];
+  logic       high_write;
+  logic [6:0] high_group;
+  logic [8:0] high_data;
+  logic       advance_write;
+  logic [6:0] advance_group;
+  logic [8:0] advance_data;
+
+  // Bits 16 to 24 of the interval of a header whose low bits are given; a header is
+  // at most one interval older than the counter
+  function automatic logic [8:0] header_high(input logic [15:0] header_interval, input logic [24:0] counter);
+    return counter[24:16] - {8'd0, header_interval[15] & ~counter[15]};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      if (high_write && high_group == 7'(g)) begin
+        tag_high_q[g] <= high_data;
+      end else if (advance_write && advance_group == 7'(g)) begin
+        tag_high_q[g] <= advance_data;
+      end
+    end
+  end
+
   // Header path, stage 1: table read returns
   // The drift is taken at the edge at which the banks take the window, so that a header
   // never mixes old and new settings.
@@ -112,6 +157,7 @@ module fis_cusum (
   logic        stage1_down_q;
   logic [15:0] stage1_interval_q;
   logic [15:0] stage1_drift_q;
+  logic [8:0]  stage1_tag_high_q;
   word_t       count_read;
 
   always_ff @(posedge clk) begin
@@ -128,6 +174,7 @@ module fis_cusum (
     stage1_down_q <= count_down;
     stage1_interval_q <= count_interval;
     stage1_drift_q <= drift;
+    stage1_tag_high_q <= tag_high_q[count_group];
   end
 
   // Header path, stage 2: gap to the stored interval
@@ -139,8 +186,14 @@ module fis_cusum (
   logic [23:0] stage2_y_q;
   logic [23:0] stage2_net_q;
   logic [15:0] stage2_drift_q;
-  logic [15:0] stage2_gap_q;
+  logic [24:0] stage2_gap_q;
   logic        stage2_same_q;
+  logic [8:0]  high_difference;
+  logic [16:0] low_difference;
+
+  // Select the high half of the gap by the low half's borrow
+  assign high_difference = header_high(stage1_interval_q, interval_q) - stage1_tag_high_q;
+  assign low_difference = {1'b0, stage1_interval_q} - {1'b0, count_read.tag};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,11 +211,11 @@ module fis_cusum (
     stage2_drift_q <= stage1_drift_q;
     stage2_y_q <= count_read.y;
     stage2_net_q <= count_read.net;
-    stage2_gap_q <= stage1_interval_q - count_read.tag;
-    stage2_same_q <= (count_read.tag == stage1_interval_q);
+    stage2_gap_q <= {low_difference[16] ? high_difference - 9'd1 : high_difference, low_difference[15:0]};
+    stage2_same_q <= (count_read.tag == stage1_interval_q) & (high_difference == 9'd0);
   end
 
-  // Header path, stage 3: gap times drift in two halves
+  // Header path, stage 3: gap times drift in three parts
   logic        stage3_valid_q;
   logic [6:0]  stage3_group_q;
   logic        stage3_up_q;
@@ -174,6 +227,7 @@ module fis_cusum (
   logic [15:0] stage3_drift_q;
   logic [23:0] stage3_low_q;
   logic [23:0] stage3_high_q;
+  logic [9:0]  stage3_top_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -192,8 +246,9 @@ module fis_cusum (
     stage3_net_q <= stage2_net_q;
     stage3_same_q <= stage2_same_q;
     stage3_drift_q <= stage2_drift_q;
-    stage3_low_q <= stage2_gap_q * stage2_drift_q[7:0];
-    stage3_high_q <= stage2_gap_q * stage2_drift_q[15:8];
+    stage3_low_q <= stage2_gap_q[15:0] * stage2_drift_q[7:0];
+    stage3_high_q <= stage2_gap_q[15:0] * stage2_drift_q[15:8];
+    stage3_top_q <= high_product(stage2_gap_q[24:16], stage2_drift_q);
   end
 
   // Header path, stage 4: update against the newest copy of the word
@@ -204,7 +259,7 @@ module fis_cusum (
   logic [23:0]              base_y;
   logic [23:0]              base_net;
   logic                     same_interval;
-  logic [31:0]              product;
+  logic [32:0]              product;
   logic [23:0]              delta;
   logic [23:0]              net_sum;
   word_t                    result_word;
@@ -229,7 +284,7 @@ module fis_cusum (
   assign base_y = forward_hit ? forward_word.y : stage3_y_q;
   assign base_net = forward_hit ? forward_word.net : stage3_net_q;
   assign same_interval = forward_hit ? (forward_word.tag == stage3_interval_q) : stage3_same_q;
-  assign product = forward_hit ? {16'd0, stage3_drift_q} : {8'd0, stage3_low_q} + {stage3_high_q, 8'd0};
+  assign product = forward_hit ? {17'd0, stage3_drift_q} : gap_product(stage3_low_q, stage3_high_q, stage3_top_q);
 
   always_comb begin
     delta = 24'd0;
@@ -288,28 +343,17 @@ module fis_cusum (
   logic        sweep_read;
   logic [6:0]  sweep_group;
   word_t       copy_read;
+  logic        header_write;
 
-  logic        refresh_valid_q;
-  logic [6:0]  refresh_group_q;
-  word_t       refresh_word_q;
-  logic        refresh_write;
+  assign header_write = result_q.valid;
+  assign write_enable = clearing_q | header_write;
+  assign write_address = clearing_q ? clear_q : result_q.group;
+  assign write_data = clearing_q ? 64'd0 : result_q.word;
 
-  // A rewrite takes the write port only in a cycle without a header's write
-  assign refresh_write = refresh_valid_q & ~clearing_q & ~result_q.valid;
-  assign write_enable = clearing_q | result_q.valid | refresh_write;
-
-  always_comb begin
-    if (clearing_q) begin
-      write_address = clear_q;
-      write_data = 64'd0;
-    end else if (result_q.valid) begin
-      write_address = result_q.group;
-      write_data = result_q.word;
-    end else begin
-      write_address = refresh_group_q;
-      write_data = refresh_word_q;
-    end
-  end
+  // Write the high tag bits with the word
+  assign high_write = write_enable;
+  assign high_group = write_address;
+  assign high_data = clearing_q ? 9'd0 : header_high(result_q.word.tag, interval_q);
 
   fis_sram_128x64 u_count (
     .clk           (clk),
@@ -339,65 +383,50 @@ module fis_cusum (
   assign sweep_read = closed_q & (phase_q[22:8] == 15'd0) & (phase_q[7:0] >= 8'd16) & (phase_q[7:0] < 8'd144);
   assign sweep_group = phase_q[6:0] - 7'd16;
 
-  // The sweep also rewrites the word of a group idle for 16,384 intervals or more, closed
-  // to the start of the interval that has just ended, so that no tag falls 65,536 intervals
-  // behind and every gap stays exact. A header's write to the group after the copy read
-  // drops the rewrite, because the word read is then out of date.
-  logic header_write;
-
-  assign header_write = result_q.valid;
+  // The sweep moves the tag of a group idle for 2^25 - 2^16 intervals on by 2^16, so
+  // that gaps stay below 2^25. Both gaps are then more than y + net can reach, so the
+  // statistic is the same. A header's write to the group after the copy read drops the
+  // move, because the tag read is then out of date.
 
   // Sweep stage 1: copy read returns
   logic        sweep1_valid_q;
   logic [6:0]  sweep1_group_q;
   logic        sweep1_cancel_q;
+  logic [8:0]  sweep1_tag_high_q;
 
   // Sweep stage 2: gap to the current interval
   logic        sweep2_valid_q;
   logic [6:0]  sweep2_group_q;
   logic        sweep2_cancel_q;
+  logic [8:0]  sweep2_tag_high_q;
   logic [23:0] sweep2_y_q;
   logic [23:0] sweep2_net_q;
-  logic [15:0] sweep2_gap_q;
+  logic [24:0] sweep2_gap_q;
   logic        sweep2_same_q;
-  logic [15:0] sweep2_tag_q;
 
   // Sweep stage 3: gap times drift
   logic        sweep3_valid_q;
   logic [6:0]  sweep3_group_q;
   logic        sweep3_cancel_q;
+  logic [8:0]  sweep3_tag_high_q;
+  logic        sweep3_advance_q;
   logic [23:0] sweep3_y_q;
   logic [23:0] sweep3_net_q;
   logic        sweep3_same_q;
-  logic        sweep3_old_q;
-  logic [15:0] sweep3_tag_q;
-  logic [15:0] sweep3_drift_q;
   logic [23:0] sweep3_low_q;
   logic [23:0] sweep3_high_q;
+  logic [9:0]  sweep3_top_q;
 
   // Sweep stage 4: statistic at the end of the interval
   logic        sweep4_valid_q;
   logic [6:0]  sweep4_group_q;
-  logic        sweep4_cancel_q;
   logic [23:0] sweep4_statistic_q;
-  logic        sweep4_old_q;
-  logic [15:0] sweep4_tag_q;
-  logic [15:0] sweep4_drift_q;
-  logic [34:0] sweep4_sum_q;
 
-  // Sweep stage 5: sum up to the start of the interval that has just ended
-  logic        sweep5_valid_q;
-  logic [6:0]  sweep5_group_q;
-  logic        sweep5_cancel_q;
-  logic        sweep5_old_q;
-  logic [15:0] sweep5_tag_q;
-  logic [34:0] sweep5_sum_q;
-
-  logic [31:0]  sweep_product;
+  logic [32:0]  sweep_product;
   logic [34:0]  sweep_sum;
   logic [127:0] pending_q;
 
-  assign sweep_product = {8'd0, sweep3_low_q} + {sweep3_high_q, 8'd0};
+  assign sweep_product = gap_product(sweep3_low_q, sweep3_high_q, sweep3_top_q);
   assign sweep_sum = close_sum(sweep3_y_q, sweep3_net_q, sweep_product);
 
   always_ff @(posedge clk) begin
@@ -406,90 +435,43 @@ module fis_cusum (
       sweep2_valid_q <= 1'b0;
       sweep3_valid_q <= 1'b0;
       sweep4_valid_q <= 1'b0;
-      sweep5_valid_q <= 1'b0;
     end else begin
       sweep1_valid_q <= sweep_read;
       sweep2_valid_q <= sweep1_valid_q;
       sweep3_valid_q <= sweep2_valid_q;
       sweep4_valid_q <= sweep3_valid_q;
-      sweep5_valid_q <= sweep4_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
     sweep1_group_q <= sweep_group;
     sweep1_cancel_q <= header_write & (result_q.group == sweep_group);
+    sweep1_tag_high_q <= tag_high_q[sweep_group];
     sweep2_group_q <= sweep1_group_q;
     sweep2_cancel_q <= sweep1_cancel_q | (header_write & (result_q.group == sweep1_group_q));
+    sweep2_tag_high_q <= sweep1_tag_high_q;
     sweep2_y_q <= copy_read.y;
     sweep2_net_q <= copy_read.net;
-    sweep2_gap_q <= interval_q - copy_read.tag;
-    sweep2_same_q <= (copy_read.tag == interval_q);
-    sweep2_tag_q <= interval_q - 16'd1;
+    sweep2_gap_q <= interval_q - {sweep1_tag_high_q, copy_read.tag};
+    sweep2_same_q <= ({sweep1_tag_high_q, copy_read.tag} == interval_q);
     sweep3_group_q <= sweep2_group_q;
     sweep3_cancel_q <= sweep2_cancel_q | (header_write & (result_q.group == sweep2_group_q));
+    sweep3_tag_high_q <= sweep2_tag_high_q;
+    sweep3_advance_q <= (&sweep2_gap_q[24:16]);
     sweep3_y_q <= sweep2_y_q;
     sweep3_net_q <= sweep2_net_q;
     sweep3_same_q <= sweep2_same_q;
-    sweep3_old_q <= (sweep2_gap_q[15:14] != 2'd0);
-    sweep3_tag_q <= sweep2_tag_q;
-    sweep3_drift_q <= drift;
-    sweep3_low_q <= sweep2_gap_q * drift[7:0];
-    sweep3_high_q <= sweep2_gap_q * drift[15:8];
+    sweep3_low_q <= sweep2_gap_q[15:0] * drift[7:0];
+    sweep3_high_q <= sweep2_gap_q[15:0] * drift[15:8];
+    sweep3_top_q <= high_product(sweep2_gap_q[24:16], drift);
     sweep4_group_q <= sweep3_group_q;
-    sweep4_cancel_q <= sweep3_cancel_q | (header_write & (result_q.group == sweep3_group_q));
     sweep4_statistic_q <= sweep3_same_q ? sweep3_y_q : clamp_statistic(sweep_sum);
-    sweep4_old_q <= sweep3_old_q;
-    sweep4_tag_q <= sweep3_tag_q;
-    sweep4_drift_q <= sweep3_drift_q;
-    sweep4_sum_q <= sweep_sum;
-    sweep5_group_q <= sweep4_group_q;
-    sweep5_cancel_q <= sweep4_cancel_q | (header_write & (result_q.group == sweep4_group_q));
-    sweep5_old_q <= sweep4_old_q;
-    sweep5_tag_q <= sweep4_tag_q;
-    sweep5_sum_q <= sweep4_sum_q + {19'd0, sweep4_drift_q};
   end
 
-  // Rewritten word: tag the interval that has just ended and y + net the sum up to its
-  // start, so that a later close gives the same statistic as the old word. A sum above
-  // 2^24 - 1 keeps its excess in net rather than saturating y early.
-  logic  refresh_take;
-  word_t refresh_word;
-
-  assign refresh_take = sweep5_valid_q & sweep5_old_q & ~sweep5_cancel_q & ~refresh_valid_q &
-                        ~(header_write & (result_q.group == sweep5_group_q));
-
-  always_comb begin
-    refresh_word.tag = sweep5_tag_q;
-    if (sweep5_sum_q[34]) begin
-      refresh_word.y = 24'd0;
-      refresh_word.net = 24'd0;
-    end else if (sweep5_sum_q[33:24] != 10'd0) begin
-      refresh_word.y = 24'hFFFFFF;
-      refresh_word.net = sweep5_sum_q[23:0] + 24'd1;
-    end else begin
-      refresh_word.y = sweep5_sum_q[23:0];
-      refresh_word.net = 24'd0;
-    end
-  end
-
-  // Hold one rewrite until the write port is free
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      refresh_valid_q <= 1'b0;
-    end else if (refresh_take) begin
-      refresh_valid_q <= 1'b1;
-    end else if (refresh_write || (header_write && result_q.group == refresh_group_q)) begin
-      refresh_valid_q <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (refresh_take) begin
-      refresh_group_q <= sweep5_group_q;
-      refresh_word_q <= refresh_word;
-    end
-  end
+  // Move the tag on; a header's write to the group in the same cycle takes precedence
+  assign advance_write = sweep3_valid_q & sweep3_advance_q & ~sweep3_cancel_q;
+  assign advance_group = sweep3_group_q;
+  assign advance_data = sweep3_tag_high_q + 9'd1;
 
   // Collect alarms, then set them all at phase 160
   logic alarm_update;
