@@ -17,6 +17,9 @@ module cusum_tb;
   localparam longint PROBE_CHOICE_PHASE = 900;
   localparam longint PROBE_PHASE = 950;
   localparam int     CLEAR_SLACK = 3;
+  localparam longint TAG_SPAN = 33554432;
+  localparam longint MOVE_GAP = 33488896;
+  localparam longint TAG_STEP = 65536;
 
   typedef struct packed {
     bit [6:0] group;
@@ -68,6 +71,7 @@ module cusum_tb;
 
   // Cycle position, counter value of the current cycle
   longint cycle_count = -1;
+  longint jumped_cycles = 0;
   longint current = 0;
   longint phase = 0;
 
@@ -79,6 +83,8 @@ module cusum_tb;
   bit [127:0] traffic_mask = '1;
   bit [127:0] reserved_mask = '0;
   bit         quiet = 0;
+  bit         every_cycle = 0;
+  longint     last_header_cycle = -1;
   int         free_count_low = 0;
   int         free_count_high = 0;
   longint     free_floor_interval = -1;
@@ -208,6 +214,9 @@ module cusum_tb;
     word = {y[23:0], net[23:0], tag[15:0]};
     dut.u_count.u_macro.mem[group] = word;
     dut.u_copy.u_macro.mem[group] = word;
+`ifndef CUSUM_TB_LOW_TAG_ONLY
+    dut.tag_high_q[group] = tag[24:16];
+`endif
     model_tag[group] = tag;
     model_net[group] = net;
     model_y[group] = y;
@@ -349,9 +358,14 @@ module cusum_tb;
       count_interval = 16'(header_interval);
       apply_header(header.group, longint'(header.up) - longint'(header.down), header_interval);
       header_total++;
+      last_header_cycle = cycle_count;
     end else begin
       count_up = 0;
       count_down = 0;
+      if (every_cycle && cycle_count >= 2) begin
+        fail($sformatf("interval %0d phase %0d group -: no header to drive in a run that needs one every cycle",
+                       current, phase));
+      end
     end
   endtask
 
@@ -816,6 +830,338 @@ module cusum_tb;
     run_to(interval_cycle(last, 200));
   endtask
 
+  // Probe a group around the repeat of its 16-bit tag, at its statistic on even offsets
+  task automatic probe_repeat(int group, longint n);
+    $display("group %0d: 16-bit tag repeats at the sweep of interval %0d", group, n);
+    for (longint m = n - 2; m <= n + 2; m++) begin
+      forced_probe[m] = group;
+      forced_step[m] = ((m - n) % 2 == 0) ? 0 : 1;
+    end
+  endtask
+
+  // Busy run: a counted header in every cycle, none of them to groups preloaded far
+  // behind, until those groups are more than 65,536 intervals behind
+  task automatic run_busy();
+    int         idle[7] = '{8, 27, 46, 65, 84, 103, 122};
+    longint     idle_distance[7] = '{16384, 16400, 24576, 32768, 40000, 48000, 49140};
+    int         falling[2] = '{13, 90};
+    longint     falling_distance[2] = '{49151, 16420};
+    longint     falling_value[2] = '{5000, 30000};
+    int         watched[$];
+    bit [127:0] idle_groups = '0;
+    longint     last = 65600;
+    longint     n;
+
+    if (!$value$plusargs("drift=%d", drift_value)) drift_value = 1;
+    void'($value$plusargs("busy_intervals=%d", last));
+    base_threshold = 0;
+    progress_every = 4096;
+    deadline_ns = (last + 8) * P * PERIOD_NS * 1.2 + 100000;
+    $display("run busy: drift %0d, threshold 0, a header in every cycle to interval %0d", drift_value, last);
+
+    reset_unit();
+
+    // Preload idle groups whose statistic stays above 0 to the end. A small negative net
+    // makes a gap taken short show above the statistic, also with drift 0.
+    for (int i = 0; i < 7; i++) begin
+      preload_statistic(idle[i], idle_distance[i], between(-1000, -1),
+                        (last + 2) * drift_value + 100000 + 1000 * i);
+      idle_groups[idle[i]] = 1;
+      watched.push_back(idle[i]);
+    end
+
+    // Preload two that reach 0 well before their tag repeats
+    for (int i = 0; i < 2; i++) begin
+      preload_statistic(falling[i], falling_distance[i], between(-1000, -1), falling_value[i]);
+      idle_groups[falling[i]] = 1;
+      watched.push_back(falling[i]);
+    end
+
+    // Preload the rest at random
+    for (int g = 0; g < GROUPS; g++) begin
+      syn_percent[g] = 20 + 20 * int'(below(4));
+      if (!idle_groups[g]) preload_random(g, 0, 49151);
+    end
+    traffic_mask = ~idle_groups;
+    focus_mask = idle_groups;
+    start_counting();
+
+    load_percent = 100;
+    every_cycle = 1;
+    clear_every = 256;
+    clear_phase_fixed = 500;
+    probe_every = 1;
+
+    // Probe at each repeat and where a statistic reaches 0
+    foreach (watched[i]) begin
+      n = TAG_STEP - 1 + model_tag[watched[i]];
+      if (n + 2 < last - 24) probe_repeat(watched[i], n);
+    end
+    for (int i = 0; i < 2; i++) probe_around(falling[i], first_interval_below(falling[i], 1, last - 32));
+
+    // Send each idle group SYN near the end, probed in that interval and the next
+    run_to(interval_cycle(last - 24, 10));
+    $display("interval %0d: headers to the idle groups", current);
+    foreach (watched[i]) begin
+      n = last - 22 + 2 * i;
+      for (int j = 0; j < 3; j++) plan_header(interval_cycle(n, 300 + j), watched[i], 1, 0);
+      forced_probe[n] = watched[i];
+      forced_probe[n + 1] = watched[i];
+      forced_step[n + 1] = 0;
+    end
+    run_to(interval_cycle(last, 200));
+    every_cycle = 0;
+
+    foreach (watched[i]) begin
+      $display("group %0d: statistic %0d at the end of interval %0d", watched[i],
+               statistic(watched[i], last - 1), last - 1);
+    end
+  endtask
+
+  // Move the interval number on by back door, in a quiet stretch
+  task automatic jump_intervals(longint count);
+    longint shift = count * P;
+    if (count < 0 || count > 60000) begin
+      fail($sformatf("interval %0d phase %0d group -: jump of %0d intervals", current, phase, count));
+    end
+    if (phase < 200 || phase > P - 200 || cycle_count - last_header_cycle < 8) begin
+      fail($sformatf("interval %0d phase %0d group -: jump with a header in flight or near a sweep", current, phase));
+    end
+    foreach (planned[cycle]) begin
+      if (cycle > cycle_count) begin
+        fail($sformatf("interval %0d phase %0d group -: planned header across a jump", current, phase));
+      end
+    end
+    free_cycle.delete();
+    if (count == 0) return;
+
+    dut.interval_q = dut.interval_q + count;
+    current += count;
+    cycle_count += shift;
+    jumped_cycles += shift;
+    if (clear_cycle > cycle_count - shift) clear_cycle += shift;
+  endtask
+
+  // Jump run events
+  typedef enum {EVENT_ZERO, EVENT_MOVE, EVENT_WRAP, EVENT_AIM, EVENT_CARRY} event_kind_t;
+
+  typedef struct {
+    longint      at;
+    int          group;
+    event_kind_t kind;
+  } jump_event_t;
+
+  jump_event_t jump_events[$];
+  int          aim_count = 0;
+  int          single_count = 0;
+  longint      event_count[5] = '{0, 0, 0, 0, 0};
+
+  // Keep an event only where the run can serve it
+  task automatic add_event(longint at, int group, event_kind_t kind, longint last);
+    jump_event_t item;
+    if (at < current + 8 || at > last - 8) return;
+    item.at = at;
+    item.group = group;
+    item.kind = kind;
+    jump_events.push_back(item);
+  endtask
+
+  function automatic longint next_event_at();
+    longint earliest = -1;
+    foreach (jump_events[i]) begin
+      if (earliest < 0 || jump_events[i].at < earliest) earliest = jump_events[i].at;
+    end
+    return earliest;
+  endfunction
+
+  // Probe an interval unless another event holds it
+  task automatic probe_at(longint n, int group, longint step);
+    if (n <= current || forced_probe.exists(n)) return;
+    forced_probe[n] = group;
+    forced_step[n] = step;
+  endtask
+
+  // Plan one header at a cycle, or the next free one after it
+  task automatic plan_free(longint cycle, int group, bit up, bit down);
+    while (planned.exists(cycle)) cycle++;
+    plan_header(cycle, group, up, down);
+  endtask
+
+  // Serve an event
+  task automatic handle_event(jump_event_t item, int busy_group);
+    longint read_cycle = interval_cycle(item.at, READ_PHASE + item.group);
+    longint offset;
+    event_count[item.kind]++;
+    case (item.kind)
+      // Statistic reaching 0, first move of the tag, or the gap passing 2^25
+      EVENT_ZERO, EVENT_MOVE, EVENT_WRAP: begin
+        probe_at(item.at - 1, item.group, 1);
+        probe_at(item.at, item.group, 0);
+        probe_at(item.at + 1, item.group, 1);
+      end
+
+      // SYN at the read of the sweep that first moves the tag. Twenty more SYN later in
+      // the interval lift the statistic above 0, so that a lost SYN shows.
+      EVENT_AIM: begin
+        if (aim_count % 5 == 4) begin
+          for (offset = -6; offset <= 10; offset++) plan_free(read_cycle + offset, item.group, 1, 0);
+          $display("interval %0d: SYN burst at the read of group %0d", item.at, item.group);
+        end else begin
+          offset = -6 + single_count % 17;
+          single_count++;
+          plan_free(read_cycle + offset, item.group, 1, 0);
+          $display("interval %0d: SYN at offset %0d from the read of group %0d", item.at, offset, item.group);
+        end
+        for (int j = 0; j < 20; j++) plan_free(interval_cycle(item.at, 400 + j), item.group, 1, 0);
+        aim_count++;
+        forced_probe[item.at] = item.group;
+        forced_step[item.at] = 1;
+        probe_at(item.at + 1, item.group, 0);
+      end
+
+      // Headers on both sides of a carry into bit 16 of the interval number
+      default: begin
+        for (longint at = -3; at <= 3; at++) plan_free(interval_cycle(item.at, at), busy_group, 1, 0);
+        $display("interval %0d: headers across the carry into bit 16", item.at);
+      end
+    endcase
+  endtask
+
+  // Jump run: groups carried past 2^25 intervals of idleness by jumps of the interval number
+  task automatic run_jump();
+    bit [127:0] idle_groups = '0;
+    bit [127:0] chosen = '0;
+    int         retire_order[$];
+    longint     last = TAG_SPAN + 40 * TAG_STEP;
+    int         retire_count = 40;
+    int         stretch_limit = 2000;
+    int         jumps = 0;
+    longint     total = 0;
+    longint     carry[14] = '{1, 2, 3, 128, 255, 256, 257, 384, 510, 511, 512, 513, 520, 540};
+    longint     stretch_end;
+    longint     count;
+    longint     at;
+    longint     sum;
+    int         group;
+
+    if (!$value$plusargs("drift=%d", drift_value)) drift_value = 1;
+    void'($value$plusargs("jump_last=%d", last));
+    base_threshold = 0;
+    progress_every = 1 << 30;
+    deadline_ns = (stretch_limit * 5 + 64) * P * PERIOD_NS * 1.2 + 100000;
+    $display("run jump: drift %0d, threshold 0, jumps to interval %0d", drift_value, last);
+
+    reset_unit();
+
+    // Preload sixteen idle groups and the rest at random
+    while ($countones(idle_groups) < 16) idle_groups[below(GROUPS)] = 1;
+    for (int g = 0; g < GROUPS; g++) begin
+      syn_percent[g] = 20 + 20 * int'(below(4));
+      if (idle_groups[g]) preload_drawn(g, 0, 49151, -1000000, 1000000, 1000, 24000000);
+      else preload_random(g, 0, 49151);
+    end
+
+    // Pick the traffic groups that go idle, one at each of the first jumps
+    while (retire_order.size() < retire_count) begin
+      group = int'(below(GROUPS));
+      if (!idle_groups[group] && !chosen[group]) begin
+        chosen[group] = 1;
+        retire_order.push_back(group);
+      end
+    end
+
+    // Add the events of the idle groups
+    for (int g = 0; g < GROUPS; g++) begin
+      if (idle_groups[g]) begin
+        sum = model_y[g] + model_net[g];
+        if (drift_value > 0 && sum > 0) begin
+          add_event(model_tag[g] - 1 + (sum + drift_value - 1) / drift_value, g, EVENT_ZERO, last);
+        end
+        add_event(model_tag[g] + MOVE_GAP, g, EVENT_MOVE, last);
+        add_event(model_tag[g] + TAG_SPAN, g, EVENT_WRAP, last);
+      end
+    end
+    foreach (carry[i]) add_event(carry[i] * TAG_STEP, -1, EVENT_CARRY, last);
+
+    traffic_mask = ~idle_groups;
+    focus_mask = idle_groups;
+    start_counting();
+
+    load_percent = 40;
+    clear_every = 1;
+    clear_phase_fixed = 500;
+    probe_every = 1;
+
+    stretch_end = 3;
+    while (stretch_end < last - 4) begin
+      longint m = stretch_end;
+
+      // Go quiet, let a traffic group go idle, and jump to just before the next event
+      run_to(interval_cycle(m, 280));
+      quiet = 1;
+      run_to(interval_cycle(m, 300));
+      if (jumps < retire_count) begin
+        group = retire_order[jumps];
+        traffic_mask[group] = 0;
+        focus_mask[group] = 1;
+        add_event(model_tag[group] + MOVE_GAP, group, (jumps % 4 == 3) ? EVENT_MOVE : EVENT_AIM, last);
+        if (jumps % 4 == 3) add_event(model_tag[group] + TAG_SPAN, group, EVENT_WRAP, last);
+      end
+      count = between(56000, 60000);
+      at = next_event_at();
+      if (at >= 0 && at - m - 1 < count) count = at - m - 1;
+      if (last - 4 - m - 1 < count) count = last - 4 - m - 1;
+      if (count < 0) begin
+        fail($sformatf("interval %0d phase %0d group -: event at interval %0d passed", current, phase, at));
+      end
+      jump_intervals(count);
+      total += count;
+      jumps++;
+      quiet = 0;
+
+      // Serve the events of the next intervals, lengthening the stretch where needed
+      stretch_end = current + 3;
+      for (int i = 0; i < jump_events.size(); ) begin
+        if (jump_events[i].at <= stretch_end) begin
+          do group = int'(below(GROUPS)); while (!traffic_mask[group]);
+          handle_event(jump_events[i], group);
+          if (jump_events[i].at + 2 > stretch_end) stretch_end = jump_events[i].at + 2;
+          jump_events.delete(i);
+          i = 0;
+        end else begin
+          i++;
+        end
+      end
+
+      if (jumps % 50 == 0) begin
+        $display("interval %0d: %0d jumps, %0d intervals jumped, %0d headers, %0d probes, %0d aims",
+                 current, jumps, total, header_total, probe_total, aim_count);
+      end
+      if (jumps > stretch_limit) begin
+        fail($sformatf("interval %0d phase %0d group -: more than %0d jumps", current, phase, stretch_limit));
+      end
+    end
+    $display("%0d jumps, %0d intervals jumped, events: %0d zero, %0d move, %0d wrap, %0d aim, %0d carry",
+             jumps, total, event_count[EVENT_ZERO], event_count[EVENT_MOVE], event_count[EVENT_WRAP],
+             event_count[EVENT_AIM], event_count[EVENT_CARRY]);
+    if (jump_events.size() > 0) begin
+      fail($sformatf("interval %0d phase %0d group %0d: event at interval %0d not reached",
+                     current, phase, jump_events[0].group, jump_events[0].at));
+    end
+
+    // Send one header to every group at the end
+    run_to(interval_cycle(last - 2, 150));
+    load_percent = 0;
+    final_headers(last - 2);
+    for (int g = 0, probed = 0; g < GROUPS && probed < 2; g++) begin
+      if (idle_groups[g]) begin
+        probe_at(last - 2 + probed, g, probed);
+        probed++;
+      end
+    end
+    run_to(interval_cycle(last, 200));
+  endtask
+
   // Watchdog
   initial begin : watchdog
     wait (deadline_ns > 0);
@@ -838,12 +1184,14 @@ module cusum_tb;
       "idle_short": run_idle(0);
       "preload":    run_preload();
       "contention": run_contention();
+      "busy":       run_busy();
+      "jump":       run_jump();
       default:      fail({"interval - group -: no run named ", test_name});
     endcase
 
     $display("%0d headers, %0d sweeps, %0d alarm findings, %0d clears, %0d probes",
              header_total, sweep_total, alarm_total, clear_total, probe_total);
-    $display("FIGURE cycles %0d", cycle_count);
+    $display("FIGURE cycles %0d", cycle_count - jumped_cycles);
     $display("BENCH PASS");
     $finish;
   end

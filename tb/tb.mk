@@ -87,8 +87,9 @@ CUSUM_DIR   := $(BUILD)/cusum
 CUSUM_TOP   := cusum_tb
 CUSUM_FILES := rtl/fis_pkg.sv rtl/fis_cusum.sv rtl/fis_sram_128x64.sv rtl/fis_clock_gate.sv \
                $(sort $(wildcard sim/*.sv)) tb/cusum_tb.sv
-CUSUM_RUNS  := preload:%test=preload contention:%test=contention idle_short:%test=idle_short \
-               idle_short_drift0:%test=idle_short$(comma)%drift=0
+CUSUM_RUNS  := preload:%test=preload contention:%test=contention \
+               busy_short:%test=busy$(comma)%busy_intervals=17600 \
+               jump:%test=jump jump_drift0:%test=jump$(comma)%drift=0
 CUSUM_BAD   := $(CUSUM_DIR)/bad
 
 $(CUSUM_DIR)/files.f: $(CUSUM_FILES)
@@ -99,36 +100,62 @@ sim-cusum: TB_DIR := $(CUSUM_DIR)
 sim-cusum: $(CUSUM_DIR)/files.f
 	$(call tb_runs,$(foreach r,$(CUSUM_RUNS),$(r)$(comma)%seed=$(TB_SEED)),$(SIM_RUN) $(CUSUM_TOP) -f $(CUSUM_DIR)/files.f)
 
-# Idle past the wrap of the interval number, about 67 million cycles a run
+# Idle and busy past the repeat of the 16-bit tag, up to 67 million cycles a run
+CUSUM_LONG_RUNS := idle_short:%test=idle_short idle_short_drift0:%test=idle_short$(comma)%drift=0 \
+                   idle:%test=idle idle_drift0:%test=idle$(comma)%drift=0 \
+                   busy:%test=busy busy_drift0:%test=busy$(comma)%drift=0 jump_drift3:%test=jump$(comma)%drift=3
+
 sim-cusum-long: TB_DIR := $(CUSUM_DIR)
 sim-cusum-long: $(CUSUM_DIR)/files.f
-	$(call tb_runs,idle:%test=idle$(comma)%seed=$(TB_SEED) idle_drift0:%test=idle$(comma)%drift=0$(comma)%seed=$(TB_SEED), \
-	  $(SIM_RUN) $(CUSUM_TOP) -f $(CUSUM_DIR)/files.f)
+	$(call tb_runs,$(foreach r,$(CUSUM_LONG_RUNS),$(r)$(comma)%seed=$(TB_SEED)),$(SIM_RUN) $(CUSUM_TOP) -f $(CUSUM_DIR)/files.f)
 
-# Copies of the detector that the bench must fail: one never rewrites an idle group's
-# word, as before the rewrite was added, and one never lets a header cancel a rewrite
-$(CUSUM_BAD)/no_rewrite/files.f: $(CUSUM_FILES)
+# Copies of the detector that the bench must fail, each as copy:run:interval. A copy
+# counts as caught only when its first failure comes at or after the interval given,
+# where its fault can first show. no_high never gives the high tag bits a header's
+# value, no_advance never moves an idle tag on, no_cancel lets the move overwrite a
+# header's write, and previous is the detector before the high tag bits.
+CUSUM_BAD_RUNS  := no_high:busy:65536 no_advance:jump:33488896 no_cancel:jump:33488896 previous:busy:16384
+CUSUM_BAD_COPY  := $(foreach r,$(CUSUM_BAD_RUNS),$(word 1,$(subst :, ,$(r))))
+CUSUM_PREVIOUS  := bbeb2c8
+CUSUM_BAD_FLAGS_previous := $(call SIM_DEFINE,CUSUM_TB_LOW_TAG_ONLY)
+
+# Edit a copy of the detector with sed, and check that the edit took
+define cusum_bad_copy
+$(CUSUM_BAD)/$(1)/files.f: $(CUSUM_FILES)
+	@mkdir -p $$(@D)
+	@sed $(2) rtl/fis_cusum.sv > $$(@D)/fis_cusum.sv
+	@grep -q $(3) $$(@D)/fis_cusum.sv
+	@printf '%s\n' $$(patsubst rtl/fis_cusum.sv,$$(@D)/fis_cusum.sv,$(CUSUM_FILES)) > $$@
+endef
+
+$(eval $(call cusum_bad_copy,no_high, \
+  "s/assign high_data = clearing_q ? 9'd0 : header_high(result_q.word.tag, interval_q);/assign high_data = 9'd0;/", \
+  "assign high_data = 9'd0;"))
+$(eval $(call cusum_bad_copy,no_advance, \
+  "s/assign advance_write = sweep3_valid_q & sweep3_advance_q & ~sweep3_cancel_q;/assign advance_write = 1'b0;/", \
+  "assign advance_write = 1'b0;"))
+$(eval $(call cusum_bad_copy,no_cancel, \
+  "s/assign advance_write = sweep3_valid_q & sweep3_advance_q & ~sweep3_cancel_q;/assign advance_write = sweep3_valid_q \& sweep3_advance_q;/", \
+  "assign advance_write = sweep3_valid_q & sweep3_advance_q;"))
+
+$(CUSUM_BAD)/previous/files.f: $(CUSUM_FILES)
 	@mkdir -p $(@D)
-	@sed "s/sweep3_old_q <= (sweep2_gap_q\[15:14\] != 2'd0);/sweep3_old_q <= 1'b0;/" rtl/fis_cusum.sv > $(@D)/fis_cusum.sv
-	@grep -q "sweep3_old_q <= 1'b0;" $(@D)/fis_cusum.sv
+	@git -C $(ROOT) show $(CUSUM_PREVIOUS):rtl/fis_cusum.sv > $(@D)/fis_cusum.sv
+	@grep -q "assign refresh_write = " $(@D)/fis_cusum.sv
 	@printf '%s\n' $(patsubst rtl/fis_cusum.sv,$(@D)/fis_cusum.sv,$(CUSUM_FILES)) > $@
 
-$(CUSUM_BAD)/no_cancel/files.f: $(CUSUM_FILES)
-	@mkdir -p $(@D)
-	@sed "s/assign header_write = result_q.valid;/assign header_write = 1'b0;/" rtl/fis_cusum.sv > $(@D)/fis_cusum.sv
-	@grep -q "assign header_write = 1'b0;" $(@D)/fis_cusum.sv
-	@printf '%s\n' $(patsubst rtl/fis_cusum.sv,$(@D)/fis_cusum.sv,$(CUSUM_FILES)) > $@
-
-# Passes only when the bench fails on both copies
-sim-cusum-bad: $(CUSUM_BAD)/no_rewrite/files.f $(CUSUM_BAD)/no_cancel/files.f
+# Passes only when the bench fails on every copy, late enough to be the copy's fault
+sim-cusum-bad: $(foreach c,$(CUSUM_BAD_COPY),$(CUSUM_BAD)/$(c)/files.f)
 	@mkdir -p $(CUSUM_BAD)/logs; missed=""; \
-	for run in no_rewrite:idle_short no_cancel:contention; do \
-	  copy=$${run%%:*}; test=$${run#*:}; log=$(CUSUM_BAD)/logs/$$copy.log; \
-	  $(SIM_RUN) $(CUSUM_TOP) -f $(CUSUM_BAD)/$$copy/files.f +test=$$test +seed=$(TB_SEED) > $$log 2>&1; \
+	$(foreach r,$(CUSUM_BAD_RUNS),run=$(r); copy=$${run%%:*}; test=$$(echo $$run | cut -d: -f2); \
+	  floor=$${run##*:}; log=$(CUSUM_BAD)/logs/$$copy.log; \
+	  echo "$$copy: run $$test, must fail at interval $$floor or later"; \
+	  $(SIM_RUN) $(CUSUM_TOP) $(CUSUM_BAD_FLAGS_$(word 1,$(subst :, ,$(r)))) -f $(CUSUM_BAD)/$$copy/files.f \
+	    +test=$$test +seed=$(TB_SEED) > $$log 2>&1; \
 	  result=$$(grep '^BENCH' $$log | head -n 1); \
-	  if grep -q '^BENCH FAIL' $$log; then echo "$$copy $$test: caught, $$result"; \
-	  else echo "$$copy $$test: not caught, $${result:-no BENCH line}"; missed="$$missed $$copy"; fi; \
-	done; \
+	  seen=$$(echo "$$result" | sed -n 's/^BENCH FAIL interval \([0-9]*\) .*/\1/p'); \
+	  if [ -n "$$seen" ] && [ "$$seen" -ge "$$floor" ]; then echo "$$copy $$test: caught, $$result"; \
+	  else echo "$$copy $$test: not caught, $${result:-no BENCH line}"; missed="$$missed $$copy"; fi;) \
 	if [ -n "$$missed" ]; then echo "bad copies not caught:$$missed"; exit 1; fi
 
 .PHONY: sim sim-misses sim-verilator sim-misses-verilator sim-ways sim-random-start sim-long sim-idle-wrap \
