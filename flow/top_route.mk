@@ -30,7 +30,7 @@ top_route_stage = @mkdir -p $(TOP_OUT)/reports && \
   test $$status -eq 0 || (grep -E 'ERROR|Error' $(TOP_OUT)/$(3).log | tail -5; exit 1)
 
 $(TOP_OUT)/7_cts.odb: $(TOP_OUT)/6_place.odb.sha256 $(TOP_OUT)/inputs/bank_views.sha256 \
-    flow/top/cts.tcl $(TOP_ROUTE_SCRIPTS)
+    flow/top/cts.tcl flow/common/scan.tcl flow/common/scan_top.tcl $(TOP_ROUTE_SCRIPTS)
 	$(call top_route_stage,cts,8,7_cts)
 
 $(TOP_OUT)/8_grt.odb: $(TOP_OUT)/7_cts.odb.sha256 flow/top/grt.tcl $(TOP_ROUTE_SCRIPTS)

@@ -262,6 +262,59 @@ proc scan_leaf_changes {chains} {
   return $changes
 }
 
+# Nets from an end cell's output through buffers to its scan_out port, end first
+proc scan_port_path {net} {
+  if {[llength [$net getBTerms]]} {
+    return [list $net]
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set path [scan_port_path [[$inst findITerm Y] getNet]]
+    if {[llength $path]} {
+      return [linsert $path 0 $net]
+    }
+  }
+  return {}
+}
+
+# Move loads other than the scan path off an end cell onto a copy of it.
+# Timing repair may hang logic on an end cell that computes the same value,
+# and moving the end cell to a new chain would change that logic.
+proc scan_end_keep_loads {end port} {
+  set block [ord::get_db_block]
+  set path [scan_port_path [[$end findITerm Y] getNet]]
+  if {![llength $path]} {
+    error "scan: no path from [$end getName] to its port"
+  }
+  set buffers [lmap net [lrange $path 1 end] {[[$net getFirstOutput] getInst] getName}]
+  set loads {}
+  foreach net $path {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $buffers [[$iterm getInst] getName]] < 0} {
+        lappend loads $iterm
+      }
+    }
+  }
+  if {![llength $loads]} {
+    return 0
+  }
+
+  set copy [odb::dbInst_create $block [$end getMaster] "scan_end_${port}_logic"]
+  [$copy findITerm A] connect [[$end findITerm A] getNet]
+  set net [odb::dbNet_create $block "scan_end_${port}_logic"]
+  [$copy findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $copy setOrigin {*}[$end getOrigin]
+  $copy setPlacementStatus PLACED
+  return [llength $loads]
+}
+
 # Stitch chains again in a new order: each chain keeps the net that feeds its
 # first flop and its end cell, whose input moves to the new last flop.
 # Buffers left without loads on the old scan paths are removed.
@@ -290,6 +343,10 @@ proc scan_restitch {old_chains new_chains first report} {
     set end [$block findInst "scan_end_$port"]
     if {$end eq "NULL"} {
       error "scan: no end cell scan_end_$port"
+    }
+    set kept [scan_end_keep_loads $end $port]
+    if {$kept} {
+      puts "scan: $kept loads of [$end getName] other than its port moved to a copy"
     }
     set input [$end findITerm A]
     lappend freed [$input getNet]
