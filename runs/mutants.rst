@@ -154,3 +154,16 @@ the load of the waiting rewrite's group inverted, is new. The top-level
 bench cannot reach the rewrite in its short runs, so 93 survives sign-off
 (control 18 of 20, all 30 of 30), and ``make mutant-sims-cusum`` shows the
 CUSUM unit testbench catching it (run record *Release 1.4*).
+
+Release 1.5's change to the CUSUM detector moves the top's draw again. The
+quiet-period mutant is number 104 there, and its patch is
+``tb/mutants/top_104.patch`` (``make mutant-sim-top_104``), named apart from
+the bank's mutant 104. Mutant 93 of release 1.4 is gone with the table
+rewrite. Two new control mutants touch the flops that hold the CUSUM tag's
+high bits: 94 writes group 32's bits at every other group's write, and 103
+writes the move's value into group 27's bits in every cycle without a move.
+The top-level bench cannot reach the tag's high bits in its short runs, so
+both survive sign-off (control 17 of 20, all 30 of 30), and ``make
+mutant-sims-cusum`` shows the CUSUM unit testbench catching both
+(``tb/mutants/cusum/94.patch`` and ``103.patch``; run record *Release
+1.5*).

@@ -161,13 +161,14 @@ sim-cusum-bad: $(foreach c,$(CUSUM_BAD_COPY),$(CUSUM_BAD)/$(c)/files.f)
 .PHONY: sim sim-misses sim-verilator sim-misses-verilator sim-ways sim-random-start sim-long sim-idle-wrap \
         sim-cusum sim-cusum-long sim-cusum-bad
 
-# Sign-off's surviving mutants, each kept in tb/mutants as a patch of the RTL
+# Sign-off's surviving mutants, each kept in tb/mutants as a patch of the RTL, named by
+# its number in the bank's draw or, with top_, in the top's
 # A mutant of a register file's clock gate is proved against the register file unit that holds
 # it, with the macro's model inside, for any inputs. The bank and the top then cannot see it
 # either. Mutant 104, which the bench catches, must fail its proof.
 MUTANT_WORK     := $(BUILD)/tbwork/mutants
 MUTANTS_PROVED  := 1 9 20 91 98 105 107
-MUTANTS_OPEN    := 5 93 102
+MUTANTS_OPEN    := 5 top_104 cusum/94 cusum/103
 MUTANT_BAD      := 104
 MUTANT_LIB_DIR  := $(MUTANT_WORK)/libs
 MUTANT_CELLS    := asap7sc7p5t_SEQ_RVT_SS_nldm_220123 asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120 \
@@ -272,8 +273,9 @@ mutant-sims-status:
 	if [ -n "$$failed" ]; then echo "mutants of the status copy not caught:$$failed"; exit 1; fi; \
 	echo "mutants of the status copy: all $(words $(MUTANTS_STATUS)) caught"
 
-# Mutants of the CUSUM rewrite (tb/mutants/cusum), which only the CUSUM unit
-# testbench reaches. Some run must catch each.
+# Top-level survivors of sign-off that touch the CUSUM tag's high bits
+# (tb/mutants/cusum), which only the CUSUM unit testbench reaches. Some run
+# must catch each.
 MUTANTS_CUSUM := $(sort $(basename $(notdir $(wildcard tb/mutants/cusum/*.patch))))
 
 mutant-sim-cusum-%: TB_DIR = $(MUTANT_WORK)/cusum/$*
@@ -293,8 +295,8 @@ mutant-sims-cusum:
 	    echo "mutant cusum/$$m: did not run, see $$log"; failed="$$failed $$m"; \
 	  fi; \
 	done; \
-	if [ -z "$(MUTANTS_CUSUM)" ]; then echo "mutants of the CUSUM rewrite: no patch found"; exit 1; fi; \
-	if [ -n "$$failed" ]; then echo "mutants of the CUSUM rewrite not caught:$$failed"; exit 1; fi; \
-	echo "mutants of the CUSUM rewrite: all $(words $(MUTANTS_CUSUM)) caught"
+	if [ -z "$(MUTANTS_CUSUM)" ]; then echo "mutants of the CUSUM tag: no patch found"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "mutants of the CUSUM tag not caught:$$failed"; exit 1; fi; \
+	echo "mutants of the CUSUM tag: all $(words $(MUTANTS_CUSUM)) caught"
 
 .PHONY: mutant-proofs mutant-proof-bad tb-runs-on mutant-sims-status mutant-sims-cusum
