@@ -9,8 +9,8 @@ to 16 and row 18 are changes that the layout made to the architecture,
 each shown by the run named in it, and rows 17 and 19 are faults that later
 testbench runs found. The design has been changed for rows 1 to 16 in release 1.0, and
 for row 17 in release 1.1 by a functional ECO on the released top; release
-1.2 builds row 17's change from the RTL, release 1.3 makes row 18's and
-release 1.4 row 19's. Every test and run named in rows
+1.2 builds row 17's change from the RTL, release 1.3 makes row 18's, and
+releases 1.4 and 1.5 make row 19's. Every test and run named in rows
 1 to 16 is a step of ``make signoff`` or part of its sign-off runs, and
 passed in the clean-checkout run recorded in *Release 1.0*
 (``runs/release.rst``). The runs named in row 17 are recorded in *Release
@@ -276,15 +276,22 @@ sign-off. A case of
        that ends interval 65,536 and raises its alarm again after every
        clear for about 300 intervals. A header after such a gap brings the
        old statistic back. At the reset interval length this is a false
-       SYN-flood alarm 73 s after the group's last counted header.
+       SYN-flood alarm 73 s after the group's last counted header. A mend
+       that needs a cycle of the tables' write port gets none while a
+       counted header arrives in every cycle.
      - moderate
-     - Release 1.4. The sweep rewrites the word of a group idle for 16,384
-       intervals or more, closed to the start of the interval that has
-       just ended, in a cycle without a header's write to the tables, so
-       no tag falls 65,536 intervals behind (:doc:`specification`,
-       section CUSUM detector).
+     - Release 1.5. The tag has 25 bits, the low 16 in the word and bits
+       16 to 24 in flops beside the tables. The sweep moves the tag of a
+       group idle for 2^25 - 2^16 intervals on by 65,536 in the flops
+       alone, which changes no statistic, so every gap is exact for any
+       idle length and any pattern of headers, a counted header in every
+       cycle included (:doc:`specification`, section CUSUM detector).
      - ``test=idle_wrap`` (``make sim-idle-wrap``, which failed on release
-       1.3 at interval 65,539), the CUSUM unit testbench
-       (``make sim-cusum`` and ``make sim-cusum-long``), which preloads
-       old tags and contends for the write port, and the model test of an
-       idle group across the interval wrap (``make model-test``).
+       1.3 at interval 65,539), the CUSUM unit testbench (``make
+       sim-cusum`` and ``make sim-cusum-long``), whose ``busy`` runs give a
+       counted header in every cycle until preloaded groups are 65,600
+       intervals behind and whose ``jump`` runs move the interval number
+       on by back door past 2^25, and the model test of an idle group
+       across the interval wrap (``make model-test``). ``make
+       sim-cusum-bad`` fails on release 1.4's detector and on three
+       copies of this one.
