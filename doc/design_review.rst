@@ -23,7 +23,10 @@ on the new build of both levels, and that of release 1.3 (run record
 build of both levels, at both grades. The clean-checkout run of release
 1.4 (run record *Release 1.4*) passed every test and run of rows 1 to 19
 on the new build of both levels, at both grades, and the model test of
-row 19 passed in CI.
+row 19 passed in CI. The clean-checkout run of release 1.5 (run record
+*Release 1.5*) passed every test and run of rows 1 to 19 on the new build
+of the top, at both grades, with the CUSUM unit testbench's new runs of
+row 19.
 
 A run named ``test=NAME`` is a run of the top-level testbench
 (``tb/fis_slice_tb.sv``), and ``make sim-ways``, ``make sim-random-start``,

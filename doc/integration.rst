@@ -59,19 +59,21 @@ each result 22.2 ps after that clock, and the bank holds its results for at
 least 29 ps. Flat timing across both levels (``make flat-timing``) checks
 that every boundary path meets hold with these figures.
 
-On the release 1.4 top (run record *Release 1.4*, section Bank budgets),
+On the release 1.5 top (run record *Release 1.5*, section Bank budgets),
 flat timing gives the same boundary figures at both grades. Requests reach
-a bank 1.3 ps after its mean register clock at the earliest at FF, 3.3 ps
-inside the bank's assumption (``u_bank1``, 3.9 ps at SS), and the merge
-registers need each result 12.9 ps after that clock at FF and 14.7 ps at
-SS, inside the bank's 29 ps. On the release 1.3 top they needed 33.3 ps at
-SS, 4.3 ps more than the bank promises, through the 5% on-chip variation on
-the clock tree that a bank's registers and the merge registers do not
-share, so this margin depends on the top's tree. The routed bank keeps its
-results at least 141.8 ps after its mean register clock at SS and 62.7 ps
-at FF (``make result-hold`` on the release 1.4 databases), so a later
-bank can promise about 45 ps, which this one meets at FF with 17.7 ps to
-spare.
+a bank 19.7 ps after its mean register clock at the earliest at FF, 21.7 ps
+inside the bank's assumption (``u_bank1``, 42.2 ps at SS for ``u_bank0``).
+The merge registers need each result 19.9 ps after that clock at FF,
+inside the bank's 29 ps, but 42.5 ps at SS (``u_bank2``), 13.5 ps more
+than the bank promises. This top's tree clocks ``u_bank1`` to ``u_bank3``
+25 to 28 ps before its mean at SS, and the 5% on-chip variation on the
+clock tree that a bank's registers and the merge registers do not share
+adds to that, so this margin depends on the top's tree (release 1.3 needed
+33.3 ps, release 1.4 14.7 ps). The routed bank keeps its results at least
+141.8 ps after its mean register clock at SS and 62.7 ps at FF (``make
+result-hold`` on the release 1.5 databases), so the assembled block holds
+them, and a later bank can promise about 45 ps, which this one meets at FF
+with 17.7 ps to spare.
 
 The pass-through is the neighbour's 576-bit bus. It leaves the block two
 ``core_clk`` edges after it enters, whatever the state of the slice's
@@ -148,28 +150,28 @@ block's own tree, which your chip's tree must allow for. The figures are
 the mean register clock arrival from the pin with no driver, in the
 session that writes each corner's Liberty view
 (``views/reports/views_CORNER.figures`` in the top's build folder), from
-the run of ``make signoff`` of release 1.4 at commit ``bbeb2c8``. They
+the run of ``make signoff`` of release 1.5 at commit ``2b6ac71``. They
 include the clock pin's buffer, which the clock tree stage places beside
 the pin (:doc:`top_layout`, section Banks). They are the same at both
-grades, since one database serves both. Against release 1.3 (372, 268 and
-209 ps) they rose 6 to 8 ps at each corner, and the spread at SS fell
-from 29 to 20 ps.
+grades, since one database serves both. Against release 1.4 (378.2,
+275.5 and 216.5 ps) they rose 18.2 ps at SS, 9.4 ps at TT and 4.6 ps at
+FF, with the larger top.
 
 ========  ===========================  ===================
 Corner    Mean register clock arrival  Register spread
 ========  ===========================  ===================
-SS        378.2 ps                     371.0 to 390.8 ps
-TT        275.5 ps                     269.9 to 281.9 ps
-FF        216.5 ps                     210.4 to 220.8 ps
+SS        396.4 ps                     388.5 to 406.5 ps
+TT        284.9 ps                     274.7 to 293.5 ps
+FF        221.1 ps                     209.5 to 230.3 ps
 ========  ===========================  ===================
 
 The top's tree reaches each bank's clock pin early by the bank's own
 insertion delay from its timing view, and the clock tree stage then delays
 each bank pin by small buffers, as long as that brings the bank's
 registers nearer the top's mean at SS and FF together. In that run it
-delayed ``u_bank1``, ``u_bank2`` and ``u_bank3`` by one buffer each, and
-the banks' registers are clocked -24.1 to +19.3 ps from the top's mean at
-SS and -7.1 to +13.0 ps at FF (``u_bank0`` earliest).
+delayed ``u_bank0`` by one buffer, and the banks' registers are clocked
+-28.0 to +12.3 ps from the top's mean at SS and -6.5 to +11.4 ps at FF
+(``u_bank0`` latest).
 
 Scan
 ----
@@ -192,7 +194,7 @@ must be 0.
 Chains              Shift clock     Length
 ==================  ==============  ==================================
 0 to 31 (banks)     ``core_clk``    343 or 344
-32 to 46            ``core_clk``    595 or 596
+32 to 46            ``core_clk``    677 or 678
 47                  ``apb_pclk``    373 (366 in release 1.0)
 ==================  ==============  ==================================
 
@@ -338,9 +340,9 @@ behind one pin. The top's views hold delays without the on-chip derate, so
 derate them like any cell. Without the derate, the top's outputs read 34 ps
 better at SS than flat timing does.
 
-On release 1.4 the checks give the figures below, over every pin, as the
+On release 1.5 the checks give the figures below, over every pin, as the
 view's slack less the flat one, in the run of ``make signoff`` at commit
-``bbeb2c8``. All eight checks pass, each view under each grade's SDC, and
+``2b6ac71``. All eight checks pass, each view under each grade's SDC, and
 the figures are the same at both grades, since the views hold no period.
 Each cell gives the least and the most difference; a positive one reads
 better than flat timing.
@@ -348,20 +350,20 @@ better than flat timing.
 =============  ======  ===============  ===============  ===============  ===============
 View           Corner  Input setup      Input hold       Output setup     Output hold
 =============  ======  ===============  ===============  ===============  ===============
-``fis_slice``  SS      -8.7 / +3.1 ps   -18.4 / +2.9 ps  -15.2 / +0.0 ps  -0.5 / +4.5 ps
-``fis_slice``  FF      -7.9 / +1.4 ps   -8.4 / +3.1 ps   -10.3 / +0.1 ps  -0.3 / +4.1 ps
-``fis_bank``   SS      +0.6 / +1.4 ps   -2.1 / -1.4 ps   -3.7 / -1.4 ps   +0.2 / +2.3 ps
-``fis_bank``   FF      +0.8 / +1.5 ps   -2.3 / -1.0 ps   -3.0 / -1.0 ps   +0.6 / +2.0 ps
+``fis_slice``  SS      -9.9 / +1.7 ps   -19.2 / +0.8 ps  -11.0 / -0.1 ps  -0.6 / +4.0 ps
+``fis_slice``  FF      -5.9 / +0.9 ps   -10.0 / +4.4 ps  -7.0 / +0.1 ps   -0.2 / +3.9 ps
+``fis_bank``   SS      +0.3 / +1.4 ps   -2.0 / -0.6 ps   -3.4 / -0.7 ps   +0.1 / +2.4 ps
+``fis_bank``   FF      +0.0 / +1.5 ps   -2.3 / +0.1 ps   -3.0 / +0.3 ps   -0.1 / +2.1 ps
 =============  ======  ===============  ===============  ===============  ===============
 
-No pin reads more than 4.5 ps better than flat timing. In release 1.2 the
+No pin reads more than 4.4 ps better than flat timing. In release 1.2 the
 closest pin to the limit was ``hdr_data[1]``, whose hold the top's SS view
 read 9.6 ps better: the south edge's header ports reached their buffers in
 the band over 118 um or more of wire, which a Liberty pin carries as one
 load, so the view read their edge sharper than the wire gave it. Release
 1.3 stands each header input's buffer beside its pin, in rows under the
 south banks (:doc:`design_review`, row 18), and the top's SS view now
-reads input hold at most 2.9 ps better. The south edge's scan inputs still
+reads input hold at most 0.8 ps better. The south edge's scan inputs still
 run their wires over the banks; the check leaves test pins out, so they
 are not judged (on a 1 GHz work build the SS view read their hold up to
 11.9 ps better than flat timing, run record *1 GHz grade*). In release
@@ -412,18 +414,18 @@ stage also writes, and the hand-off LEF carries the M9 straps under the
 bumps. The static drop from the bumps to any cell is at most 3% of the
 supply per rail, 2.7% in the top and 0.3% in a bank, so the drop in the
 package and the bumps comes on top of it. The figures below come from the
-sign-off runs of ``make signoff`` of release 1.4 at commit ``bbeb2c8``,
+sign-off runs of ``make signoff`` of release 1.5 at commit ``2b6ac71``,
 each grade's workload run at its own core clock.
 
 ==================================  ==============  ==============  ===================================
 Figure                              893 MHz         1 GHz           Source
 ==================================  ==============  ==============  ===================================
-block, TT, workload activity        155.6 mW        173.0 mW        top sign-off, ``power``
+block, TT, workload activity        157.9 mW        175.5 mW        top sign-off, ``power``
 one bank, TT                        33.4 mW         37.1 mW         bank sign-off, ``power``
 one bank's 12 register files        25.7 mW         28.5 mW         bank sign-off, ``power``
 one register file in a bank         2.14 mW         2.37 mW         the line above / 12
 current per bank at 0.7 V           47.7 mA         53.0 mA         the bank's power / 0.7 V
-static drop in the top, VDD / VSS   1.38% / 1.54%   1.53% / 1.71%   top sign-off, ``ir``
+static drop in the top, VDD / VSS   1.38% / 1.55%   1.54% / 1.72%   top sign-off, ``ir``
 static drop in a bank, VDD / VSS    0.14% / 0.17%   0.16% / 0.19%   bank sign-off, ``ir``
 ==================================  ==============  ==============  ===================================
 
@@ -439,13 +441,13 @@ Threshold voltages
 No cell of either level is SLVT. The mix of standard cells, taps, fill and
 decaps left out, is the same in the netlist, the DEF and the GDS (``make
 bank-vt-all``, and for the top the hand-off's ``fis_slice.vt.txt``; run
-of release 1.4 at commit ``bbeb2c8``):
+of release 1.5 at commit ``2b6ac71``):
 
 =============  ===============  ===============  ===============
 Level          Standard cells   RVT              LVT
 =============  ===============  ===============  ===============
 ``fis_bank``   12,426           10,454 (84.1%)   1,972 (15.9%)
-``fis_slice``  33,233           31,207 (93.9%)   2,026 (6.1%)
+``fis_slice``  40,427           36,880 (91.2%)   3,547 (8.8%)
 =============  ===============  ===============  ===============
 
 Estimates
@@ -460,18 +462,21 @@ the register file has views at SS and FF.
 Status
 ------
 
-Release 1.4 is signed off at both grades: one ``make signoff`` from a
-clean checkout of ``bbeb2c8`` ended in SIGNOFF PASS for ``fis_bank`` and
+Release 1.5 is signed off at both grades: one ``make signoff`` from a
+clean checkout of ``2b6ac71`` ended in SIGNOFF PASS for ``fis_bank`` and
 ``fis_slice`` at 893 MHz and for ``fis_bank_1ghz`` and ``fis_slice_1ghz``
-at 1 GHz, every own step passed, the hand-off of both grades with its
-eight Liberty checks included, and ``make release`` passed all four
-configurations (run record *Release 1.4*). Either grade's
+at 1 GHz, and every own step passed, the hand-off of both grades with its
+eight Liberty checks included (run record *Release 1.5*). Either grade's
 SDC and Liberty views describe the same layout. These items are open:
 
+- The merge registers need a bank's results 42.5 ps after its mean clock
+  at SS, 13.5 ps more than the bank promises (section Ports). The routed
+  bank keeps them at least 141.8 ps, and flat timing meets hold on every
+  boundary path with at least 11.4 ps at FF.
 - In shift mode the bank takes its scan inputs' data no earlier than its
-  mean clock, but ``u_bank1``'s chains, fed straight from ``scan_in``,
-  get it 6.7 ps before that clock at FF and 12.5 ps at SS, and flat timing
-  meets hold on every path with at least 10.8 ps at FF (run record
-  *Release 1.4*, section Bank budgets).
+  mean clock, but ``u_bank0``'s chains, fed straight from ``scan_in``,
+  get it 10.3 ps before that clock at FF and 29.0 ps at SS, and flat
+  timing meets hold on every path with at least 11.4 ps at FF (run record
+  *Release 1.5*, section Bank budgets).
 - The register file has a typical view only, so every figure that rests on
   it is an estimate (section Estimates).

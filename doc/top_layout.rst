@@ -265,23 +265,27 @@ Scan
 
 Every top flop is swapped for the ``SDFH`` of its size after the grid, with
 SE on ``scan_en``. After global placement the timer sorts the flops by
-clock. The 8,927 ``core_clk`` flops are cut into 15 strips of equal count
-from west to east for chains 32 to 46, and the 365 ``apb_clk`` flops form
-chain 47. Each chain runs down the west half of its strip and back up the
+clock. In release 1.5 the 10,167 ``core_clk`` flops are cut into 15 strips
+of equal count from west to east for chains 32 to 46, and the 373
+``apb_clk`` flops form chain 47. Each chain runs down the west half of its strip and back up the
 east half, never ends on a synchronizer's first stage, and ends in an
 inverter or a buffer so that ``scan_out[k]`` repeats ``scan_in[k]``. The
 banks' chains 0 to 31 are wired in the netlist. Once the clock tree is
 built, the clock tree stage orders each domain's flops again leaf by leaf
 of the tree and stitches them anew with the same count, lengths and ports,
-so that neighbours in a chain share a leaf (about 580 of 9,300 neighbours
-do not). The first order is in ``build/fis_slice/5_gpl.scan_chains.txt``,
-the final one in ``build/fis_slice/scan_chains.txt``.
+so that neighbours in a chain share a leaf (566 of 10,540 neighbours do
+not in release 1.5). Timing repair at placement may hang logic on an end
+cell that computes the same value, so before an end cell moves to its
+chain's new last flop, every load other than the path to its port moves
+to a copy of the cell on the old flop. The first order is in
+``build/fis_slice/5_gpl.scan_chains.txt``, the final one in
+``build/fis_slice/scan_chains.txt``.
 
 ======  ============  =====================
 Chains  Clock         Flops
 ======  ============  =====================
-32-46   ``core_clk``  595 (two of 596)
-47      ``apb_clk``   365
+32-46   ``core_clk``  678 (three of 677)
+47      ``apb_clk``   373
 ======  ============  =====================
 
 Placed results

@@ -66,6 +66,14 @@ Record                       Level      Stage reached        WNS     TNS    Hold
 ``release_1_4.rst``          both       flat timing          +113.2  0      +10.8   n/a       n/a      n/a
 ``release_1_4.rst``, 1 GHz   both       flat timing          +20.8   0      +10.8   n/a       n/a      n/a
 ``release_1_4.rst``          both       hand-off views       n/a     n/a    n/a     n/a       n/a      top SS +4.5
+``release_1_5.rst``, first   top        sign-off (FAIL)      +125.3  0      +11.3   0         n/a      equiv
+``release_1_5.rst``          bank       sign-off (PASS)      +80.9   0      +8.2    0         0        12,426 cells
+``release_1_5.rst``          top        sign-off (PASS)      +109.3  0      +11.3   0         0        40,427 cells
+``release_1_5.rst``, 1 GHz   bank       sign-off (PASS)      +20.9   0      +8.2    0         0        12,426 cells
+``release_1_5.rst``, 1 GHz   top        sign-off (PASS)      +43.3   0      +11.3   0         0        40,427 cells
+``release_1_5.rst``          both       flat timing          +108.7  0      +11.4   n/a       n/a      n/a
+``release_1_5.rst``, 1 GHz   both       flat timing          +20.8   0      +11.4   n/a       n/a      n/a
+``release_1_5.rst``          both       hand-off views       n/a     n/a    n/a     n/a       n/a      top SS +4.0
 ===========================  =========  ===================  ======  =====  ======  ========  =======  ============
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -103,4 +111,7 @@ rows marked 1 GHz are the same databases under the 1 GHz configurations.
 The last column of its hand-off row is the most that any pin of the top's
 SS view reads better than flat timing (an output's hold).
 The ``release_1_4.rst`` rows are the clean-checkout run at ``bbeb2c8``,
-read the same way.
+read the same way, and so are the ``release_1_5.rst`` rows of the run at
+``2b6ac71``. Its first row is the work build's first top, whose
+equivalence check failed on ``exp_data[256]`` (section Layout of that
+record).

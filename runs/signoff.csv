@@ -32,35 +32,35 @@ fis_bank_1ghz,wire_length_um,150138
 fis_slice,bench_cycles,20517
 fis_slice,bench_header_rate_permille,1000
 fis_slice,bench_verdict_latency,9
-fis_slice,cell_area_um2,5735.32
+fis_slice,cell_area_um2,6756.39
 fis_slice,core_area_um2,39843.2
 fis_slice,die_area_um2,62817.7
 fis_slice,excepted_endpoints,1136
 fis_slice,exceptions,16
-fis_slice,hold_slack_ns,0.010656
+fis_slice,hold_slack_ns,0.01128
 fis_slice,max_delays_ns,11.12
 fis_slice,period_ns,1.12
-fis_slice,power_mw,155.635
-fis_slice,setup_slack_ns,0.124505
-fis_slice,synth_cells,22318
-fis_slice,timed_endpoints,42906
-fis_slice,wire_length_um,640974
+fis_slice,power_mw,157.86
+fis_slice,setup_slack_ns,0.1093
+fis_slice,synth_cells,28154
+fis_slice,timed_endpoints,46846
+fis_slice,wire_length_um,703806
 fis_slice_1ghz,bench_cycles,20517
 fis_slice_1ghz,bench_header_rate_permille,1000
 fis_slice_1ghz,bench_verdict_latency,9
-fis_slice_1ghz,cell_area_um2,5735.32
+fis_slice_1ghz,cell_area_um2,6756.39
 fis_slice_1ghz,core_area_um2,39843.2
 fis_slice_1ghz,die_area_um2,62817.7
 fis_slice_1ghz,excepted_endpoints,1136
 fis_slice_1ghz,exceptions,16
-fis_slice_1ghz,hold_slack_ns,0.010656
+fis_slice_1ghz,hold_slack_ns,0.01128
 fis_slice_1ghz,max_delays_ns,11
 fis_slice_1ghz,period_ns,1
-fis_slice_1ghz,power_mw,172.964
-fis_slice_1ghz,setup_slack_ns,0.058504
-fis_slice_1ghz,synth_cells,22318
-fis_slice_1ghz,timed_endpoints,42906
-fis_slice_1ghz,wire_length_um,640974
+fis_slice_1ghz,power_mw,175.452
+fis_slice_1ghz,setup_slack_ns,0.0433
+fis_slice_1ghz,synth_cells,28154
+fis_slice_1ghz,timed_endpoints,46846
+fis_slice_1ghz,wire_length_um,703806
 fis_slice_eco,bench_cycles,20517
 fis_slice_eco,bench_header_rate_permille,1000
 fis_slice_eco,bench_verdict_latency,9
