@@ -748,7 +748,7 @@ module cusum_tb;
     start_counting();
 
     load_percent = 100;
-    // Leave the port free only after the sweep, so that a rewrite found by the sweep must wait
+    // Leave a header-free cycle only after the sweep, so that the sweep always meets header writes
     free_count_low = 1;
     free_count_high = 4;
     free_floor_default = 200;
