@@ -466,7 +466,8 @@ Release 1.5 is signed off at both grades: one ``make signoff`` from a
 clean checkout of ``2b6ac71`` ended in SIGNOFF PASS for ``fis_bank`` and
 ``fis_slice`` at 893 MHz and for ``fis_bank_1ghz`` and ``fis_slice_1ghz``
 at 1 GHz, and every own step passed, the hand-off of both grades with its
-eight Liberty checks included (run record *Release 1.5*). Either grade's
+eight Liberty checks included, and ``make release`` passed all four
+configurations (run record *Release 1.5*). Either grade's
 SDC and Liberty views describe the same layout. These items are open:
 
 - The merge registers need a bank's results 42.5 ps after its mean clock

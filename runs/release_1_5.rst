@@ -6,7 +6,7 @@ pattern of headers (design review row 19), and builds both levels anew from
 that RTL at both grades. The bank's RTL and scripts did not change. The
 release run is one ``make signoff`` from a fresh clone of commit
 ``2b6ac71`` with an empty build folder (a link to ``/var/cache/fis-rel17``),
-with ``--record``.
+with ``--record``, followed by ``make release`` on the same folder.
 
 Cause
 -----
@@ -246,6 +246,26 @@ top's Vt report counts 40,427 standard cells, 36,880 RVT (91.2%) and 3,547
 LVT, the same in the netlist, the DEF and the GDS, with no SLVT cell.
 ``make handoff-bad`` saw every hand-off check fail on its bad copy, at
 both grades.
+
+Release bars
+------------
+
+``make release`` ran on the same build folder from 22:21 UTC, when ``make
+signoff`` had ended, to 23:52 UTC (91 minutes):
+
+::
+
+  fis_bank: SIGNOFF PASS fis_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  fis_slice: SIGNOFF PASS fis_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  fis_bank_1ghz: SIGNOFF PASS fis_bank_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  fis_slice_1ghz: SIGNOFF PASS fis_slice_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each configuration's record check compared its figures with the clone's
+``runs/signoff.csv`` as the recorded run left it and passed (17 of 17
+items for each bank configuration, 18 of 18 for each top), and ``lock``
+passed at all four (3 of 3). Mutants as in the recorded runs. The
+committed ``runs/signoff.csv`` is the clone's after this run. ``make
+result-hold`` ran on the same folder during this step.
 
 CI
 --
