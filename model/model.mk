@@ -2,7 +2,12 @@
 
 MODEL_BUILD  := $(BUILD)/model
 MURPHI_BUILD := $(MODEL_BUILD)/murphi
-RUMUR        ?= rumur
+# rumur: the one on PATH, or else Debian's package unpacked into the build
+# folder (apt-get download needs no root; Debian's own libraries are found
+# on the system)
+RUMUR_ROOT   := $(abspath $(MODEL_BUILD)/rumur)
+RUMUR_DEB    ?= rumur
+RUMUR        ?= $(or $(shell command -v rumur 2>/dev/null),$(RUMUR_ROOT)/usr/bin/rumur)
 MURPHI_CC    ?= cc
 MURPHI_CFLAGS := -std=c11 -O2 -mcx16 -pthread
 MURPHI_LIMIT := 300
@@ -23,8 +28,19 @@ cases:
 
 model: model-messages model-bank
 
-model-messages:
-	@command -v $(RUMUR) >/dev/null || { echo "model: rumur not found (apt-get install rumur)"; exit 1; }
+# fetched only when PATH has no rumur; a failed fetch or a binary that does
+# not start fails the target
+$(RUMUR_ROOT)/usr/bin/rumur:
+	rm -rf $(RUMUR_ROOT)
+	mkdir -p $(RUMUR_ROOT)/deb
+	cd $(RUMUR_ROOT)/deb && { apt-get download -q -o APT::Sandbox::User=root $(RUMUR_DEB) \
+	  || { [ "$$(id -u)" = 0 ] && apt-get update -q && apt-get download -q -o APT::Sandbox::User=root $(RUMUR_DEB); }; } \
+	  || { echo "model: rumur is not on PATH and Debian's package could not be fetched (apt-get download $(RUMUR_DEB))"; exit 1; }
+	dpkg-deb -x $(RUMUR_ROOT)/deb/$(RUMUR_DEB)_*.deb $(RUMUR_ROOT)
+	$@ --version
+
+model-messages: | $(RUMUR)
+	$(RUMUR) --version
 	mkdir -p $(MURPHI_BUILD)
 	$(RUMUR) --threads 2 --output $(MURPHI_BUILD)/messages.c model/murphi/messages.m
 	$(MURPHI_CC) $(MURPHI_CFLAGS) -o $(MURPHI_BUILD)/messages $(MURPHI_BUILD)/messages.c
@@ -33,8 +49,7 @@ model-messages:
 	@grep -A2 'State Space Explored' $(MURPHI_BUILD)/messages.log | tail -1
 
 # the variants change only the size constants
-model-bank:
-	@command -v $(RUMUR) >/dev/null || { echo "model: rumur not found (apt-get install rumur)"; exit 1; }
+model-bank: | $(RUMUR)
 	mkdir -p $(MURPHI_BUILD)
 	@set -e; for variant in $(BANK_VARIANTS); do \
 		name=$${variant%%:*}; sizes=$${variant#*:}; \
