@@ -74,6 +74,9 @@ Record                       Level      Stage reached        WNS     TNS    Hold
 ``release_1_5.rst``          both       flat timing          +108.7  0      +11.4   n/a       n/a      n/a
 ``release_1_5.rst``, 1 GHz   both       flat timing          +20.8   0      +11.4   n/a       n/a      n/a
 ``release_1_5.rst``          both       hand-off views       n/a     n/a    n/a     n/a       n/a      top SS +4.0
+``clean_machine.rst``        bank       sign-off (PASS)      +80.9   0      +8.2    0         0        12,426 cells
+``clean_machine.rst``        top        sign-off (PASS)      +109.3  0      +11.3   0         0        40,427 cells
+``clean_machine.rst``        both       flat timing          +108.7  0      +11.4   n/a       n/a      n/a
 ===========================  =========  ===================  ======  =====  ======  ========  =======  ============
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -114,4 +117,6 @@ The ``release_1_4.rst`` rows are the clean-checkout run at ``bbeb2c8``,
 read the same way, and so are the ``release_1_5.rst`` rows of the run at
 ``2b6ac71``. Its first row is the work build's first top, whose
 equivalence check failed on ``exp_data[256]`` (section Layout of that
-record).
+record). The ``clean_machine.rst`` rows are the clean-checkout run at
+``9234447`` on a machine without ``rumur`` installed, read the same way;
+its 1 GHz figures equal release 1.5's too.
